@@ -1,0 +1,189 @@
+Splitter design review
+======================
+
+The plan of the splitter was reviewed before any design work, by reviewers who
+had only the requirements and the plan. They worked concrete cases through it
+and recomputed its budgets, and rows DR1 to DR15 are the faults they showed. A
+second review of the revised plan found the cases in rows DR16 to DR18. The
+fixes below are part of the splitter specification.
+
+A serious fault gives wrong results, a stall or a missed target in ordinary
+use. A minor one needs an unusual input or only costs margin. The coverage
+column names the testbench run (``+test=``) or the layout run that shows each
+case, and the status column is updated as those runs land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR1
+     - Lane 0 sends one-word events while slot 0 drains event 0. Ready was
+       computed before the last flag of the word just taken was seen, so
+       event 8 is admitted into slot 0 during the drain, and the clear then
+       erases its update
+     - serious
+     - Two-entry pin register with a registered ready, and an event start
+       that waits for its slot's clear writes
+     - ``test=drain_overlap``
+     - planned
+   * - DR2
+     - Queue level reached ready through two registers, so one bank could get
+       32 inserts during a 32-beat drain against 16 entries
+     - serious
+     - Per-bank admission credits at the sequencer, refunded at the crossbar
+       for the banks a cell does not name
+     - ``test=showers`` (every cell in bank 0 on distinct rows during a drain,
+       with an assertion on refused inserts), message model
+     - planned
+   * - DR3
+     - ``rst_n`` pulses with lane 0 in tag 21 and lane 1 in tag 19. Matched by
+       position, all later events mix two crossings
+     - serious
+     - Each lane drops words through its first last word after reset, and
+       events start on a tag comparison in which the oldest tag goes first
+     - ``test=core_reset``
+     - planned
+   * - DR4
+     - ``axi_aresetn`` clears a pending LUT write's request and address at a
+       time unrelated to ``clk``, and the SRAM writes a partly cleared
+       address. The core's reset likewise clears its ack between
+       ``axi_aclk`` edges
+     - serious
+     - Resets asserted and released on the clock of their domain, in-reset
+       levels passed between the domains, and no core access taken while the
+       core is in reset or clearing
+     - ``test=reset_matrix`` (each reset alone and both, at minimum length,
+       in each cycle of a LUT write and a register read, with an access in
+       the first cycle after)
+     - planned
+   * - DR5
+     - The clock unit's divider delays ``axi_aclk`` by 0.13 to 0.6 ns against
+       50 ps of hold uncertainty, and the block was timed with aligned edges
+     - serious
+     - Source latency window of 0.2 ns early to 0.7 ns late on ``axi_aclk``,
+       hold fixed against it, and the window stated for the clock unit
+     - sign-off timing in func at both corners
+     - planned
+   * - DR6
+     - The strip between a 500 um west and a 700 um east zone was 3,200 um,
+       and the four LUTs alone take 3,138 um, which left 62 um for four lane
+       gaps and the halos
+     - serious
+     - End zones of 200 and 250 um. The LUT row with 100 um lane gaps and
+       10 um side halos takes 3,618 um of the 3,950 um strip
+     - first placement
+     - planned
+   * - DR7
+     - After halos the lane band had 180 um of rows and the channel 100 um.
+       With about 600 scan flops and the merge logic per bank, the channel
+       reached about 100% after the clock tree
+     - serious
+     - The freed length and the unused height go to the bands, now 385 um in
+       all, and the CI floorplan check holds each band to 60% before the tree
+     - first placement
+     - planned
+   * - DR8
+     - An update of event 5 writes at the edge at which event 4's beat 0
+       reads, and the drain's clear had been given the write slot of that
+       cycle, which puts two writes on one port
+     - minor
+     - The clear goes two edges after its read, in the write slot that the
+       beat left empty
+     - bank model, ``test=drain_overlap``
+     - planned
+   * - DR9
+     - Lane 0 in event 7 and lane 3 in event 6. A second event-7 update of a
+       tower reads a word tagged 7, which looked stale against a single
+       current event 6, so the first update was lost
+     - minor
+     - A word counts as zero unless its tag equals the event number of the
+       update or drain beat that reads it
+     - bank model, ``test=workload``
+     - planned
+   * - DR10
+     - Four full-weight cells of energy 40,000 in one tower merge to 160,000,
+       which wraps a 16-bit queue entry
+     - minor
+     - 24-bit queue entries
+     - ``test=showers`` (full-weight cells in one tower)
+     - planned
+   * - DR11
+     - An unpacker that sends nothing on an empty lane leaves the event open,
+       and the block stops behind it. The padding word is not in the
+       requirements
+     - minor
+     - The padding word is a stated requirement on the unpacker, and a lane
+       whose next tag is newer sits the event out
+     - ``test=padding`` (padded empty lanes, and a lane that skips an event)
+     - planned
+   * - DR12
+     - Rewriting an entry's banks from {0,1,2,3} to {4,5,0,1} high half first
+       leaves {0,1,0,1} between the two writes, and a lookup then sends two
+       splits to bank 0. Unloaded tables were used once the clear ended
+     - minor
+     - Whole-entry writes from a staged low half, a reserved lookup cycle,
+       the ENABLE bit, and SPLIT_CONFLICT for two splits in one bank
+     - ``test=lut_rewrite``
+     - planned
+   * - DR13
+     - 12 banks in two rows need 4,617 um of a 4,400 um core
+     - minor
+     - Three bank rows of four above 8 banks, and the outline set with the
+       chosen count at RTL freeze
+     - first placement at the chosen count
+     - planned
+   * - DR14
+     - 64 cells touching the 32 towers of bank 0 in turn do not merge, and
+       need 64 issues and 32 drain reads, 96 cycles
+     - minor
+     - The specification states the shower profile over which the 80-cycle
+       interval holds. The case itself is run and its interval reported
+     - ``test=workload`` (profile), ``test=showers`` (this case)
+     - planned
+   * - DR15
+     - SRAM address and data inputs need 0.85 to 1.03 ns of hold at the slow
+       corner
+     - minor
+     - About one delay cell per driven SRAM input, 700 to 1,200 cells,
+       counted in the estimate, and hold repair planned for those inputs
+     - sign-off timing in func at both corners
+     - planned
+   * - DR16
+     - A LUT access was to reserve its cycle by dropping ready a cycle ahead.
+       With lane 0 stalled on credits, ready is already low and the pin
+       register is full. A credit returns in the reserved cycle, the cell is
+       admitted, and its lookup and the AXI access need the one SRAM port on
+       the same edge
+     - serious
+     - The reserved cycle withholds the lane's head from the sequencer,
+       whatever the pin register holds, and ready follows occupancy as usual
+     - ``test=lut_rewrite``, with accesses while the lane waits for credits
+     - planned
+   * - DR17
+     - The latency table started when the cell left the pin register and
+       ended when beat 31 entered the output register. From the port
+       transfer to the sorter's sample it was 45 cycles against 44, while the
+       test would have reported 43
+     - serious
+     - Latency defined from the lane transfer edge to the edge at which the
+       sorter samples ``ts_last``, and admission and the LUT address put on
+       one edge, which gives 44
+     - ``test=isolated``
+     - planned
+   * - DR18
+     - Lane 3's tag 5 arrives as 21. Lane 3 is held through events 5 to 20,
+       its event 5 cells join event 21 without ``ts_error``, and events 6 to
+       21 are then sent again with lane 3's cells alone
+     - serious
+     - A lane not newer than the last event is discarded, and once the lanes
+       are aligned, a lane that would sit out twice in a row has its held
+       event discarded. One bad tag then costs at most two flagged events and
+       repeats none
+     - message model, and a bench run with one corrupted tag
+     - planned

@@ -1,0 +1,196 @@
+Splitter integration notes
+==========================
+
+The splitter is one flat block, ``splitter``, placed in the strip between the
+link unpacker and the tower sorter. It is delivered in two revisions from one
+design. Rev A has the tower-sum bus on the north edge. Rev B, built by ECO from
+the routed rev A database, has it on the east edge for a sorter at the east end
+of the strip, with tighter budgets on the lanes and the tower sums. Function,
+latency, outline, macros, clock tree and the south and west pins are the same
+in both.
+
+These notes list what the block needs from the chip and what the chip gets.
+Ports, registers and their behaviour are in the splitter interface, and the
+design itself in the splitter specification.
+
+Pins and budgets
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 8 21 21
+
+   * - Edge
+     - Ports
+     - Count
+     - Rev A budget
+     - Rev B budget
+   * - south
+     - ``tcN_data``, ``tcN_valid`` in, N = 0 to 3
+     - 132
+     - 3.5 ns in
+     - 4.35 ns in
+   * - south
+     - ``tcN_ready`` out
+     - 4
+     - 3.5 ns out
+     - 3.5 ns out
+   * - north (A), east (B)
+     - ``ts_sum``, ``ts_tag``, ``ts_valid``, ``ts_first``, ``ts_last``,
+       ``ts_error`` out
+     - 138
+     - 3.5 ns out
+     - 4.35 ns out
+   * - west
+     - AXI4-Lite on ``axi_aclk``
+     - 114
+     - 7.8 ns of 17.4 ns, in and out
+     - unchanged
+   * - west
+     - ``clk``, ``rst_n``, ``axi_aclk``, ``axi_aresetn``
+     - 4
+     -
+     -
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - 16 ns in shift
+     - unchanged
+
+- Each budget is the external delay against the mean clock arrival at the
+  block's port registers. The Liberty views carry the block's clock
+  insertion delay, so the top level sees the real figures.
+- Minimum external delays are 0.
+- Inputs are assumed driven by ``sg13g2_buf_4`` and clocks by
+  ``sg13g2_buf_8``. Outputs are assumed to see 15 fF.
+- Lane N's 34 pins sit in a gap of 100 um west of its LUT on the south edge.
+  The tower-sum pins sit in the east zone of 250 um, on the north edge in
+  rev A. In rev B they are on the east edge in the sorter's pin order.
+- The lane and tower-sum ports connect straight to registers, so the rev B
+  budgets are met without moving logic, and the AXI outputs come from
+  registers.
+- In func, ``scan_en`` and ``test_mode`` must be held at 0.
+
+Clocks
+------
+
+``axi_aclk`` is ``clk`` divided by two in the chip's clock unit, and the two
+are timed as related clocks. The block has no synchronizer between them.
+
+The clock unit must deliver the rising edges of ``axi_aclk`` at the block's
+pin within 0.2 ns early to 0.7 ns late against the matching edges of ``clk``.
+The divider's delay of 0.13 to 0.6 ns lies inside that window, and the
+block's hold fixes assume no more. A top-level clock path that adds skew
+between the two pins must stay within the window as well.
+
+In shift both clocks run at 25 MHz (40.0 ns). Scan shift runs on eight chains,
+and the ``axi_aclk`` flops are on a separate chain.
+
+Resets
+------
+
+``rst_n`` and ``axi_aresetn`` are active low and may be asserted and released
+at any time, in either order. The block synchronizes each to the clock of its
+domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Core cleared, events in progress lost, LUT contents kept. The banks
+       are then cleared for 256 cycles
+   * - ``axi_aresetn``
+     - 4 ``axi_aclk`` cycles (8 ``clk`` cycles)
+     - AXI transaction in progress lost, staged LUT half cleared, traffic
+       unaffected
+
+The reasons for these lengths are given in the splitter specification,
+section Resets. The AXI master and interconnect must be reset together with
+``axi_aresetn``, because a transaction cut by the reset gets no response.
+
+Unpacker
+--------
+
+- On each lane the unpacker sends the words of an event in order, at least
+  one word per event, with the last flag on the final word.
+- A lane with no cells in an event must carry one padding word of energy 0
+  with the last flag set. Any cell address can be used, since a product of
+  energy 0 adds nothing. Without it, the block takes the next event's tag as
+  a skipped event on that lane and flags the event with ``ts_error``.
+- Consecutive events should carry consecutive tags. The block orders events
+  by tag modulo 64, and a lane more than 31 events ahead or behind the others
+  cannot be ordered.
+- After a core reset each lane drops its words up to and including its first
+  last word. The first event that a lane sees after a core reset is therefore
+  lost, even when its first word arrives on an event boundary.
+
+Sorter
+------
+
+- The tower-sum bus has no ready. The sorter must accept each beat.
+- An event is 32 consecutive beats from ``ts_first`` to ``ts_last``. A core
+  reset during a drain ends the event without ``ts_last``, and the sorter must
+  drop an event that a new ``ts_first`` interrupts.
+- ``ts_error`` marks an event whose lanes did not agree on the tag. Its sums
+  lack the cells of at least one lane.
+
+Software
+--------
+
+After the resets, software brings the block up in this order:
+
+1. Read CTRL until it answers OKAY, which shows that the bank clear is done
+   (about 256 ``clk`` cycles after ``rst_n`` is released).
+2. Write all LUT entries that the unpacker can address, low half then high
+   half, on each lane.
+3. Clear the STATUS flags and set CTRL.ENABLE.
+
+A TAG_ERROR that returns after being cleared means that the lanes have lost
+alignment, and a core reset restores it.
+
+Power
+-----
+
+The block's supply pins are on TopMetal1, as north-south straps. TopMetal2
+belongs to the top level, and the block places nothing on it.
+
+The block's static IR drop is analysed with ideal feed points where the top's
+TopMetal2 straps cross the block's TopMetal1 straps. We assume horizontal
+TopMetal2 straps at a pitch of 100 um, to be confirmed by the top level. The
+block holds its drop within 3% of the supply per rail, measured from those
+feed points. The IR limit is shared between the levels because their drops
+add, so the top level's budget for its grid down to these straps must
+leave the block its share.
+
+Hand-off views
+--------------
+
+Both revisions are delivered with the same set of views, built from a clean
+checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout of the block, SRAMs merged
+   * - LEF
+     - Abstract with pins, obstructions and the TopMetal1 supply pins
+   * - Liberty
+     - Timing model at the slow and fast corners
+   * - Netlist
+     - Verilog of the routed design, with the scan chains
+   * - SPEF
+     - Parasitics extracted from the routed design
+   * - SDC
+     - Constraints for func and shift, with the ``axi_aclk`` window
+
+Rev A and rev B are signed off separately, rev B under its budgets. Until
+both are signed off, the README of the block says which checks are still open.

@@ -1,0 +1,741 @@
+Trigger-cell-to-tower energy splitter
+=====================================
+
+The splitter takes the trigger cells of one 30-degree endcap sector from the
+link unpacker and splits the energy of each cell over up to four towers, using
+a loaded table of area fractions. It sums the towers of each event in SRAM and
+sends the 256 tower sums of each event to the tower sorter, eight per cycle.
+Each ASIC carries one splitter, in a long strip between the unpacker to the
+south and the sorter to the north.
+
+We build it as one flat block, ``splitter``, in IHP SG13G2 at 115 MHz
+(8.70 ns). Four lookup SRAMs and the accumulator banks take most of the area.
+At about 31,000 cells a flat layout runs in minutes, so no partition is
+hardened and there is one sign-off level. Rev B is the same level changed by
+ECO, for a sorter at the east end of the strip.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Module
+     - Count
+     - Contents
+   * - ``lane_front``
+     - 4
+     - Two-entry pin register, fraction lookup in a 512x64 single-port
+       SRAM, split decode, four 16x7 multipliers
+   * - ``update_xbar``
+     - 1
+     - For each bank, the split of each lane that is addressed to it,
+       registered at the bank
+   * - ``merge_queue``
+     - NUM_BANKS
+     - Four inserts and one issue per cycle, merge of updates to one tower
+   * - ``accum_bank``
+     - NUM_BANKS
+     - 256x32 two-port SRAM, read-add-write with forwarding, drain read and
+       clear
+   * - ``drain``
+     - 1
+     - Saturation to 16 bits, tower-sum output register
+   * - ``sequencer``
+     - 1
+     - Event start and tag alignment, admission credits, event close, drain
+       and read-port arbitration, SRAM clear after reset
+   * - ``axi_slave``
+     - 1
+     - AXI4-Lite slave on ``axi_aclk``, registers, LUT access, core-side
+       handshake
+   * - wrappers
+     -
+     - ``lut_ram``, ``accum_ram``, ``clock_gate``, ``reset_sync``
+
+The SRAMs are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` for the lookups and
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` for the banks. Their BIST inputs are tied
+off, the bit masks are tied to all ones, and the delay inputs are tied to 1.
+
+Sizing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - ``NUM_BANKS``
+     - Set after the first synthesis (8 planned, 8 to 12 allowed)
+   * - ``QUEUE_DEPTH``
+     - 16
+   * - Standard cells
+     - Set after the first synthesis (about 31,000 planned)
+
+The bank count trades area for event rate. Eight banks give an event interval
+of about 80 cycles and twelve about 60. The count that comes nearest the
+planned cell count is chosen, and the outline is fixed with it at RTL freeze.
+Nothing else is a parameter of the top.
+
+Formats
+-------
+
+Cell word (``tcN_data``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [8:0]
+     - Cell address, which is also the LUT entry
+   * - [24:9]
+     - Energy E, linear
+   * - [30:25]
+     - Event tag
+   * - [31]
+     - Last word of the event on this lane
+
+A LUT word holds four split entries of 16 bits, split k in bits
+[16k+15:16k]. Each entry is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [6:0]
+     - Area fraction f, in 1/128
+   * - [11:7]
+     - Row in the bank
+   * - [15:12]
+     - Bank code
+
+- A bank code below NUM_BANKS names a bank, and any other code disables the
+  split. With 8 banks bit 15 therefore acts as an active-low enable. The
+  format does not change with the bank count.
+- An enabled split with f = 0 has weight 128, so that a cell lying in one
+  tower keeps its whole energy. The weights of a cell's splits sum to 128.
+- A split with bank b and row r updates tower r x NUM_BANKS + b.
+- Two enabled splits of one word that name the same bank break the table's
+  rule. The higher-numbered split is dropped and SPLIT_CONFLICT is set.
+- An enabled split whose row does not exist in its bank
+  (r x NUM_BANKS + b > 255, possible only above 8 banks) is dropped and
+  ROW_RANGE is set. It does not set SPLIT_CONFLICT.
+
+The product is p = (E x f + 64) >> 7, which rounds to nearest, and p = E for
+f = 0. The largest product is (65,535 x 127 + 64) >> 7 = 65,023, so p fits in
+16 bits.
+
+An event has 256 towers, fixed by the sector. Tower t lies in bank
+t mod NUM_BANKS at row t / NUM_BANKS. With 8 banks each bank holds 32 towers
+of an event.
+
+A queue entry holds the event number [7:0], row [4:0] and value [23:0]. The
+low three bits of the event number are the slot. Values are 24 bits wide
+because merged updates exceed 16 bits.
+
+A bank word holds the sum in [23:0] and a tag in [31:24]. The tag is the
+internal number of the event that last wrote the word. A word reads as zero
+unless its tag equals the event number of the update or drain beat that reads
+it.
+
+The bank address is {slot[2:0], row[4:0]}, with slot = event number mod 8.
+Eight slots of 32 rows fill the 256 words.
+
+The internal event number has 8 bits. It is 0 after a core reset and is
+incremented at each event start.
+
+Two margins follow from these formats.
+
+- A tower gets at most one split per cell, because the splits of a cell land
+  in distinct banks. 128 cells of full energy sum to 8,388,480 and 256 cells
+  to 16,776,960, both below 2^24. A sum cannot wrap for events of up to 256
+  cells, twice the largest event of the unpacker.
+- Each drain reads all words of its slot and writes them back with the drained
+  event's number. A word is therefore at most one use of its slot (8 event
+  numbers) old, and the 8-bit tag cannot alias.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the clock edge at which the last cell word of an event
+transfers on its lane (``tcN_valid`` and ``tcN_ready`` high) to the edge at
+which the sorter samples ``ts_last``. The bound is 44 cycles (the splitter
+requirements, section Targets). The edges below hold without contention, that
+is with credits in all banks, no drain beat on a read port that an update
+needs, and a free slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - -1
+     - Last word transferred into the pin register
+   * - 0
+     - Word admitted. The LUT SRAM takes its address on the same edge, because
+       the admit decision drives the SRAM's memory enable
+   * - 1
+     - LUT word registered at the SRAM pins
+   * - 2
+     - Four products registered (split decode, conflict drop, multiply, round)
+   * - 3
+     - Crossbar output registered at the bank
+   * - 4
+     - Update inserted in the merge queue, or merged
+   * - 5
+     - Issued. The queue head drives the bank's read port, which takes the
+       address
+   * - 6
+     - Read data registered at the SRAM pins
+   * - 7
+     - Base word selected and added, sum written on port A and loaded into
+       forward register 1
+   * - 8
+     - Pending-slot masks registered, showing no update of the event
+   * - 9
+     - Drain beat 0 read address taken, decided from the edge-8 masks
+   * - 10
+     - Beat 0 read data registered at each bank
+   * - 11
+     - Beat 0 saturated and in the ``ts_*`` output register
+   * - 42
+     - Beat 31 in the output register, with ``ts_last`` high
+   * - 43
+     - Sorter samples ``ts_last``
+
+The latency is 43 - (-1) = 44 cycles, on the bound with no cycle to spare.
+Putting admission and the LUT address on one edge is what brings it there. A
+stage can't be added without removing another, and the isolated-event run of
+the testbench measures this definition.
+
+The add at edge 7 takes its base word from forward register 1 if that
+register's address matches, else from forward register 2 if its address
+matches, else from the registered read data. A base whose tag differs from the
+update's event number counts as zero. The forward registers hold the last two
+writes on port A, whatever wrote them (update, drain clear or reset clear).
+Two are needed because the SRAM does not handle a read of an address written
+on the same edge. A read taken at edge k misses the writes of edges k and k+1,
+and at the add those two writes are the ones held in the forward registers.
+
+Events
+------
+
+In normal operation the lanes and the sequencer work as follows.
+
+- Each lane has a two-entry pin register. ``tcN_ready`` comes from a flop and
+  is high when an entry will be free after the coming edge, so a word offered
+  while ready is high always finds room. A word leaves the register only when
+  it is admitted or dropped.
+- Each lane sends the words of an event in order, at least one per event, and
+  sets the last flag on the final word. A lane with no cells sends one padding
+  word of energy 0 (the splitter integration notes, section Unpacker).
+- An event starts when all four lanes present the first word of an event and
+  the slot of the next event number is free, that is drained and its clear
+  writes done. The tag rules below decide which lanes take part.
+- A lane that takes part admits one word per cycle as credits allow, up to and
+  including its last word. The event is then closed on that lane. A lane that
+  sits the event out contributes nothing, keeps its words, and counts as
+  closed.
+- Event n+1 starts only when all four lanes have closed event n.
+- An event is complete when it is closed on all lanes and no lane stage,
+  crossbar register, queue entry or bank stage holds an update of its slot.
+  Events complete and drain in the order in which they started.
+- ``tcN_ready`` stays low during a core reset, while the bank clear runs and
+  while CTRL.ENABLE is 0.
+- After a core reset each lane drops its words up to and including its first
+  last word, so that it starts on an event boundary. The first event after a
+  core reset is therefore lost on each lane.
+
+Tag alignment
+-------------
+
+Tags are 6 bits and compared modulo 64. Tag a is newer than tag b when
+(a - b) mod 64 lies in 1 to 31. Only the tag of the first word of an event on
+a lane is used. LAST is the tag of the last started event and is undefined
+from a core reset until the first start. At each start the sequencer applies
+these rules to the four head tags.
+
+1. A lane whose tag is not newer than LAST is discarded, if LAST is defined.
+   Its words up to and including its next last word are consumed without a
+   lookup. TAG_ERROR is set and the next event to start carries ``ts_error``.
+   The start is evaluated again after the discard.
+2. Otherwise the event takes the oldest of the four tags, T, and sends it on
+   ``ts_tag``. Lanes with tag T take part. A lane with a newer tag sits the
+   event out. If any lane sits out, the event carries ``ts_error`` and
+   TAG_ERROR is set.
+3. While ALIGNED is set, a lane that sat out the previous event and would sit
+   out again has its held event discarded as in rule 1.
+4. Four tags without an oldest one (a cycle of newer tags, or two tags 32
+   apart) come only from corrupted words. The lanes whose tag equals lane 0's
+   are kept and the others are discarded as in rule 1, so that the start
+   always makes progress.
+
+ALIGNED is cleared by a core reset and set by the first start at which all
+four tags are equal. Rule 3 waits for it because after a reset the lanes can
+start one or more events apart, and a lane that is ahead must then sit out
+until the others catch up.
+
+Once ALIGNED is set, the lanes stay at most one event apart. Some cases:
+
+- A lane that skips one event (no padding word) presents the next tag. It sits
+  that event out, which is flagged, and joins the following one.
+- A first-word tag is corrupted. Lanes 0 to 2 present tag 5 and lane 3
+  presents 21 for its event 5. Event 5 starts without lane 3 and is flagged.
+  At event 6 lane 3 would sit out again, so its held event is discarded, and
+  lane 3 then presents 6. Event 6 starts with all four lanes and is flagged by
+  the discard. The fault costs lane 3's cells of event 5 and flags two events,
+  and no event is sent twice.
+- A repeated event on one lane has a tag that is not newer than LAST. It is
+  discarded, and the next event is flagged.
+
+The rules recover from one fault on a lane at a time. A lane that skips two or
+more events in a row is not recovered. Rule 3 then discards its later events
+one after another while the other lanes wait, and TAG_ERROR keeps being set.
+Software must treat a TAG_ERROR that returns after being cleared as lost
+alignment and apply a core reset.
+
+Credits
+-------
+
+Admission credits keep the queues from overflowing with the updates still in
+the lane pipelines.
+
+- The sequencer holds one counter per bank, reset to QUEUE_DEPTH.
+- A cell is admitted only if each bank holds a credit for it and for the
+  other cells admitted in the same cycle. Lane l may admit while each bank
+  holds at least l + 1 credits, so lane 0 goes first when credits are short.
+- An admitted cell takes one credit from each bank. At the crossbar register
+  (edge 3) the banks that its word does not name, after the drops, get theirs
+  back.
+- An entry that issues returns its credit. So does an incoming update that is
+  merged away, into a queued entry or into another incoming update.
+- A queue therefore never receives an insert that it cannot hold, and an
+  admitted cell does not stall before its queue.
+
+A cell holds a credit in each bank from admission to the crossbar register.
+With four lanes admitting each cycle, 8 to 12 of a bank's 16 credits are in
+flight, so full-rate admission slows once a queue holds more than a few
+entries. The sustained workload shows whether 16 entries keep the 80-cycle
+interval.
+
+Merge queues and banks
+----------------------
+
+- A queue holds QUEUE_DEPTH entries in arrival order and takes up to four
+  inserts and one issue per cycle.
+- An incoming update whose {slot, row} matches a queued entry that is not
+  issuing in this cycle is added into that entry. Incoming updates with equal
+  {slot, row} that match no entry are added together into one new entry. The
+  rest are inserted at the tail in lane order.
+- The head issues whenever the bank's read port is not taken by a drain beat
+  in that cycle.
+- A drain beat at edge k takes the bank's read port, so nothing issues at k.
+  At edge k+2 port A writes the drained word back as {tag = drained event
+  number, sum = 0}, in the write slot that the beat left empty.
+- After a core reset the sequencer writes all 256 words of each bank on port A,
+  one word of each bank per cycle for 256 cycles. A word of slot s is written
+  as {tag = (s - 8) mod 256, sum = 0}, so that no event number from 0 to 7
+  matches it.
+
+Drain and output
+----------------
+
+- Beat b (0 to 31) carries towers 8b to 8b+7, tower 8b+k in
+  ``ts_sum[16k+15:16k]``. The tower is read from bank (8b+k) mod NUM_BANKS at
+  row (8b+k) / NUM_BANKS. With 8 banks beat b reads row b of all eight banks.
+- A sum above 65,535 is sent as 65,535. A word whose tag is not the drained
+  event's number is sent as 0.
+- The 32 beats of an event are consecutive, because a drain beat has the read
+  port before any update. ``ts_first`` marks beat 0 and ``ts_last`` beat 31.
+  ``ts_tag`` and ``ts_error`` are constant over the event.
+- While ``ts_valid`` is low, all ``ts_*`` outputs are 0.
+- The slot is free again after the clear write of beat 31. The drain of the
+  next complete event can follow without a gap.
+
+Throughput
+----------
+
+Per bank and event the read port serves 256 / NUM_BANKS drain reads and the
+issues left after merging. With 8 banks and an interval of 80 cycles that
+leaves 80 - 32 = 48 issue slots per bank and event. An average event of 128
+cells touching two towers each brings 256 / 8 = 32 updates per bank, 16 below
+the limit. Merging helps only when repeats of a tower meet in a queue, so the
+bound has to come from the input. One event per 80 cycles is held over this
+shower profile, which the sustained workload uses:
+
+- At most 128 cells per event.
+- At most 40 cells on any one lane, since a lane admits one word per cycle.
+- At most 40 updates issued to any one bank per event after merging, 8 slots
+  under the 48.
+- Words presented back to back by the unpacker.
+- Neighbouring towers in different banks, as a sector map has them.
+
+Outside the profile the interval stretches. For example, 64 cells that touch
+the 32 towers of bank 0 in turn do not merge, and need 64 issues and 32 drain
+reads, 96 cycles of that read port. The testbench runs this case and reports
+its interval without holding it to 80.
+
+With 12 banks the fullest bank serves 22 drain reads and about 21 updates per
+event, which brings the interval towards 60 cycles.
+
+An event holds its slot from its start to the clear write of its last beat.
+With a 40-cell lane and no contention that is about 82 cycles, so two slots
+are busy at the 80-cycle interval. The other six take up bursts of short
+events, which arrive faster than the 32 cycles that a drain needs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 8.70 ns
+     - Everything but the bus side of the AXI slave
+   * - ``axi_aclk``
+     - 17.40 ns
+     - Bus side of the AXI slave, divided by two from ``clk`` in the chip's
+       clock unit
+   * - both, in shift
+     - 40.0 ns
+     - Scan shift at 25 MHz
+
+- The two clocks are related. Transfers between them are level handshakes
+  timed as synchronous paths, with no synchronizer, and the sign-off
+  configuration declares the clocks related.
+- The divider delays ``axi_aclk`` by 0.13 to 0.6 ns. The constraints give
+  ``axi_aclk`` a source latency window of 0.2 ns early to 0.7 ns late against
+  ``clk``, which covers it, and hold is fixed against that window. A path from
+  ``clk`` into an ``axi_aclk`` flop needs up to 0.75 ns of data delay for hold
+  (the 0.7 ns window and 50 ps of uncertainty). A path the other way loses up
+  to 0.7 ns of setup.
+- Both trees are built to the same insertion delay at the handshake registers.
+- Setup uncertainty is 260 ps and hold uncertainty 50 ps, with 5% OCV
+  derating. Setup is signed off at the slow corner (1.08 V, 125 C), hold at the
+  slow and fast corners.
+
+An access from the AXI side to a core register or LUT crosses on a four-phase
+handshake. The AXI side raises ``req`` with the address, data and write flag,
+which stay stable while ``req`` is high, and raises it only while the core
+side is idle. The core captures the access on the first edge at which it sees
+``req`` while ``core_busy`` is low, performs it, and raises ``ack`` with any
+read data. The AXI side drops ``req`` on seeing ``ack``, and the core drops
+``ack`` on seeing ``req`` low.
+
+Resets
+------
+
+``rst_n`` resets the core and ``axi_aresetn`` the bus side of the AXI slave.
+Both are active low and asynchronous at the pins, and each passes through a
+two-stage ``reset_sync`` on the clock of its domain. The stages have no reset,
+so assertion and release both take effect on clock edges, 2 to 3 edges
+after the pin changes, and a reset cannot move a handshake signal between the
+other domain's edges. In ``test_mode`` the pin drives the reset directly.
+
+Each domain sends an in-reset level to the other, from a flop. ``core_busy``
+is high while the core is in reset or clearing its banks, and ``axi_busy``
+while the AXI side is in reset.
+
+A core reset alone does the following.
+
+- It clears all core flops, which include the pin registers, lane pipelines,
+  crossbar, queues, bank pipelines, credits (to QUEUE_DEPTH), the event
+  number, LAST, ALIGNED, CTRL, the STATUS flags and EVENTS.
+- ``tcN_ready`` is low. Words in the pin registers and events in progress are
+  lost. An event being drained stops where it is, and ``ts_valid`` falls
+  without a ``ts_last``.
+- The LUTs keep their contents.
+- After the release the sequencer clears the banks (256 cycles) with
+  ``core_busy`` high. The lanes stay not ready until the clear is done and
+  CTRL.ENABLE is set, and each lane then drops its words through its first
+  last word.
+- The AXI side keeps running. While ``core_busy`` is high, an access to a
+  core register or LUT answers SLVERR and has no effect. An access already
+  waiting for the core when ``core_busy`` rises answers SLVERR and may or may
+  not have taken effect. The ID register answers normally.
+
+An AXI reset alone does the following.
+
+- It clears the bus side. ``axi_awready``, ``axi_wready``, ``axi_arready``,
+  ``axi_bvalid`` and ``axi_rvalid`` are low, a transaction in progress ends
+  without a response, ``req`` falls and the staged low half of the LUT is
+  cleared.
+- The core keeps running and keeps CTRL, STATUS and EVENTS. An access that the
+  core had captured completes (a LUT write reaches the SRAM whole), and the
+  core drops ``ack`` when it sees ``req`` low.
+- After the release a new access waits until the core side is idle.
+
+When both resets are applied, each acts as above, and the bank clear starts at
+the release of ``rst_n``.
+
+Minimum lengths:
+
+- ``rst_n`` must stay low for at least 4 ``clk`` cycles. The first
+  synchronizer stage can resolve late at either end of the pulse, so the
+  internal reset lasts at least 3 cycles. One cycle clears the core flops,
+  which are cleared asynchronously from the synchronized reset. The rest
+  spans a whole ``axi_aclk`` cycle, so that the AXI side samples the handshake
+  at one of its edges with the core side already cleared.
+- ``axi_aresetn`` must stay low for at least 4 ``axi_aclk`` cycles
+  (8 ``clk`` cycles). For the same reason the internal reset lasts at least
+  3 ``axi_aclk`` cycles, 6 ``clk`` cycles. That covers the longest core-side
+  access, a LUT read, which raises ``ack`` 3 cycles after its capture and
+  drops it one cycle after ``req`` falls. The core side is then idle before
+  the AXI side leaves reset, and the first access after the release starts on
+  a clean handshake.
+
+Both resets are tested at these lengths, alone and together, from a random
+state and in each cycle of a transfer between the clocks.
+
+Modes, scan and clock gating
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Timing
+   * - func
+     - 0
+     - 0
+     - ``clk`` 8.70 ns, ``axi_aclk`` 17.40 ns
+   * - shift
+     - 1
+     - 1
+     - Both clocks 40.0 ns, all ports 16 ns
+
+Each mode has a separate constraint set, and the pins are held by case analysis.
+
+- Full scan uses 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. The RTL
+  leaves ``scan_in`` unused and ties ``scan_out`` to 0, and scan flops are in
+  from the first placement.
+- The chains are stitched by location after the first global placement. A
+  chain keeps to one clock domain, so the ``axi_aclk`` flops have a separate
+  chain and the ``clk`` flops share the other seven evenly.
+- No chain ends on the first stage of a synchronizer. That stage samples
+  an asynchronous pin in capture, and a further flop gives a late-resolving
+  value a cycle to settle before it reaches ``scan_out``.
+- Clock gates are instantiated in the RTL through ``clock_gate``
+  (``sg13g2_slgcp_1``, test enable from ``scan_en``). There is one per lane,
+  one per bank covering its queue and bank, one for the drain and one for the
+  AXI slave, 14 with 8 banks. A gate's enable must be high in each cycle in
+  which a flop or SRAM behind it can change, and may be conservative.
+- The lane's LUT and the bank's SRAM take their clocks from their unit's
+  gate, and the tree is balanced to the SRAM clock pins as well.
+
+Timing budgets
+--------------
+
+A path inside ``clk`` has 8.70 - 0.26 = 8.44 ns, and we keep 0.05 ns for the
+derated part of the clock that launch and capture do not share, leaving
+8.39 ns. The SRAM figures below come from the slow-corner Liberty views. The
+logic and wire figures are estimates until the first placed timing, with
+repeated wires at about 0.5 ns/mm. All paths carry the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 12 12
+
+   * - Path
+     - Delays (ns)
+     - Total
+     - Slack
+   * - LUT read to word register
+     - SRAM clock to output 6.45, wire 0.10, setup 0.20
+     - 7.08
+     - 1.31
+   * - Bank read to read-data register
+     - SRAM clock to output 5.30, wire 0.10, setup 0.20
+     - 5.87
+     - 2.52
+   * - Bypass loop
+     - Clock to output 0.45, address compare 0.70, select 0.60, tag compare
+       and zero 0.70, 24-bit add 2.00, fanout to 32 SRAM data pins and forward
+       register 0.50, setup 0.20
+     - 5.40
+     - 2.99
+   * - Admission to LUT enable
+     - Clock to output 0.45, credit and start logic 2.00, wire from the middle
+       of the strip to lane 0 0.90, enable and address select 0.30, SRAM
+       enable setup 0.37
+     - 4.20
+     - 4.19
+   * - Farthest bank to output register
+     - Clock to output 0.45, 4 mm of wire 2.00, tag compare and saturation
+       1.00, setup 0.20
+     - 3.82
+     - 4.57
+   * - Lane to farthest bank
+     - Clock to output 0.45, 4 mm of wire 2.00, split select 0.60, setup 0.20
+     - 3.40
+     - 4.99
+
+The LUT read is the tightest path, and nothing but a register may follow the
+SRAM outputs. The bypass loop runs from the registered read data and the
+forward registers back to the SRAM write pins and forward register 1. The
+address compares use registered addresses, so only the select, the tag
+compare and the add follow the read data. The SRAM's data setup is about
+-0.9 ns at the slow corner, so the forward register's setup binds.
+
+Port paths are short by design, because the lane and tower-sum ports connect
+straight to registers. The tightest is a tower-sum output in rev B, with
+8.70 - 4.35 - 0.26 = 4.09 ns against about 1.3 ns from the east-zone register
+to an east-edge pin.
+
+The SRAM inputs need 0.85 to 1.03 ns of hold at the slow corner, against
+about 0.45 ns from a flop's clock to its output. The driven inputs are 76 nets
+per LUT (address, data and three enables) and 50 per bank, 704 nets with
+8 banks and 904 with 12. One ``sg13g2_dlygate4sd3_1`` of about 0.6 ns covers
+most of them, which gives 700 to 1,200 delay cells and about 0.012 to
+0.020 mm2, inside the cell estimate.
+
+Floorplan
+---------
+
+The outline is set from the synthesized area at RTL freeze. For the first
+version we take 0.7 mm2 of cells and the SRAM area of 8 banks:
+
+- The four LUTs take 4 x 784.48 x 191.34 um2 = 0.600 mm2.
+- The eight banks take 8 x 702.83 x 136.97 um2 = 0.770 mm2.
+- The SRAMs total 1.371 mm2, and 2.071 mm2 with the cells.
+- At 48% utilization the core is 2.071 / 0.48 = 4.31 mm2.
+- At 4.5:1 that is about 4,400 x 980 um.
+
+The rows run east-west. From south to north the bands are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 65
+
+   * - Band
+     - Height
+     - Contents
+   * - LUT row
+     - 191.34 um
+     - L0 to L3, mirrored so that their pins face north. Lane N's pins and
+       pin register sit in a gap of 100 um west of LN
+   * - lane band
+     - 234 um
+     - LUT word registers along each LUT's pin edge, multipliers, crossbar,
+       sequencer in the middle, queues and bank logic of B0 to B3
+   * - bank row S
+     - 136.97 um
+     - B0 to B3, pins facing south into the lane band
+   * - channel
+     - 147 um
+     - Queues and bank logic of B4 to B7, fed through the gaps of row S
+   * - bank row N
+     - 136.97 um
+     - B4 to B7 at the north edge, pins facing south into the channel
+
+- Each SRAM has its signal pins on one long edge (Metal2), the south edge in
+  the library's orientation. The LUTs are mirrored about the x axis and the
+  banks are not.
+- Halos are 40 um on the pin edges and 10 um on the other edges that face
+  cells. The macros at the core's north and south edges need none there.
+- The height left for the two cell bands is
+  980 - 191.34 - 2 x 136.97 - 3 x 40 - 10 = 384.7 um, 101 rows of 3.78 um.
+  It is split by cell area. The lane band, with the lanes, crossbar,
+  sequencer and four banks' logic, holds about 0.40 mm2 and gets 62 rows. The
+  channel, with the other four banks' logic, holds about 0.25 mm2 and gets
+  39 rows. Both are then about 43% dense. The CI floorplan check holds each
+  band to at most 60% before the clock tree, so that the 48% average is not
+  met only by empty end zones.
+- A west zone of 200 um holds the AXI slave, the reset synchronizers, the
+  clock entry and the scan pins. An east zone of 250 um holds the ``drain``
+  output register and the ``ts_*`` pins, on the north edge in rev A and on the
+  east edge beside it in rev B. The long paths from the far banks end inside
+  the block in both revisions, and the ECO only moves pins and port buffers.
+- The strip between the zones is 4,400 - 200 - 250 = 3,950 um long. The LUT
+  row takes 4 x (100 + 10 + 784.48 + 10) = 3,618 um from the west zone, which
+  leaves 332 um of cell rows between L3 and the east zone.
+- The banks of each row sit at a pitch of 3,950 / 4 = 987.5 um, centred in
+  their pitch, with B(k+4) above Bk. The mouths between the banks of row S are
+  284.7 um wide and carry the crossbar to the channel, and they are kept free
+  of logic.
+- The clock enters at the west, runs on a trunk to the middle of the strip,
+  and then along it.
+
+Above 8 banks the banks go in three rows of four, since 10 to 12 banks in two
+rows need 5 or 6 x 702.83 um per row, and six alone take 4,217 um, more than
+the 3,950 um strip of the first outline. The third row costs
+136.97 + 40 + 10 = 187 um of height, and the outline grows with the chosen
+count. At 4.5:1 and 48%, and with about 0.06 mm2 of cells for each bank
+added, three rows leave about 270 um of bands with 10 banks (about 67% dense)
+and about 337 um with 12 (about 58%). The bank count and the row arrangement
+are therefore checked together at the first placement with that count.
+
+Power
+-----
+
+- Metal1 rails run along the rows. Metal5 straps run east-west over the rows
+  and over all SRAMs, where they join the SRAM's Metal4 power pins. The
+  SRAMs' array supply is tied to VDD.
+- TopMetal1 straps run north-south and carry the block's supply pins.
+  TopMetal2 belongs to the top level.
+- Static IR drop must stay within 3% of the supply on each rail. It is judged
+  with feed points where the top's TopMetal2 straps are assumed to land, at
+  the pitch given in the splitter integration notes (section Power). The
+  limit is the block's share, because the drops of the levels add.
+- The current check reads the drop analysis' segment currents against the DC
+  limits of the technology LEF.
+
+Rev B
+-----
+
+The chip's revised floorplan puts the sorter at the east end of the strip.
+Rev B moves the whole tower-sum bus to the east edge, in the sorter's pin
+order, and raises the input delay of ``tcN_data`` and ``tcN_valid`` and the
+output delay of ``ts_*`` to 4.35 ns. The AXI budget is unchanged.
+
+- The clock tree (no clock cell added, moved or resized), macros, outline,
+  south and west pins, function and latency are frozen, and no flop is added.
+- At most 4% of the standard cells are added or moved, about 1,240 of 31,000.
+- The ECO is a script on the routed rev A database. It has a separate sign-off
+  configuration, ``splitter_revb``, whose limits equal rev A's but for those
+  budgets, with a table of the frozen items and separate targets.
+- The rev B netlist is proved equal to the rev A RTL by equivalence checking.
+
+Because the output register already sits in the east zone, the long paths from
+the far banks do not change, and the ECO moves pins and port buffers only.
+
+Models
+------
+
+The event protocol and the bank pipeline are model-checked in Murphi (the
+models are in ``model/`` and run outside CI).
+
+- The message model covers the lanes with their pin-register heads, the
+  sequencer with the tag rules, ALIGNED, credits and refunds, the queues with
+  insert, merge and issue, the bank writes with the stale-tag rule, the
+  pending-slot masks, in-order drain and the slot release after the clear. It
+  runs at four lanes, two banks of two rows, two slots, a queue and credit
+  depth of two, event numbers modulo 4, tags modulo 8, at most two words per
+  lane and event, and one fault per run (a corrupted tag or a skipped event).
+  It checks credits against the queue depth, inserts into a full queue,
+  slot use, drain order, drained sums against the updates of each event,
+  unflagged events that mix two crossings, tags that repeat or go back, and
+  deadlock.
+- The bank model follows one bank cycle by cycle, with the queue, issue, the
+  read with no read-during-write, the add with both forward registers and the
+  stale-tag select, and the drain read and its clear two edges later. It runs
+  at two rows, two slots and a queue of two, and checks sums, order, tag
+  aliasing and deadlock.
+
+Both models leave out the data widths, the lookup and its AXI access, the
+multipliers, saturation and the handshake between the clocks. The testbench
+covers those.
