@@ -1,0 +1,18 @@
+THREADS ?= 4
+
+# SYNTHESIS
+# $(SYNTH_RUN) TOP FOLDER SDC RTL...
+SYNTH_RUN = THREADS=$(THREADS) gatesyn tools/synth.tcl
+SYNTH_TOOL_FILES = tools/synth.tcl
+
+# PLACE AND ROUTE
+# $(PNR_RUN) LOG SCRIPT
+PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS) -log
+
+# Pictures come from OpenROAD, which reads DEF but not the router's databases.
+OPENROAD_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) -log
+
+# EQUIVALENCE
+# $(EQCHECK_RUN) FOLDER NETLIST STAGES RTL...
+EQCHECK_RUN = THREADS=$(THREADS) tools/eqcheck.sh
+EQCHECK_TOOL_FILES = tools/eqcheck.sh tools/eqcheck.yaml
