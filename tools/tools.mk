@@ -6,11 +6,11 @@ SYNTH_RUN = THREADS=$(THREADS) gatesyn tools/synth.tcl
 SYNTH_TOOL_FILES = tools/synth.tcl
 
 # PLACE AND ROUTE
-# $(PNR_RUN) LOG SCRIPT
-PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS) -log
+# $(PNR_RUN) SCRIPT > LOG
+PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # Pictures come from OpenROAD, which reads DEF but not the router's databases.
-OPENROAD_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) -log
+OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 
 # EQUIVALENCE
 # $(EQCHECK_RUN) FOLDER NETLIST STAGES RTL...
