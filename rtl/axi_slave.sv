@@ -63,7 +63,8 @@ module axi_slave #(
   logic   axi_gclk;
   logic   gate_enable;
 
-  assign gate_enable = state != IDLE || axi_arvalid || axi_awvalid;
+  // Open in reset as well, so that a random start with no reset edge is still cleared
+  assign gate_enable = state != IDLE || axi_arvalid || axi_awvalid || !axi_rst_n;
 
   clock_gate u_gate (
     .clk         (axi_aclk),
