@@ -1,0 +1,39 @@
+include = "signoff/splitter.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axi_aclk"]]
+
+[files]
+synth = "build/synth/splitter.v"
+def = "build/flow/splitter_placed.def"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous at the pins; each reaches only its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "test_mode takes the synchronizers out, and the tester holds both resets high while it shifts"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
