@@ -104,8 +104,10 @@ module lane_front #(
   logic lookup_valid;
   logic word_valid;
 
-  // The gate also opens in reset, so that the flops behind it are cleared on a clock edge too.
-  // A simulation from a random start can hold the reset low with no falling edge to act on.
+  // The pin register stays on the free clock, so that the lane inputs reach registers alone
+  // and no gate enable. The gate also opens in reset, so that the flops behind it are cleared
+  // on a clock edge too, since a simulation from a random start can hold the reset low with no
+  // falling edge to act on.
   assign gate_enable = head_full | lut_req | read_pending | word_valid | cell_valid | ~rst_n;
 
   clock_gate u_gate (
