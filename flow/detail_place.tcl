@@ -1,0 +1,31 @@
+source flow/setup.tcl
+source flow/checks.tcl
+
+open_stage 5_scan_stitch
+
+set_routing_estimate
+
+# REPAIR
+# The stitch moved every SCD pin and added a load to every flop output, so slew, load and fanout
+# are repaired again before the cells are made legal.
+estimate_parasitics -placement
+repair_design
+connect_supplies
+
+# LEGALIZE
+detailed_placement
+improve_placement
+check_placement -verbose
+
+report_stage_timing "after detailed placement"
+report_design_area
+
+# CONGESTION
+global_route -allow_congestion -verbose -congestion_report_file $build/6_congestion.rpt
+
+connect_supplies
+check_macros
+check_supplies
+save_stage 6_detail_place
+write_def $build/splitter_placed.def
+write_verilog $build/splitter_placed.v

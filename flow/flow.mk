@@ -1,0 +1,57 @@
+FLOW_DIR ?= build/flow
+FLOW_NETLIST ?= build/synth/splitter.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_THREADS ?= $(or $(THREADS),4)
+FLOW_CHECK_LIMITS ?=
+
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_THREADS
+
+FLOW_COMMON = flow/setup.tcl flow/checks.tcl
+
+# STAGES
+# Scan flops go in before the grid is built, because the swap crashes once it exists.
+define flow_stage
+	@mkdir -p $(FLOW_DIR)
+	@echo "stage $(1)"
+	@$(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || { tail -n 40 $(FLOW_DIR)/$(2).log; exit 1; }
+endef
+
+$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC)
+	$(call flow_stage,floorplan,1_floorplan)
+
+$(FLOW_DIR)/2_scan_swap.odb: flow/scan_swap.tcl $(FLOW_DIR)/1_floorplan.odb
+	$(call flow_stage,scan_swap,2_scan_swap)
+
+$(FLOW_DIR)/3_pdn.odb: flow/pdn.tcl $(FLOW_DIR)/2_scan_swap.odb
+	$(call flow_stage,pdn,3_pdn)
+
+$(FLOW_DIR)/4_global_place.odb: flow/global_place.tcl $(FLOW_DIR)/3_pdn.odb
+	$(call flow_stage,global_place,4_global_place)
+
+$(FLOW_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/4_global_place.odb
+	$(call flow_stage,scan_stitch,5_scan_stitch)
+
+$(FLOW_DIR)/6_detail_place.odb: flow/detail_place.tcl $(FLOW_DIR)/5_scan_stitch.odb
+	$(call flow_stage,detail_place,6_detail_place)
+
+$(FLOW_DIR)/splitter_placed.def $(FLOW_DIR)/splitter_placed.v: $(FLOW_DIR)/6_detail_place.odb
+
+# CHECKS AND PICTURE
+$(FLOW_DIR)/check_floorplan.log: scripts/check_floorplan.tcl $(FLOW_DIR)/6_detail_place.odb
+	@FLOW_ODB=$(FLOW_DIR)/6_detail_place.odb FLOW_CHECK_LIMITS=$(FLOW_CHECK_LIMITS) \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $@.part 2>&1 || { cat $@.part; exit 1; }
+	@mv $@.part $@
+	@grep -E '^(PASS|FAIL|check)' $@
+
+doc/placed.png: flow/picture.tcl $(FLOW_DIR)/splitter_placed.def
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+
+.PHONY: floorplan scan_swap pdn global_place scan_stitch detail_place check_floorplan picture
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan_swap: $(FLOW_DIR)/2_scan_swap.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+global_place: $(FLOW_DIR)/4_global_place.odb
+scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
+detail_place: $(FLOW_DIR)/6_detail_place.odb
+check_floorplan: $(FLOW_DIR)/check_floorplan.log
+picture: doc/placed.png

@@ -1,0 +1,200 @@
+source flow/setup.tcl
+source flow/checks.tcl
+
+open_stage 4_global_place
+
+set block [ord::get_db_block]
+set chain_count [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_in\[}]]
+
+proc is_scan_flop {inst} {
+  return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL" && [[$inst getMaster] findMTerm SCD] ne ""}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# CLOCK DOMAINS
+# A flop's domain is the clock port found by walking back from its clock pin through the clock
+# gates and any buffer or inverter.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set source [$driver getInst]
+    set inputs {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne ""} {
+        lappend inputs $iterm
+      }
+    }
+    set clock_input [$source findITerm CLK]
+    if {$clock_input ne "NULL" && $clock_input ne ""} {
+      set net [$clock_input getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      break
+    }
+  }
+  error "no clock port found for [$inst getName]"
+}
+
+# A synchronizer's first stage samples a port directly and feeds only the next stage, and a
+# chain must not end on it.
+proc is_first_stage {inst} {
+  set input [[$inst findITerm D] getNet]
+  if {[llength [$input getBTerms]] == 0} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"}]
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    set port [clock_port $inst]
+    lassign [$inst getLocation] x y
+    dict lappend domains $port [list $inst $x $y]
+  }
+}
+
+# CHAINS PER DOMAIN
+# Chains are shared out by flop count, at least one a domain, by largest remainder.
+set total 0
+dict for {port flops} $domains {
+  incr total [llength $flops]
+}
+set shares {}
+set given 0
+dict for {port flops} $domains {
+  set exact [expr {$chain_count * [llength $flops] / double($total)}]
+  set chains [expr {max(1, int($exact))}]
+  dict set shares $port $chains
+  lappend remainders [list $port [expr {$exact - $chains}]]
+  incr given $chains
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+  if {$given >= $chain_count} {
+    break
+  }
+  dict incr shares [lindex $entry 0]
+  incr given
+}
+if {$given != $chain_count} {
+  error "cannot share $chain_count chains over [dict size $domains] clock domains"
+}
+
+# ORDER
+# Each domain's flops are cut into horizontal bands of equal count, one a chain. A chain runs
+# east through the lower half of its band and back west through the upper half, so that it
+# starts and ends at the west edge with the scan pins. Within a half the flops follow a snake
+# over columns as wide as the half is high.
+proc snake {flops westward} {
+  if {[llength $flops] == 0} {
+    return {}
+  }
+  set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
+  set height [expr {max(20000, [lindex $ys end] - [lindex $ys 0])}]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set column [expr {$x / $height}]
+    set along [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $inst $column $along]
+  }
+  set order [lsort -integer -index 2 $keyed]
+  set order [lsort -integer -index 1 {*}[expr {$westward ? "-decreasing" : ""}] $order]
+  return [lmap entry $order {lindex $entry 0}]
+}
+
+set chains {}
+foreach port [lsort [dict keys $domains]] {
+  set flops [lsort -integer -index 2 [dict get $domains $port]]
+  set count [dict get $shares $port]
+  for {set band 0} {$band < $count} {incr band} {
+    set first [expr {$band * [llength $flops] / $count}]
+    set last [expr {($band + 1) * [llength $flops] / $count - 1}]
+    set members [lrange $flops $first $last]
+    set middle [expr {[llength $members] / 2}]
+    set chain [concat [snake [lrange $members 0 [expr {$middle - 1}]] 0] [snake [lrange $members $middle end] 1]]
+    if {[is_first_stage [lindex $chain end]]} {
+      set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+    }
+    lappend chains [list $port $chain]
+  }
+}
+
+# STITCH
+set scan_length 0
+foreach entry $chains {
+  lassign $entry port chain
+  set index [lsearch -exact $chains $entry]
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach inst $chain {
+    set scan_input [$inst findITerm SCD]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+
+  set port_out [$block findBTerm "scan_out\[$index\]"]
+  set old [$port_out getNet]
+  $port_out disconnect
+  $port_out connect $previous
+  set driver [driver_of $old]
+  if {$driver ne "" && [llength [$old getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+  }
+  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+    odb::dbNet_destroy $old
+  }
+
+  set length 0
+  set last_x 0
+  set last_y 0
+  foreach inst $chain {
+    lassign [$inst getLocation] x y
+    if {$inst ne [lindex $chain 0]} {
+      set length [expr {$length + abs($x - $last_x) + abs($y - $last_y)}]
+    }
+    set last_x $x
+    set last_y $y
+  }
+  set scan_length [expr {$scan_length + $length}]
+  puts [format "scan chain %d: %s, %d flops, %.0f um between flops" \
+    $index $port [llength $chain] [expr {$length / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Every flop must now take its scan data from a chain, never from its own output.
+set loops {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst] && [[$inst findITerm SCD] getNet] eq [[$inst findITerm Q] getNet]} {
+    lappend loops [$inst getName]
+  }
+}
+if {[llength $loops] > 0} {
+  stop_stage "flops outside every chain" $loops
+}
+
+connect_supplies
+check_supplies -floorplanning
+check_constraints
+save_stage 5_scan_stitch

@@ -1,0 +1,107 @@
+# KIT
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner slow_1p08V_125C
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set build $::env(FLOW_DIR)
+
+set_thread_count $::env(FLOW_THREADS)
+
+# LIBRARIES
+proc read_physical_views {} {
+  global kit sram_masters
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+  }
+}
+
+proc read_timing_views {} {
+  global kit sram_masters corner
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+  foreach master $sram_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_$corner.lib
+  }
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+}
+
+# CONSTRAINTS
+# An SDC line whose object query comes back empty only warns in the timer, so every query made
+# while the file is read is counted here and an empty one stops the stage.
+proc read_constraints {file} {
+  set ::empty_queries {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::sdc_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::sdc_QUERY {*}$args]
+      if {$found eq {} && [lsearch -exact $args -quiet] < 0} {
+        lappend ::empty_queries "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::sdc_$query ::$query
+  }
+  if {$failed} {
+    error $message
+  }
+  if {[llength $::empty_queries] > 0} {
+    puts "FAIL: [llength $::empty_queries] constraint queries match nothing in $file"
+    foreach query $::empty_queries {
+      puts "  $query"
+    }
+    exit 1
+  }
+}
+
+# PARASITICS
+proc set_wire_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# ROUTING ESTIMATE
+# Metal2 is crowded by the cell pins and the SRAM pin columns, so it is derated most.
+proc set_routing_estimate {} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
+
+# SUPPLIES
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+# STAGES
+proc open_stage {name} {
+  global build
+  read_db $build/$name.odb
+  read_timing_views
+  read_constraints $::env(FLOW_SDC)
+  set_wire_parasitics
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+proc report_stage_timing {title} {
+  estimate_parasitics -placement
+  puts "TIMING $title"
+  report_worst_slack -max
+  report_tns
+  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout}
+}
+
