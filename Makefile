@@ -61,13 +61,14 @@ eqcheck: $(EQCHECK).passed
 # SIGN-OFF
 SIGNOFF := build/signoff
 SIGNOFF_CONFIG := $(CONFIG) signoff/$(TOP).limits.toml design.json $(wildcard signoff/pending tb/pending)
-BENCH_CHECKS := lock,design,bench
+SIGNOFF_RUN := signoff run -j $(THREADS)
+BENCH_CHECKS := lock,design,bench,mutants
 PLACED_DEF := $(FLOW_DIR)/$(TOP)_placed.def
 
 $(STAMPS)/bench.md5: $(SIGNOFF_CONFIG) $(RTL) $(BENCH_FILES)
 
 $(SIGNOFF)/bench.passed: $(STAMPS)/bench.md5
-	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF)/bench
+	$(SIGNOFF_RUN) $(CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF)/bench
 	@touch $@
 
 bench: $(SIGNOFF)/bench.passed
@@ -75,7 +76,7 @@ bench: $(SIGNOFF)/bench.passed
 $(STAMPS)/early.md5: $(SIGNOFF_CONFIG) $(PLACED_DEF) constraints/func.sdc constraints/shift.sdc
 
 $(SIGNOFF)/early.passed: $(STAMPS)/early.md5
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF)/early
+	$(SIGNOFF_RUN) $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF)/early
 	@touch $@
 
 early: $(SIGNOFF)/early.passed

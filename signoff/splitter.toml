@@ -6,6 +6,13 @@ related_clocks = [["clk", "axi_aclk"]]
 synth = "build/synth/splitter.v"
 def = "build/flow/splitter_placed.def"
 
+# The kit's own technology LEF, which synthesis and layout read, in place of the flow platform's copy.
+[platform]
+lef = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
