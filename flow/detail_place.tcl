@@ -15,6 +15,13 @@ connect_supplies
 # LEGALIZE
 detailed_placement
 improve_placement
+
+# Gates come from synthesis at their smallest sizes. The paths that placement leaves late are
+# sized and buffered on the legal places against the ideal clock, and made legal once more.
+estimate_parasitics -placement
+repair_timing -setup
+connect_supplies
+detailed_placement
 check_placement -verbose
 
 report_stage_timing "after detailed placement"

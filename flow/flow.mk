@@ -37,11 +37,12 @@ $(FLOW_DIR)/6_detail_place.odb: flow/detail_place.tcl $(FLOW_DIR)/5_scan_stitch.
 $(FLOW_DIR)/splitter_placed.def $(FLOW_DIR)/splitter_placed.v: $(FLOW_DIR)/6_detail_place.odb
 
 # CHECKS AND PICTURE
-$(FLOW_DIR)/check_floorplan.log: scripts/check_floorplan.tcl $(FLOW_DIR)/6_detail_place.odb
+$(FLOW_DIR)/check_floorplan.passed: scripts/check_floorplan.tcl $(FLOW_DIR)/6_detail_place.odb $(FLOW_CHECK_LIMITS)
+	@rm -f $@
 	@FLOW_ODB=$(FLOW_DIR)/6_detail_place.odb FLOW_CHECK_LIMITS=$(FLOW_CHECK_LIMITS) \
-	  $(PNR_RUN) scripts/check_floorplan.tcl > $@.part 2>&1 || { cat $@.part; exit 1; }
-	@mv $@.part $@
-	@grep -E '^(PASS|FAIL|check)' $@
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_DIR)/check_floorplan.log; \
+	  [ $$status -eq 0 ] && touch $@
 
 doc/placed.png: flow/picture.tcl $(FLOW_DIR)/splitter_placed.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
@@ -53,5 +54,5 @@ pdn: $(FLOW_DIR)/3_pdn.odb
 global_place: $(FLOW_DIR)/4_global_place.odb
 scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
 detail_place: $(FLOW_DIR)/6_detail_place.odb
-check_floorplan: $(FLOW_DIR)/check_floorplan.log
+check_floorplan: $(FLOW_DIR)/check_floorplan.passed
 picture: doc/placed.png

@@ -102,6 +102,7 @@ proc report_stage_timing {title} {
   puts "TIMING $title"
   report_worst_slack -max
   report_tns
+  report_worst_slack -min
   report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout}
 }
 
