@@ -65,7 +65,7 @@ if {$core_width < $west_zone + $east_zone + $lane_count * ($lut_width + 100.0)} 
   error "the LUT row does not fit the strip"
 }
 
-# The cell area is the plan's estimate until RTL freeze, when the synthesized area takes its place.
+# The cell area is the first estimate until RTL freeze, when the synthesized area takes its place.
 set cell_area 700000.0
 set utilization 0.48
 set macro_area 0.0

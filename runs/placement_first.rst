@@ -11,21 +11,28 @@ placement.
 Floorplan
 ---------
 
-The core is 4,400.16 x 979.02 um, set from the plan's estimate of 0.70 mm2 of cells at 48%.
-The rows left between the macro halos (383.7 um) are shared by register count: 239.0 um for the
-lane band (6,304 registers) and 144.8 um for the channel (3,864 registers). The LUTs sit on the
-south edge mirrored (pins north), both bank rows face south, and every halo is 40 um on the pin
-edge and 10 um elsewhere.
+The core is 4,400.16 x 979.02 um, set from the first estimate of 0.70 mm2 of cells at 48%
+(specification, section Floorplan). The rows left between the macro halos (383.7 um) are shared
+by register count: 239.0 um for the lane band (6,304 registers) and 144.8 um for the channel
+(3,864 registers). The LUTs sit on the south edge mirrored (pins north), both bank rows face
+south, and every halo is 40 um on the pin edge and 10 um elsewhere. The four lane gaps share
+the strip between the end zones evenly, 203 um each.
+
+The grid has Metal5 straps over the SRAMs only. Straps of Metal5 in the cell rows run along the
+Metal1 rails and cut the rails' via stacks up to TopMetal1, and the grid generator then left
+rail sections in the lane gaps and the east zone without a connection.
 
 Cause and fix
 -------------
 
 The netlist is 1.8 times the planned cell area, and after scan (+153,000 um2) and repair it
-places 1.512 mm2 of cells. In the plan's outline that is 66.9% utilization, and every band runs
+places 1.512 mm2 of cells. In the first outline that is 66.9% utilization, and every band runs
 at 60 to 66%, above the 60% that the floorplan check holds each band to. Nothing in the layout
 mends this: the outline is set from the synthesized area at RTL freeze (about 4,400 x 1,240 um
 at 48% for this netlist), or the RTL comes down toward its estimate. The check fails on it
-until then.
+until then. A trial with the outline taken from the synthesized area (4,400.16 x 1,239.84 um)
+passed every floorplan target: 52.8% utilization, the lane band at 50.5%, the channel at 53.0%,
++0.69 ns after detailed placement and 42 tracks over the derated capacity.
 
 In the first draws the registers at the ports went wherever wire length took them: the drain
 output register spread over 3.7 mm of the strip, the AXI slave over 2.4 mm, and slack swung by
