@@ -32,7 +32,9 @@ mends this: the outline is set from the synthesized area at RTL freeze (about 4,
 at 48% for this netlist), or the RTL comes down toward its estimate. The check fails on it
 until then. A trial with the outline taken from the synthesized area (4,400.16 x 1,239.84 um)
 passed every floorplan target: 52.8% utilization, the lane band at 50.5%, the channel at 53.0%,
-+0.69 ns after detailed placement and 42 tracks over the derated capacity.
++0.69 ns after detailed placement and 42 tracks over the derated capacity. On that placement
+the check ends with ``all targets met``, and given ``tests/cases/floorplan_nine_chains.tcl`` it
+fails on one item alone (``FAIL 8 scan chains of 9``) and exits with 1.
 
 In the first draws the registers at the ports went wherever wire length took them: the drain
 output register spread over 3.7 mm of the strip, the AXI slave over 2.4 mm, and slack swung by
