@@ -20,12 +20,13 @@ module drain #(
 );
 
   // CLOCK GATE
-  // Enabled for a beat and for the cycle after the last one, which returns the outputs to zero.
+  // Enabled for a beat and for the cycle after the last one, which returns the outputs to zero, and
+  // in reset, so that a start without a reset edge still clears the outputs.
   logic gated_clk;
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (beat_valid || ts_valid),
+    .enable      (beat_valid || ts_valid || !rst_n),
     .test_enable (scan_en),
     .gclk        (gated_clk)
   );

@@ -198,6 +198,14 @@ module sequencer #(
       if (discard_start)
         error_pending <= 1'b1;
 
+      // A lane cut for sitting out twice realigns by tag order, so that a lane two events ahead
+      // sits out until the others reach it instead of losing an event at every start.
+      if (discard_start) begin
+        sat_out <= sat_out & ~cut;
+        if ((repeat_out & cut) != 4'd0)
+          aligned <= 1'b0;
+      end
+
       if (start) begin
         sat_out <= sits_out;
         last_valid <= 1'b1;

@@ -292,7 +292,7 @@ module splitter #(
     logic [7:0]  issue_event;
     logic [23:0] issue_value;
 
-    assign bank_enable = xb_valid[4 * b +: 4] != 4'd0 || queue_active || bank_active || drain_read[b] || clear_valid;
+    assign bank_enable = xb_valid[4 * b +: 4] != 4'd0 || queue_active || bank_active || drain_read[b] || clear_valid || !core_rst_n;
 
     clock_gate u_gate (
       .clk         (clk),
