@@ -56,34 +56,34 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-# The strip's length holds the LUT row, each LUT with a lane gap of at least 100 um, between
-# the end zones, and gives 4.5:1 at 8 banks. Its height follows from the area.
-set west_zone 200.0                 ;# AXI slave, reset synchronizers, clock entry, scan pins
-set east_zone 250.0                 ;# drain output register, ts_* pins
-set core_width [expr {ceil(4400.0 / $site_width) * $site_width}]
-if {$core_width < $west_zone + $east_zone + $lane_count * ($lut_width + 100.0)} {
-  error "the LUT row does not fit the strip"
-}
-
-# The cell area is the first estimate until RTL freeze, when the synthesized area takes its place.
-set cell_area 700000.0
-set utilization 0.48
 set macro_area 0.0
 foreach inst [concat $luts $banks] {
   set master [$inst getMaster]
   set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_height [expr {($macro_area + $cell_area) / $utilization / $core_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
 
-set netlist_area 0.0
+# The cell area is read from the netlist until RTL freeze, when it becomes a fixed number and
+# the outline with it.
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
-    set netlist_area [expr {$netlist_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
-puts [format "floorplan: %.0f um2 of cells in the netlist against %.0f um2 planned" $netlist_area $cell_area]
+puts [format "floorplan: %.0f um2 of cells in the netlist" $cell_area]
+
+set utilization 0.48
+set aspect 4.5
+set core_area [expr {($macro_area + $cell_area) / $utilization}]
+set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+
+set west_zone 200.0                 ;# AXI slave, reset synchronizers, clock entry, scan pins
+set east_zone 250.0                 ;# drain output register, ts_* pins
+if {$core_width < $west_zone + $east_zone + $lane_count * ($lut_width + 100.0)} {
+  error "the LUT row does not fit the strip"
+}
 
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
@@ -126,6 +126,9 @@ foreach inst [$block getInsts] {
 }
 set fixed_height [expr {$lut_height + $pin_halo + $bank_rows * ($pin_halo + $bank_height) + ($bank_rows - 1) * $side_halo}]
 set band_space [expr {$core_height - $fixed_height}]
+if {$band_space <= 0} {
+  error "the macro rows do not fit the core height"
+}
 set weight_total 0
 foreach row [array names weight] {
   set weight_total [expr {$weight_total + $weight($row)}]
