@@ -46,6 +46,7 @@ $(FLOW_DIR)/check_floorplan.passed: scripts/check_floorplan.tcl $(FLOW_DIR)/6_de
 
 doc/placed.png: flow/picture.tcl $(FLOW_DIR)/splitter_placed.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+	convert $(FLOW_DIR)/placed.png -colors 32 PNG8:$@
 
 .PHONY: floorplan scan_swap pdn global_place scan_stitch detail_place check_floorplan picture
 floorplan: $(FLOW_DIR)/1_floorplan.odb
