@@ -3,3 +3,7 @@ placement_first_a,eac6798,global_place,-0.42,-0.58,-0.61,,,1513371
 placement_first_a,eac6798,detail_place,-1.57,-9.63,-0.66,2190,,1514147
 placement_first_b,fe1529a,global_place,-0.42,-0.58,-0.61,,,1513371
 placement_first_b,fe1529a,detail_place,0.49,0.00,-0.66,2449,,1512211
+placement_outline_plan,527ec11,global_place,-2.42,-26.45,-0.68,,,1516187
+placement_outline_plan,527ec11,detail_place,0.69,0.00,-0.67,4155,,1518645
+placement_outline,1af3a43,global_place,-0.09,-0.09,-0.63,,,1514594
+placement_outline,1af3a43,detail_place,0.68,0.00,-0.61,69,,1517448
