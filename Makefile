@@ -8,7 +8,7 @@ design = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.
 RTL := $(call design,["files"])
 BENCH_FILES := $(call design,["bench"]["files"])
 
-all: bench model synth place eqcheck early check
+all: bench model synth place eqcheck early check picture
 
 include tools/tools.mk
 
