@@ -28,8 +28,18 @@
     "files": ["tb/splitter_model.sv", "tb/splitter_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload",
+      "+test=isolated",
+      "+test=showers",
+      "+test=drain_burst",
+      "+test=core_reset",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=tags",
+      "+test=lut_rewrite",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/splitter_model.sv",
