@@ -8,19 +8,21 @@ second review of the revised plan found the cases in rows DR16 to DR18. The
 fixes below are part of the splitter specification.
 
 A serious fault gives wrong results, a stall or a missed target in ordinary
-use. A minor one needs an unusual input or only costs margin. The coverage
-column names the testbench run (``+test=``) or the layout run that shows each
-case, and the status column is updated as those runs land.
+use. A minor one needs an unusual input or only costs margin. The last two
+columns name the testbench run (``test=``), the layout run or the Murphi model
+that covers each case, and its result. The testbench runs passed in the
+sign-off bench run of commit 83c4e23. The findings of the models are listed in
+the Models section of the splitter specification.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 28 18 10
+   :widths: 6 28 8 26 18 14
 
    * - Row
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
      - Status
    * - DR1
      - Lane 0 sends one-word events while slot 0 drains event 0. Ready was
@@ -30,17 +32,18 @@ case, and the status column is updated as those runs land.
      - serious
      - Two-entry pin register with a registered ready, and an event start
        that waits for its slot's clear writes
-     - ``test=drain_overlap``
-     - planned
+     - ``test=drain_burst``
+     - passed in ``test=drain_burst``
    * - DR2
      - Queue level reached ready through two registers, so one bank could get
        32 inserts during a 32-beat drain against 16 entries
      - serious
      - Per-bank admission credits at the sequencer, refunded at the crossbar
        for the banks a cell does not name
-     - ``test=showers`` (every cell in bank 0 on distinct rows during a drain,
-       with an assertion on refused inserts), message model
-     - planned
+     - ``test=showers`` (bank 0 rows admitted while the event ahead
+       drains, with the RTL's assertions on queue inserts and credit
+       counts), message model
+     - passed in ``test=showers``, model planned
    * - DR3
      - ``rst_n`` pulses with lane 0 in tag 21 and lane 1 in tag 19. Matched by
        position, all later events mix two crossings
@@ -48,7 +51,7 @@ case, and the status column is updated as those runs land.
      - Each lane drops words through its first last word after reset, and
        events start on a tag comparison in which the oldest tag goes first
      - ``test=core_reset``
-     - planned
+     - passed in ``test=core_reset``
    * - DR4
      - ``axi_aresetn`` clears a pending LUT write's request and address at a
        time unrelated to ``clk``, and the SRAM writes a partly cleared
@@ -58,36 +61,39 @@ case, and the status column is updated as those runs land.
      - Resets asserted and released on the clock of their domain, in-reset
        levels passed between the domains, and no core access taken while the
        core is in reset or clearing
-     - ``test=reset_matrix`` (each reset alone and both, at minimum length,
-       in each cycle of a LUT write and a register read, with an access in
-       the first cycle after)
-     - planned
+     - ``test=resets`` (each reset alone and both, at minimum length, in
+       each cycle of a LUT write and a register read, with an access in the
+       first cycle after)
+     - passed in ``test=resets``
    * - DR5
      - The clock unit's divider delays ``axi_aclk`` by 0.13 to 0.6 ns against
        50 ps of hold uncertainty, and the block was timed with aligned edges
      - serious
      - Source latency window of 0.2 ns early to 0.7 ns late on ``axi_aclk``,
        hold fixed against it, and the window stated for the clock unit
-     - sign-off timing in func at both corners
+     - sign-off timing in func at both corners, after the clock tree
      - planned
    * - DR6
      - The strip between a 500 um west and a 700 um east zone was 3,200 um,
        and the four LUTs alone take 3,138 um, which left 62 um for four lane
        gaps and the halos
      - serious
-     - End zones of 200 and 250 um. The LUT row with 100 um lane gaps and
-       10 um side halos takes 3,618 um of the 3,950 um strip
-     - first placement
-     - planned
+     - End zones of 200 and 250 um. The lane gaps share the rest of the
+       strip, 203 um each in the plan's outline and 341.1 um in the outline
+       from the synthesized area
+     - placement_first, placement_outline
+     - passed in placement_first and placement_outline
    * - DR7
      - After halos the lane band had 180 um of rows and the channel 100 um.
        With about 600 scan flops and the merge logic per bank, the channel
        reached about 100% after the clock tree
      - serious
-     - The freed length and the unused height go to the bands, now 385 um in
-       all, and the CI floorplan check holds each band to 60% before the tree
-     - first placement
-     - planned
+     - The freed length and the unused height go to the bands, and the CI
+       floorplan check holds each band to 60% before the tree. The outline
+       follows the synthesized cell area, which gives the bands 504.7 um
+     - placement_first, placement_outline (band densities)
+     - failed in placement_first (63.5% and 66.2%), passed in
+       placement_outline (50.7% and 53.8%)
    * - DR8
      - An update of event 5 writes at the edge at which event 4's beat 0
        reads, and the drain's clear had been given the write slot of that
@@ -95,8 +101,8 @@ case, and the status column is updated as those runs land.
      - minor
      - The clear goes two edges after its read, in the write slot that the
        beat left empty
-     - bank model, ``test=drain_overlap``
-     - planned
+     - bank model, ``test=drain_burst``
+     - passed in ``test=drain_burst``, model planned
    * - DR9
      - Lane 0 in event 7 and lane 3 in event 6. A second event-7 update of a
        tower reads a word tagged 7, which looked stale against a single
@@ -105,14 +111,14 @@ case, and the status column is updated as those runs land.
      - A word counts as zero unless its tag equals the event number of the
        update or drain beat that reads it
      - bank model, ``test=workload``
-     - planned
+     - passed in ``test=workload``, model planned
    * - DR10
      - Four full-weight cells of energy 40,000 in one tower merge to 160,000,
        which wraps a 16-bit queue entry
      - minor
      - 24-bit queue entries
      - ``test=showers`` (full-weight cells in one tower)
-     - planned
+     - passed in ``test=showers``
    * - DR11
      - An unpacker that sends nothing on an empty lane leaves the event open,
        and the block stops behind it. The padding word is not in the
@@ -120,8 +126,8 @@ case, and the status column is updated as those runs land.
      - minor
      - The padding word is a stated requirement on the unpacker, and a lane
        whose next tag is newer sits the event out
-     - ``test=padding`` (padded empty lanes, and a lane that skips an event)
-     - planned
+     - ``test=tags`` (padded empty lanes, and a lane that skips an event)
+     - passed in ``test=tags``
    * - DR12
      - Rewriting an entry's banks from {0,1,2,3} to {4,5,0,1} high half first
        leaves {0,1,0,1} between the two writes, and a lookup then sends two
@@ -130,29 +136,31 @@ case, and the status column is updated as those runs land.
      - Whole-entry writes from a staged low half, a reserved lookup cycle,
        the ENABLE bit, and SPLIT_CONFLICT for two splits in one bank
      - ``test=lut_rewrite``
-     - planned
+     - passed in ``test=lut_rewrite``
    * - DR13
      - 12 banks in two rows need 4,617 um of a 4,400 um core
      - minor
-     - Three bank rows of four above 8 banks, and the outline set with the
-       chosen count at RTL freeze
-     - first placement at the chosen count
-     - planned
+     - Three bank rows of four above 8 banks. With 8 banks chosen, the banks
+       stand in two rows of four in slots of 1,125.5 um, and the third row is
+       not built
+     - placement_first, placement_outline
+     - passed in placement_outline, three rows not built
    * - DR14
      - 64 cells touching the 32 towers of bank 0 in turn do not merge, and
        need 64 issues and 32 drain reads, 96 cycles
      - minor
      - The specification states the shower profile over which the 80-cycle
        interval holds. The case itself is run and its interval reported
-     - ``test=workload`` (profile), ``test=showers`` (this case)
-     - planned
+     - ``test=workload`` (profile, 70.26 cycles), ``test=showers`` (this
+       case, 96 cycles)
+     - passed in ``test=workload`` and ``test=showers``
    * - DR15
      - SRAM address and data inputs need 0.85 to 1.03 ns of hold at the slow
        corner
      - minor
-     - About one delay cell per driven SRAM input, 700 to 1,200 cells,
-       counted in the estimate, and hold repair planned for those inputs
-     - sign-off timing in func at both corners
+     - About one delay cell per driven SRAM input, 700 to 1,200 cells, and
+       hold repair planned for those inputs
+     - sign-off hold at both corners, after the clock tree
      - planned
    * - DR16
      - A LUT access was to reserve its cycle by dropping ready a cycle ahead.
@@ -163,8 +171,9 @@ case, and the status column is updated as those runs land.
      - serious
      - The reserved cycle withholds the lane's head from the sequencer,
        whatever the pin register holds, and ready follows occupancy as usual
-     - ``test=lut_rewrite``, with accesses while the lane waits for credits
-     - planned
+     - ``test=lut_rewrite`` (table accesses to lane 0 while its pin
+       register waits for credits)
+     - passed in ``test=lut_rewrite``
    * - DR17
      - The latency table started when the cell left the pin register and
        ended when beat 31 entered the output register. From the port
@@ -174,16 +183,18 @@ case, and the status column is updated as those runs land.
      - Latency defined from the lane transfer edge to the edge at which the
        sorter samples ``ts_last``, and admission and the LUT address put on
        one edge, which gives 44
-     - ``test=isolated``
-     - planned
+     - ``test=isolated`` (measures 44 cycles)
+     - passed in ``test=isolated``
    * - DR18
      - Lane 3's tag 5 arrives as 21. Lane 3 is held through events 5 to 20,
        its event 5 cells join event 21 without ``ts_error``, and events 6 to
        21 are then sent again with lane 3's cells alone
      - serious
-     - A lane not newer than the last event is discarded, and once the lanes
+     - A lane not newer than the last event is discarded. Once the lanes
        are aligned, a lane that would sit out twice in a row has its held
-       event discarded. One bad tag then costs at most two flagged events and
+       event discarded and clears the alignment, and the lanes realign by
+       tag order. One bad tag then costs at most two flagged events and
        repeats none
-     - message model, and a bench run with one corrupted tag
-     - planned
+     - ``test=tags`` (lane 1's first-word tag flipped newer and older, and
+       a flipped one-word event on lane 3), message model
+     - passed in ``test=tags``, model planned

@@ -13,6 +13,15 @@ These notes list what the block needs from the chip and what the chip gets.
 Ports, registers and their behaviour are in the splitter interface, and the
 design itself in the splitter specification.
 
+Outline
+-------
+
+The die is 4,961.76 x 1,107.54 um, long axis east-west, with a core of
+4,952.16 x 1,099.98 um (run placement_outline). It is sized from the
+synthesized cell area at 48% utilization and 4.5:1, and it follows the netlist
+until RTL freeze, when it is fixed for both revisions. The splitter
+specification (section Floorplan) gives the derivation.
+
 Pins and budgets
 ----------------
 
@@ -63,8 +72,8 @@ Pins and budgets
 - Minimum external delays are 0.
 - Inputs are assumed driven by ``sg13g2_buf_4`` and clocks by
   ``sg13g2_buf_8``. Outputs are assumed to see 15 fF.
-- Lane N's 34 pins sit in a gap of 100 um west of its LUT on the south edge.
-  The tower-sum pins sit in the east zone of 250 um, on the north edge in
+- Lane N's 34 pins sit on the south edge in the 341.1 um gap west of its
+  LUT. The tower-sum pins sit in the east zone of 250 um, on the north edge in
   rev A. In rev B they are on the east edge in the sorter's pin order.
 - The lane and tower-sum ports connect straight to registers, so the rev B
   budgets are met without moving logic, and the AXI outputs come from
@@ -136,8 +145,8 @@ Sorter
 - An event is 32 consecutive beats from ``ts_first`` to ``ts_last``. A core
   reset during a drain ends the event without ``ts_last``, and the sorter must
   drop an event that a new ``ts_first`` interrupts.
-- ``ts_error`` marks an event whose lanes did not agree on the tag. Its sums
-  lack the cells of at least one lane.
+- ``ts_error`` marks an event in which a lane sat out, or the first event
+  after a lane's event was discarded. Its sums can lack the cells of a lane.
 
 Software
 --------
@@ -150,8 +159,10 @@ After the resets, software brings the block up in this order:
    half, on each lane.
 3. Clear the STATUS flags and set CTRL.ENABLE.
 
-A TAG_ERROR that returns after being cleared means that the lanes have lost
-alignment, and a core reset restores it.
+TAG_ERROR is set with every flagged event. After a skipped event or a
+corrupted tag the block realigns its lanes by tag order, and software need
+not act. A lane that drifts 32 or more events from the others can't be ordered
+by tag, and only a core reset realigns it.
 
 Power
 -----

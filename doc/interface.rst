@@ -210,8 +210,8 @@ signals.
 - An address outside the map answers SLVERR, and a read of it returns 0.
 - A write with any strobe low answers SLVERR and has no effect.
 - A write to a read-only register or field answers OKAY and has no effect.
-- While ``core_busy`` is high, all addresses but ID answer SLVERR and has no
-  effect, including writes of a LUT low half.
+- While ``core_busy`` is high, every access but one to ID answers SLVERR and
+  has no effect, including a write of a LUT low half.
 
 Registers
 ---------
@@ -345,9 +345,13 @@ Where requests meet
      - The split is dropped and ROW_RANGE is set
    * - Lanes presenting different tags at an event start
      - Resolved by the tag rules of the splitter specification (section Tag
-       alignment). The event takes the oldest tag, a lane with a newer tag
-       sits out, a lane with a tag not newer than the last event's is
-       discarded, and each such event carries ``ts_error``
+       alignment). The event takes the oldest tag and a lane with a newer tag
+       sits out. A lane with a tag not newer than the last event's is
+       discarded. While the lanes are aligned, a lane that sat out the last
+       event and would sit out again has its held event discarded, and the
+       lanes then realign by tag order until all four tags agree. The event
+       that starts after a discard, and every event that a lane sits out,
+       carries ``ts_error`` and sets TAG_ERROR
    * - Next event and a slot that is still draining or clearing
      - The event waits until the clear write of the slot's beat 31
    * - AXI write and AXI read arriving together

@@ -9,10 +9,11 @@ Each ASIC carries one splitter, in a long strip between the unpacker to the
 south and the sorter to the north.
 
 We build it as one flat block, ``splitter``, in IHP SG13G2 at 115 MHz
-(8.70 ns). Four lookup SRAMs and the accumulator banks take most of the area.
-At about 31,000 cells a flat layout runs in minutes, so no partition is
-hardened and there is one sign-off level. Rev B is the same level changed by
-ECO, for a sorter at the east end of the strip.
+(8.70 ns). Four lookup SRAMs and eight accumulator banks take about half of
+the area. A flat placement of the whole block takes about 40 s on 4 threads
+(run placement_outline), so no partition is hardened and there is one sign-off
+level. Rev B is the same level changed by ECO, for a sorter at the east end of
+the strip.
 
 Units
 -----
@@ -63,21 +64,68 @@ Sizing
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 30 40
 
    * - Item
      - Value
+     - Source
    * - ``NUM_BANKS``
-     - Set after the first synthesis (8 planned, 8 to 12 allowed)
+     - 8
+     - Settled, see below
    * - ``QUEUE_DEPTH``
      - 16
+     - Settled, see below
    * - Standard cells
-     - Set after the first synthesis (about 31,000 planned)
+     - 87,789
+     - Synthesis of commit 527ec11
+   * - Cells without buffers and ties
+     - 84,360
+     - Synthesis of commit 527ec11
+   * - Registers
+     - 10,569
+     - Synthesis of commit 527ec11
+   * - Standard-cell area
+     - 1,245,186 um2
+     - Run placement_outline, read from the same netlist
 
-The bank count trades area for event rate. Eight banks give an event interval
-of about 80 cycles and twelve about 60. The count that comes nearest the
-planned cell count is chosen, and the outline is fixed with it at RTL freeze.
 Nothing else is a parameter of the top.
+
+The netlist is about 2.8 times the 31,000 cells of the plan. Most of the
+excess is in the merge queues. Each 16-entry queue takes four inserts and one
+issue per cycle and can add a 24-bit value into any of its entries, so each
+entry carries its own compare, select and adder, and one queue costs about
+7,600 cells. The queues and bank pipelines hold most of the registers.
+
+We keep 8 banks. The splitter requirements (section Function) accept 8 to 12
+after trial synthesis, but every bank beyond 8 adds a queue and a bank
+pipeline and takes the block further from the planned size. Eight banks
+already hold the 80-cycle interval (section Throughput).
+
+The queue depth follows from the credits (section Credits). An admitted cell
+holds a credit in every bank from the cycle of its admission until the
+crossbar refunds it at edge 3, which is about four cycles. Four lanes that
+admit a cell each per cycle therefore keep 4 x 4 = 16 credits of every bank
+in flight before any entry waits in a queue. With fewer entries the lanes
+admit fewer than four cells per cycle, and a 128-cell event takes longer to
+enter. The sustained 128-cell workload of a smoke run, before the testbench,
+gave these intervals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``QUEUE_DEPTH``
+     - Mean event interval (cycles)
+   * - 8
+     - 116.0
+   * - 12
+     - 83.9
+   * - 16
+     - 73.0
+
+Only a depth of 16 meets the 80 cycles. The workload run of the testbench then
+measured 70.26 cycles at that depth (``test=workload``). The outline is sized
+from the synthesized area (section Floorplan).
 
 Formats
 -------
@@ -211,9 +259,12 @@ needs, and a free slot.
      - Sorter samples ``ts_last``
 
 The latency is 43 - (-1) = 44 cycles, on the bound with no cycle to spare.
-Putting admission and the LUT address on one edge is what brings it there. A
-stage can't be added without removing another, and the isolated-event run of
-the testbench measures this definition.
+Putting admission and the LUT address on one edge is what brings it there, and
+a stage can't be added without removing another. The isolated-event run of the
+testbench (``test=isolated``) measures this definition, from the edge at which
+the last word transfers on its lane to the edge that samples ``ts_last``. It
+gives 44 cycles (figure ``bench_latency``) in the sign-off bench run of commit
+83c4e23.
 
 The add at edge 7 takes its base word from forward register 1 if that
 register's address matches, else from forward register 2 if its address
@@ -271,59 +322,74 @@ these rules to the four head tags.
    event out. If any lane sits out, the event carries ``ts_error`` and
    TAG_ERROR is set.
 3. While ALIGNED is set, a lane that sat out the previous event and would sit
-   out again has its held event discarded as in rule 1.
+   out again has its held event discarded as in rule 1. Its sat-out mark and
+   ALIGNED are cleared.
 4. Four tags without an oldest one (a cycle of newer tags, or two tags 32
    apart) come only from corrupted words. The lanes whose tag equals lane 0's
    are kept and the others are discarded as in rule 1, so that the start
    always makes progress.
 
-ALIGNED is cleared by a core reset and set by the first start at which all
-four tags are equal. Rule 3 waits for it because after a reset the lanes can
-start one or more events apart, and a lane that is ahead must then sit out
-until the others catch up.
+ALIGNED is cleared by a core reset and by a discard under rule 3, and it is set
+by the next start at which all four tags are equal. While it is clear, the
+lanes realign by tag order alone. The oldest tag goes first, a lane with a
+newer tag sits out each event until the others reach it, and each of those
+events carries ``ts_error``. Rule 3 waits for ALIGNED because a lane that is
+truly ahead, after a reset or after rule 3 has acted once, must be allowed to
+sit out more than one event.
 
-Once ALIGNED is set, the lanes stay at most one event apart. Some cases:
+Some cases, with the lanes aligned:
 
 - A lane that skips one event (no padding word) presents the next tag. It sits
   that event out, which is flagged, and joins the following one.
-- A first-word tag is corrupted. Lanes 0 to 2 present tag 5 and lane 3
-  presents 21 for its event 5. Event 5 starts without lane 3 and is flagged.
-  At event 6 lane 3 would sit out again, so its held event is discarded, and
-  lane 3 then presents 6. Event 6 starts with all four lanes and is flagged by
-  the discard. The fault costs lane 3's cells of event 5 and flags two events,
-  and no event is sent twice.
-- A repeated event on one lane has a tag that is not newer than LAST. It is
-  discarded, and the next event is flagged.
+- A lane that skips two events presents a tag two ahead. It sits out the first
+  event, and at the second rule 3 discards its held event and clears ALIGNED.
+  It then sits out by tag order until the other lanes reach its next tag, and
+  joins there. The lane loses one event of its own, every event that it sits
+  out is flagged, and ALIGNED is set again at the first start with four equal
+  tags. A lane further ahead is handled the same way.
+- A first-word tag is corrupted to a newer value. Lanes 0 to 2 present tag 5
+  and lane 3 presents 21 for its event 5. Event 5 starts without lane 3 and is
+  flagged. At event 6 lane 3 would sit out again, so its held event is
+  discarded, and lane 3 then presents 6. Event 6 starts with all four lanes
+  and is flagged by the discard. The fault costs lane 3's cells of event 5 and
+  flags two events, and no event is sent twice.
+- A first-word tag is corrupted to an older value, or an event is repeated on
+  one lane. The tag is not newer than LAST, so that event is discarded under
+  rule 1 and the next event is flagged.
 
-The rules recover from one fault on a lane at a time. A lane that skips two or
-more events in a row is not recovered. Rule 3 then discards its later events
-one after another while the other lanes wait, and TAG_ERROR keeps being set.
-Software must treat a TAG_ERROR that returns after being cleared as lost
-alignment and apply a core reset.
+A lane that drifts 32 or more events from the others can't be ordered by tag,
+and only a core reset realigns it.
 
 Credits
 -------
 
 Admission credits keep the queues from overflowing with the updates still in
-the lane pipelines.
+the lane pipelines. The rule below is the one built in the sequencer.
 
 - The sequencer holds one counter per bank, reset to QUEUE_DEPTH.
-- A cell is admitted only if each bank holds a credit for it and for the
-  other cells admitted in the same cycle. Lane l may admit while each bank
-  holds at least l + 1 credits, so lane 0 goes first when credits are short.
-- An admitted cell takes one credit from each bank. At the crossbar register
+- An admitted cell takes one credit from every bank. At the crossbar register
   (edge 3) the banks that its word does not name, after the drops, get theirs
-  back.
-- An entry that issues returns its credit. So does an incoming update that is
-  merged away, into a queued entry or into another incoming update.
+  back. These refunds count toward admission in the same cycle.
+- An entry that issues returns its credit, and so does an incoming update that
+  is merged away, into a queued entry or into another incoming update. These
+  queue returns are registered and count one cycle late, because they depend
+  on the drain reads of the far banks in the same cycle. A late return is
+  always safe.
+- The lanes still admitting the open event, or all four at a start, are ranked
+  from 0 in an order that starts at a lane that rotates every cycle. A lane of
+  rank r may admit while every bank holds at least r + 1 credits. Four lanes
+  therefore admit together only when every bank holds 4 credits.
+- When credits are short the rotation shares them between the lanes, so that
+  the lanes of an event finish together. A fixed order would let lane 0 run
+  ahead and leave the event open on the other lanes.
 - A queue therefore never receives an insert that it cannot hold, and an
-  admitted cell does not stall before its queue.
+  admitted cell does not stall before its queue. The RTL asserts that no
+  count exceeds QUEUE_DEPTH and none falls below the cells admitted against
+  it.
 
-A cell holds a credit in each bank from admission to the crossbar register.
-With four lanes admitting each cycle, 8 to 12 of a bank's 16 credits are in
-flight, so full-rate admission slows once a queue holds more than a few
-entries. The sustained workload shows whether 16 entries keep the 80-cycle
-interval.
+A cell holds a credit in every bank for about four cycles, and in its named
+banks until its entry issues or merges. The depth of 16 that this requires for
+full-rate admission is derived in section Sizing.
 
 Merge queues and banks
 ----------------------
@@ -382,8 +448,25 @@ the 32 towers of bank 0 in turn do not merge, and need 64 issues and 32 drain
 reads, 96 cycles of that read port. The testbench runs this case and reports
 its interval without holding it to 80.
 
-With 12 banks the fullest bank serves 22 drain reads and about 21 updates per
-event, which brings the interval towards 60 cycles.
+The sign-off bench run of commit 83c4e23 measured the following, as the mean
+cycles between the last beats of successive events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Run
+     - Events
+     - Figure
+     - Cycles
+   * - ``test=workload``
+     - 128 cells in 32 per lane, at most 40 updates per bank
+     - ``bench_event_interval``
+     - 70.26
+   * - ``test=showers``
+     - 64 cells over the 32 towers of bank 0 in turn
+     - ``bench_spread_interval``
+     - 96
 
 An event holds its slot from its start to the clear write of its last beat.
 With a 40-cell lane and no contention that is about 82 cycles, so two slots
@@ -543,8 +626,9 @@ Timing budgets
 A path inside ``clk`` has 8.70 - 0.26 = 8.44 ns, and we keep 0.05 ns for the
 derated part of the clock that launch and capture do not share, leaving
 8.39 ns. The SRAM figures below come from the slow-corner Liberty views. The
-logic and wire figures are estimates until the first placed timing, with
-repeated wires at about 0.5 ns/mm. All paths carry the 5% derate.
+logic and wire figures are planning estimates, with repeated wires at about
+0.5 ns/mm, and the placed figures follow the table. All paths carry the 5%
+derate.
 
 .. list-table::
    :header-rows: 1
@@ -599,21 +683,39 @@ to an east-edge pin.
 The SRAM inputs need 0.85 to 1.03 ns of hold at the slow corner, against
 about 0.45 ns from a flop's clock to its output. The driven inputs are 76 nets
 per LUT (address, data and three enables) and 50 per bank, 704 nets with
-8 banks and 904 with 12. One ``sg13g2_dlygate4sd3_1`` of about 0.6 ns covers
-most of them, which gives 700 to 1,200 delay cells and about 0.012 to
-0.020 mm2, inside the cell estimate.
+8 banks. One ``sg13g2_dlygate4sd3_1`` of about 0.6 ns covers most of them,
+which gives about 700 to 1,200 delay cells and 0.012 to 0.020 mm2.
+
+Placed timing with ideal clocks (run placement_outline) leaves +0.68 ns of
+setup slack in func at the slow corner. The ten worst paths stay inside one
+unit. Six are the merge queue's deferred entry add into the bank's read-add
+register, two are the LUT reads, one is a crossbar update into a queue entry
+and one a split multiply. Paths that cross the strip keep at least 0.88 ns
+(the crossbar refunds into the credit counters).
 
 Floorplan
 ---------
 
-The outline is set from the synthesized area at RTL freeze. For the first
-version we take 0.7 mm2 of cells and the SRAM area of 8 banks:
+The plan sized a first outline from an estimate of 0.7 mm2 of cells and the
+SRAM area of 8 banks:
 
 - The four LUTs take 4 x 784.48 x 191.34 um2 = 0.600 mm2.
 - The eight banks take 8 x 702.83 x 136.97 um2 = 0.770 mm2.
 - The SRAMs total 1.371 mm2, and 2.071 mm2 with the cells.
 - At 48% utilization the core is 2.071 / 0.48 = 4.31 mm2.
 - At 4.5:1 that is about 4,400 x 980 um.
+
+The netlist holds 1.8 times the estimated cell area. In that outline it placed
+at 67% utilization, and both cell bands ended over the 60% that the floorplan
+check allows (lane band 63.5%, channel 66.2%, run placement_first). The
+outline therefore follows the synthesized cell area, at the same 48% and 4.5:1,
+until RTL freeze. At the freeze the cell area becomes a fixed number and the
+outline is fixed with it. With the cell area of section Sizing:
+
+- The core is (1,370,543 + 1,245,186) / 0.48 = 5.449 mm2 of SRAM and cells.
+- The width is the square root of 5.449 mm2 x 4.5, 4,952.0 um, which is
+  4,952.16 um on the site grid. The height is 1,099.98 um.
+- The die is 4,961.76 x 1,107.54 um.
 
 The rows run east-west. From south to north the bands are as follows.
 
@@ -627,16 +729,16 @@ The rows run east-west. From south to north the bands are as follows.
    * - LUT row
      - 191.34 um
      - L0 to L3, mirrored so that their pins face north. Lane N's pins and
-       pin register sit in a gap of 100 um west of LN
+       pin register sit in the gap west of LN
    * - lane band
-     - 234 um
+     - 314.56 um
      - LUT word registers along each LUT's pin edge, multipliers, crossbar,
        sequencer in the middle, queues and bank logic of B0 to B3
    * - bank row S
      - 136.97 um
      - B0 to B3, pins facing south into the lane band
    * - channel
-     - 147 um
+     - 190.14 um
      - Queues and bank logic of B4 to B7, fed through the gaps of row S
    * - bank row N
      - 136.97 um
@@ -648,43 +750,45 @@ The rows run east-west. From south to north the bands are as follows.
 - Halos are 40 um on the pin edges and 10 um on the other edges that face
   cells. The macros at the core's north and south edges need none there.
 - The height left for the two cell bands is
-  980 - 191.34 - 2 x 136.97 - 3 x 40 - 10 = 384.7 um, 101 rows of 3.78 um.
-  It is split by cell area. The lane band, with the lanes, crossbar,
-  sequencer and four banks' logic, holds about 0.40 mm2 and gets 62 rows. The
-  channel, with the other four banks' logic, holds about 0.25 mm2 and gets
-  39 rows. Both are then about 43% dense. The CI floorplan check holds each
-  band to at most 60% before the clock tree, so that the 48% average is not
-  met only by empty end zones.
+  1,099.98 - 191.34 - 2 x 136.97 - 3 x 40 - 10 = 504.7 um. It is shared by
+  register count, 6,304 for the lane band and 3,864 for the channel, which
+  gives the lane band 314.56 um and the channel 190.14 um once bank row S is
+  put on the row grid. The plan's outline left 383.7 um.
+- The CI floorplan check holds each band to at most 60% before the clock
+  tree, so that the 48% average is not met only by empty end zones.
 - A west zone of 200 um holds the AXI slave, the reset synchronizers, the
   clock entry and the scan pins. An east zone of 250 um holds the ``drain``
   output register and the ``ts_*`` pins, on the north edge in rev A and on the
   east edge beside it in rev B. The long paths from the far banks end inside
   the block in both revisions, and the ECO only moves pins and port buffers.
-- The strip between the zones is 4,400 - 200 - 250 = 3,950 um long. The LUT
-  row takes 4 x (100 + 10 + 784.48 + 10) = 3,618 um from the west zone, which
-  leaves 332 um of cell rows between L3 and the east zone.
-- The banks of each row sit at a pitch of 3,950 / 4 = 987.5 um, centred in
-  their pitch, with B(k+4) above Bk. The mouths between the banks of row S are
-  284.7 um wide and carry the crossbar to the channel, and they are kept free
-  of logic.
+- The four lane gaps share the strip between the zones evenly, each
+  (4,952.16 - 200 - 250 - 4 x 784.48) / 4 = 341.1 um wide, including the
+  LUTs' side halos.
+- The banks of each row sit in slots of (4,952.16 - 200 - 250) / 4 =
+  1,125.5 um, centred in their slot, with B(k+4) above Bk. That leaves
+  422.7 um between the banks of a row. The gaps of row S carry the crossbar
+  to the channel, and cells there are held to 50% density, because the
+  global route found them the most crowded part of the strip (run
+  placement_first).
 - The clock enters at the west, runs on a trunk to the middle of the strip,
   and then along it.
 
-Above 8 banks the banks go in three rows of four, since 10 to 12 banks in two
-rows need 5 or 6 x 702.83 um per row, and six alone take 4,217 um, more than
-the 3,950 um strip of the first outline. The third row costs
-136.97 + 40 + 10 = 187 um of height, and the outline grows with the chosen
-count. At 4.5:1 and 48%, and with about 0.06 mm2 of cells for each bank
-added, three rows leave about 270 um of bands with 10 banks (about 67% dense)
-and about 337 um with 12 (about 58%). The bank count and the row arrangement
-are therefore checked together at the first placement with that count.
+With scan and repair, 1,517,448 um2 of cells are placed, 53.0% of the core.
+Every band stays under the 60% limit (lane band 50.7%, channel 53.8%), and the
+floorplan check passes (run placement_outline, commit 1af3a43).
+
+The plan kept a third bank row for 10 to 12 banks, which two rows can't hold.
+With 8 banks it is not built.
 
 Power
 -----
 
-- Metal1 rails run along the rows. Metal5 straps run east-west over the rows
-  and over all SRAMs, where they join the SRAM's Metal4 power pins. The
-  SRAMs' array supply is tied to VDD.
+- Metal1 rails run along the rows and connect to the TopMetal1 straps through
+  via stacks.
+- Metal5 straps run east-west over the SRAMs only, where they join the SRAMs'
+  Metal4 power pins. In the cell rows a Metal5 strap would lie along a rail
+  and cut its via stack up to TopMetal1. The SRAMs' array supply is tied to
+  VDD.
 - TopMetal1 straps run north-south and carry the block's supply pins.
   TopMetal2 belongs to the top level.
 - Static IR drop must stay within 3% of the supply on each rail. It is judged
@@ -704,7 +808,8 @@ output delay of ``ts_*`` to 4.35 ns. The AXI budget is unchanged.
 
 - The clock tree (no clock cell added, moved or resized), macros, outline,
   south and west pins, function and latency are frozen, and no flop is added.
-- At most 4% of the standard cells are added or moved, about 1,240 of 31,000.
+- At most 4% of the standard cells of the routed rev A database are added or
+  moved.
 - The ECO is a script on the routed rev A database. It has a separate sign-off
   configuration, ``splitter_revb``, whose limits equal rev A's but for those
   budgets, with a table of the frozen items and separate targets.
@@ -716,14 +821,15 @@ the far banks do not change, and the ECO moves pins and port buffers only.
 Models
 ------
 
-The event protocol and the bank pipeline are model-checked in Murphi (the
-models are in ``model/`` and run outside CI).
+The event protocol and the bank pipeline are model-checked in Murphi. The
+message model is ``model/events.m`` and the bank model ``model/bank.m``, and
+``make model`` runs both outside CI.
 
 - The message model covers the lanes with their pin-register heads, the
   sequencer with the tag rules, ALIGNED, credits and refunds, the queues with
   insert, merge and issue, the bank writes with the stale-tag rule, the
   pending-slot masks, in-order drain and the slot release after the clear. It
-  runs at four lanes, two banks of two rows, two slots, a queue and credit
+  runs at four lanes, two banks of one row, two slots, a queue and credit
   depth of two, event numbers modulo 4, tags modulo 8, at most two words per
   lane and event, and one fault per run (a corrupted tag or a skipped event).
   It checks credits against the queue depth, inserts into a full queue,
@@ -739,3 +845,6 @@ models are in ``model/`` and run outside CI).
 Both models leave out the data widths, the lookup and its AXI access, the
 multipliers, saturation and the handshake between the clocks. The testbench
 covers those.
+
+The runs of both models have not finished, so no finding is recorded here
+yet. Each counterexample will become a testbench case.
