@@ -18,7 +18,7 @@ becomes a fixed number in the script.
 
 * The core area is (1,370,543 + 1,245,186) / 0.48 = 5.449 mm2.
 * The width is the square root of 5.449 mm2 x 4.5, 4,952.0 um, or 4,952.16 um on the site grid.
-* The height is 1,099.98 um, or 2,619 rows. The die is 4,961.76 x 1,107.54 um.
+* The height is 1,099.98 um, or 291 rows of 3.78 um. The die is 4,961.76 x 1,107.54 um.
 * The macro rows and their halos take 595.28 um of the height (the LUT row of 191.34 um with
   its 40 um halo, two bank rows of 136.97 um with 40 um each, and 10 um between them). That
   leaves 504.7 um of rows, against 383.7 um before.
@@ -127,4 +127,3 @@ Not checked
 * The placer gives the same figures on every run of the committed script, so a single draw is
   reported.
 * Nothing is routed, so the DRC count is blank, and the grid's IR drop is not analysed.
-* The specification's Floorplan section still gives the first outline of about 4,400 x 980 um.
