@@ -107,8 +107,9 @@ crossbar refunds it at edge 3, which is about four cycles. Four lanes that
 admit a cell each per cycle therefore keep 4 x 4 = 16 credits of every bank
 in flight before any entry waits in a queue. With fewer entries the lanes
 admit fewer than four cells per cycle, and a 128-cell event takes longer to
-enter. The sustained 128-cell workload of a smoke run, before the testbench,
-gave these intervals:
+enter. The testbench's workload run (``test=workload``), built with the depth
+changed in a copy of the top, gave these intervals (run ``queue_depth`` in
+the run records):
 
 .. list-table::
    :header-rows: 1
@@ -117,14 +118,13 @@ gave these intervals:
    * - ``QUEUE_DEPTH``
      - Mean event interval (cycles)
    * - 8
-     - 116.0
+     - 111.81
    * - 12
-     - 83.9
+     - 83.74
    * - 16
-     - 73.0
+     - 70.26
 
-Only a depth of 16 meets the 80 cycles. The workload run of the testbench then
-measured 70.26 cycles at that depth (``test=workload``). The outline is sized
+Only a depth of 16 meets the 80 cycles. The outline is sized
 from the synthesized area (section Floorplan).
 
 Formats

@@ -7,3 +7,4 @@ placement_outline_plan,527ec11,global_place,-2.42,-26.45,-0.68,,,1516187
 placement_outline_plan,527ec11,detail_place,0.69,0.00,-0.67,4155,,1518645
 placement_outline,1af3a43,global_place,-0.09,-0.09,-0.63,,,1514594
 placement_outline,1af3a43,detail_place,0.68,0.00,-0.61,69,,1517448
+synthesis_first,527ec11,synthesis,,,,,,1245186
