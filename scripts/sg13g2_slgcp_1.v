@@ -1,0 +1,17 @@
+// Integrated clock gate for netlist simulation, which the cells read from the Liberty lack.
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latched = GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
