@@ -18,3 +18,38 @@ $(SCAN_DIR).passed: $(STAMPS)/scan_shift.md5
 scan_shift: $(SCAN_DIR).passed
 
 .PHONY: scan_shift
+
+# UNKNOWN OUTPUTS AFTER RESET
+# The RTL runs from a copy in build/. XCHECK_CASE names a patch that breaks the copy, and the
+# check must then fail. XCHECK_NETLIST then runs on the same bench, and an empty value skips it.
+XCHECK_CASE ?=
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_DIR := build/checks/xcheck
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,\
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+
+# $(call xcheck_run,NAME,DESIGN FILES)
+define xcheck_run
+	@echo "xcheck: $(1)"
+	@$(SIM_RUN) xcheck_tb scripts/xcheck_tb.sv $(2) $(SRAM_MODELS) $(CELL_MODELS) \
+	  > $(XCHECK_DIR)/$(1).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|xcheck:' $(XCHECK_DIR)/$(1).log || tail -n 20 $(XCHECK_DIR)/$(1).log; \
+	  [ $$status -eq 0 ] && grep -q '^xcheck: PASS' $(XCHECK_DIR)/$(1).log
+endef
+
+$(STAMPS)/xcheck.md5: $(RTL) $(XCHECK_NETLIST) scripts/xcheck_tb.sv $(SIM_TOOL_FILES) $(XCHECK_CASE)
+
+$(XCHECK_DIR).passed: $(STAMPS)/xcheck.md5
+	@rm -rf $@ $(XCHECK_DIR)
+	@mkdir -p $(XCHECK_DIR)
+	@cp --parents $(RTL) $(XCHECK_DIR)
+	$(if $(XCHECK_CASE),patch -d $(XCHECK_DIR) -p1 < $(XCHECK_CASE))
+	$(call xcheck_run,rtl,$(addprefix $(XCHECK_DIR)/,$(RTL)))
+	$(if $(XCHECK_NETLIST),$(call xcheck_run,netlist,$(XCHECK_NETLIST)))
+	@touch $@
+
+xcheck: $(XCHECK_DIR).passed
+
+.PHONY: xcheck
