@@ -8,7 +8,7 @@ design = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.
 RTL := $(call design,["files"])
 BENCH_FILES := $(call design,["bench"]["files"])
 
-all: bench model synth place eqcheck early check picture
+all: bench model synth place eqcheck early check scan_shift xcheck picture
 
 include tools/tools.mk
 
@@ -44,6 +44,7 @@ $(SYNTH_NETLIST): $(SYNTH)/run.done
 synth: $(SYNTH_NETLIST)
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # EQUIVALENCE
 # The netlist that global placement and scan stitching leave is held against the RTL.
@@ -93,7 +94,7 @@ model:
 # CI
 # Every step runs in order and the first failure ends the run, so later steps are reported as
 # not run.
-CI_STEPS := bench synth place eqcheck early check
+CI_STEPS := bench synth place eqcheck early check scan_shift xcheck
 
 ci:
 	@failed=; \
