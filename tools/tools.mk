@@ -9,6 +9,9 @@ SYNTH_TOOL_FILES = tools/synth.tcl
 # $(PNR_RUN) SCRIPT > LOG
 PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
+# Procs that hand the layout scripts laypnr's own options.
+export PNR_HOOKS = tools/pnr_hooks.tcl
+
 # Pictures come from OpenROAD, which reads DEF but not the router's databases.
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 
