@@ -36,6 +36,12 @@ $(FLOW_DIR)/6_detail_place.odb: flow/detail_place.tcl $(FLOW_DIR)/5_scan_stitch.
 
 $(FLOW_DIR)/splitter_placed.def $(FLOW_DIR)/splitter_placed.v: $(FLOW_DIR)/6_detail_place.odb
 
+# Behind the tree every stage times both corners with the clocks propagated.
+FLOW_TIMED = $(FLOW_COMMON) flow/timing.tcl
+
+$(FLOW_DIR)/7_clock_tree.odb: flow/clock_tree.tcl $(FLOW_TIMED) $(PNR_HOOKS) $(FLOW_DIR)/6_detail_place.odb
+	$(call flow_stage,clock_tree,7_clock_tree)
+
 # CHECKS AND PICTURE
 $(FLOW_DIR)/check_floorplan.passed: scripts/check_floorplan.tcl $(FLOW_DIR)/6_detail_place.odb $(FLOW_CHECK_LIMITS)
 	@rm -f $@
@@ -49,6 +55,7 @@ doc/placed.png: flow/picture.tcl $(FLOW_DIR)/splitter_placed.def
 	convert $(FLOW_DIR)/placed.png -colors 32 PNG8:$@
 
 .PHONY: floorplan scan_swap pdn global_place scan_stitch detail_place check_floorplan picture
+.PHONY: cts
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan_swap: $(FLOW_DIR)/2_scan_swap.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -57,3 +64,4 @@ scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
 detail_place: $(FLOW_DIR)/6_detail_place.odb
 check_floorplan: $(FLOW_DIR)/check_floorplan.passed
 picture: doc/placed.png
+cts: $(FLOW_DIR)/7_clock_tree.odb

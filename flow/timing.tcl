@@ -1,0 +1,98 @@
+# CORNERS
+# Setup is closed at the slow corner and hold at both. The kit characterizes the SRAMs' fast view
+# at -55 C, against -40 C for the cells, and that view stands in for the fast corner.
+set corner_libraries {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc read_corner_views {} {
+  global kit sram_masters corner_libraries
+  define_corners {*}[dict keys $corner_libraries]
+  dict for {name views} $corner_libraries {
+    lassign $views cell_view sram_view
+    read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+    foreach master $sram_masters {
+      read_liberty -corner $name $kit/sg13g2_sram/lib/${master}_$sram_view.lib
+    }
+  }
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+}
+
+# Once the tree stands, the port budgets count from the mean clock arrival at the registers, which
+# the constraints find only with the flag set before they are read.
+proc open_clocked_stage {name} {
+  global build
+  read_db $build/$name.odb
+  read_corner_views
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set_wire_parasitics
+}
+
+proc report_corner_timing {title} {
+  global corner_libraries
+  puts "TIMING $title"
+  foreach name [dict keys $corner_libraries] {
+    foreach side {max min} {
+      set paths [find_timing_paths -path_delay $side -scenes $name -sort_by_slack -group_path_count 1]
+      set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+      puts "  $name [expr {$side eq "max" ? "setup" : "hold"}] worst $slack"
+    }
+  }
+  report_tns
+  report_tns -min
+}
+
+# CLOCK ARRIVALS
+# Arrivals are read late at the slow corner and early at the fast one, each less the clock's
+# arrival at its own pin. The registers that meet the ports are found from the port paths.
+proc port_registers {} {
+  set inputs [get_ports {tc*_data* tc*_valid axi_aw* axi_w* axi_b* axi_ar* axi_r*}]
+  set outputs [get_ports {tc*_ready ts_* axi_awready axi_wready axi_b* axi_arready axi_r*}]
+  set found {}
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    lappend found [get_full_name [get_property [get_property $path endpoint] instance]]
+  }
+  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1] {
+    lappend found [get_full_name [get_property [get_property $path startpoint] instance]]
+  }
+  return [lsort -unique $found]
+}
+
+proc report_clock_arrivals {} {
+  set ports [port_registers]
+  foreach clock {clk axi_aclk} {
+    foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+      set origin [get_property [get_ports $clock] $property]
+      set flops {}
+      set macros {}
+      set at_ports {}
+      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set time [expr {[get_property $pin $property] - $origin}]
+        lappend flops $time
+        if {[get_full_name [get_property $pin instance]] in $ports} {
+          lappend at_ports $time
+        }
+      }
+      foreach pin [get_pins -quiet {*.u_sram/A_CLK *.u_sram/B_CLK}] {
+        if {$clock in [get_full_name [get_property $pin clocks]]} {
+          lappend macros [expr {[get_property $pin $property] - $origin}]
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+      set line [format "clock %s %s: %d registers %.3f to %.3f ns, mean %.3f" $clock $corner \
+        [llength $flops] [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] $mean]
+      if {[llength $macros]} {
+        append line [format ", %d SRAM pins %.3f to %.3f" [llength $macros] \
+          [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+      }
+      if {[llength $at_ports]} {
+        append line [format ", %d port registers %+.3f to %+.3f from the mean" [llength $at_ports] \
+          [expr {[tcl::mathfunc::min {*}$at_ports] - $mean}] [expr {[tcl::mathfunc::max {*}$at_ports] - $mean}]]
+      }
+      puts $line
+    }
+  }
+}
