@@ -42,6 +42,12 @@ FLOW_TIMED = $(FLOW_COMMON) flow/timing.tcl
 $(FLOW_DIR)/7_clock_tree.odb: flow/clock_tree.tcl $(FLOW_TIMED) $(PNR_HOOKS) $(FLOW_DIR)/6_detail_place.odb
 	$(call flow_stage,clock_tree,7_clock_tree)
 
+$(FLOW_DIR)/8_global_route.odb: flow/global_route.tcl $(FLOW_TIMED) $(FLOW_DIR)/7_clock_tree.odb
+	$(call flow_stage,global_route,8_global_route)
+
+$(FLOW_DIR)/8_detail_route.odb: flow/detail_route.tcl $(FLOW_TIMED) $(FLOW_DIR)/8_global_route.odb
+	$(call flow_stage,detail_route,8_detail_route)
+
 # CHECKS AND PICTURE
 $(FLOW_DIR)/check_floorplan.passed: scripts/check_floorplan.tcl $(FLOW_DIR)/6_detail_place.odb $(FLOW_CHECK_LIMITS)
 	@rm -f $@
@@ -55,7 +61,7 @@ doc/placed.png: flow/picture.tcl $(FLOW_DIR)/splitter_placed.def
 	convert $(FLOW_DIR)/placed.png -colors 32 PNG8:$@
 
 .PHONY: floorplan scan_swap pdn global_place scan_stitch detail_place check_floorplan picture
-.PHONY: cts
+.PHONY: cts route
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan_swap: $(FLOW_DIR)/2_scan_swap.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -65,3 +71,4 @@ detail_place: $(FLOW_DIR)/6_detail_place.odb
 check_floorplan: $(FLOW_DIR)/check_floorplan.passed
 picture: doc/placed.png
 cts: $(FLOW_DIR)/7_clock_tree.odb
+route: $(FLOW_DIR)/8_detail_route.odb

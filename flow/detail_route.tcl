@@ -1,0 +1,111 @@
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/timing.tcl
+
+open_clocked_stage 8_global_route
+
+proc route_in_detail {} {
+  global build
+  file delete -force $build/8_route_drc.rpt
+  set start [clock seconds]
+  detailed_route -output_drc $build/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+  puts [format "detailed route: %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
+}
+
+proc read_extracted_parasitics {} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/8_detail_route.spef
+  read_spef $build/8_detail_route.spef
+}
+
+# DETAILED ROUTE
+route_in_detail
+read_extracted_parasitics
+report_corner_timing "after detailed route"
+
+# REPAIR ON EXTRACTED WIRES
+# Long nets that the estimates took too lightly break load and slew limits once extracted, and
+# a few hold checks fall short by some picoseconds. The repairs leave 15% of each limit to
+# spare for the sign-off extraction. Every net whose pins change, or sit on a cell that was
+# resized or moved, loses its wire, so that the router lays it anew rather than keep a wire to a
+# pin that has moved or gone.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set block [ord::get_db_block]
+set before [net_pins]
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+foreach inst [$block getInsts] {
+  set state([$inst getName]) [cell_state $inst]
+}
+global_route -start_incremental
+repair_design -cap_margin 15 -slew_margin 15
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+connect_supplies
+detailed_placement
+
+set changed {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists state($name)] && $state($name) ne [cell_state $inst]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend changed [$net getName]
+      }
+    }
+  }
+}
+set changed [lsort -unique $changed]
+foreach name $changed {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "repair: [llength $changed] nets routed again"
+global_route -end_incremental
+route_in_detail
+
+# Extraction drops the router's patches from the database, so it is saved first.
+check_placement -verbose
+check_supplies
+save_stage 8_detail_route
+
+# CHECKS
+set markers 0
+if {[file exists $build/8_route_drc.rpt]} {
+  set file [open $build/8_route_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "detailed route: $markers markers"
+puts "detailed route: [check_antennas -report_file $build/8_antenna.rpt] antenna violations"
+
+read_extracted_parasitics
+report_corner_timing "after repair on extracted wires"
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout}
+report_checks -path_delay min -scenes fast -group_path_count 5
+report_clock_arrivals
+report_design_area

@@ -1,0 +1,39 @@
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/timing.tcl
+
+open_clocked_stage 7_clock_tree
+set_routing_estimate
+
+# GLOBAL ROUTE
+global_route -verbose -congestion_report_file $build/8_congestion.rpt
+estimate_parasitics -global_routing
+report_corner_timing "after global route"
+
+# REPAIR ON ROUTES
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+connect_supplies
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+# Diodes go in with a fifth of the ratio to spare, so that the detailed routes, which differ from
+# the guides, still meet the rule.
+repair_antennas sg13g2_antennanp -ratio_margin 20
+connect_supplies
+check_placement -verbose
+check_antennas
+
+estimate_parasitics -global_routing
+report_corner_timing "after repair on global routes"
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout}
+report_checks -path_delay min -scenes fast -group_path_count 5
+report_clock_arrivals
+report_design_area
+
+check_macros
+check_supplies
+check_constraints
+save_stage 8_global_route
