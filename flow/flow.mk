@@ -48,6 +48,20 @@ $(FLOW_DIR)/8_global_route.odb: flow/global_route.tcl $(FLOW_TIMED) $(FLOW_DIR)/
 $(FLOW_DIR)/8_detail_route.odb: flow/detail_route.tcl $(FLOW_TIMED) $(FLOW_DIR)/8_global_route.odb
 	$(call flow_stage,detail_route,8_detail_route)
 
+$(FLOW_DIR)/9_final.odb: flow/finish.tcl $(FLOW_TIMED) $(FLOW_DIR)/8_detail_route.odb
+	$(call flow_stage,finish,9_final)
+
+$(FLOW_DIR)/splitter_final.def $(FLOW_DIR)/splitter_final.v: $(FLOW_DIR)/9_final.odb
+	@test -f $@
+
+# GDS
+# The routed DEF is streamed with the kit's layouts of the cells and SRAMs in place of their LEF.
+$(FLOW_DIR)/splitter.gds: flow/merge_gds.py $(FLOW_DIR)/splitter_final.def
+	@echo "stage gds"
+	@klayout -zz -rd routed=$(FLOW_DIR)/splitter_final.def -rd merged=$@ -r flow/merge_gds.py \
+	  > $(FLOW_DIR)/gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
+	@grep '^merge_gds:' $(FLOW_DIR)/gds.log
+
 # CHECKS AND PICTURE
 $(FLOW_DIR)/check_floorplan.passed: scripts/check_floorplan.tcl $(FLOW_DIR)/6_detail_place.odb $(FLOW_CHECK_LIMITS)
 	@rm -f $@
@@ -61,7 +75,7 @@ doc/placed.png: flow/picture.tcl $(FLOW_DIR)/splitter_placed.def
 	convert $(FLOW_DIR)/placed.png -colors 32 PNG8:$@
 
 .PHONY: floorplan scan_swap pdn global_place scan_stitch detail_place check_floorplan picture
-.PHONY: cts route
+.PHONY: cts route final gds
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan_swap: $(FLOW_DIR)/2_scan_swap.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -72,3 +86,5 @@ check_floorplan: $(FLOW_DIR)/check_floorplan.passed
 picture: doc/placed.png
 cts: $(FLOW_DIR)/7_clock_tree.odb
 route: $(FLOW_DIR)/8_detail_route.odb
+final: $(FLOW_DIR)/9_final.odb
+gds: $(FLOW_DIR)/splitter.gds
