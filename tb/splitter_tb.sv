@@ -4,7 +4,7 @@ import splitter_model::*;
 
 // Fraction tables of the bench's sector map, and the showers drawn from them.
 class Sector;
-  localparam int GRID = 14;           // map width; a 2x2 patch then spans four banks for 8 to 12 banks
+  localparam int GRID = 14;           // map width, so that a 2x2 patch spans four banks for 8 to 12 banks
   int banks = 8;
   logic [63:0] table_image[LANES][ENTRIES];
   bit loaded[LANES][ENTRIES];
@@ -975,6 +975,8 @@ module splitter_tb;
         load_entry(lane, 9'(i), word);
         sector.pool[lane].push_back(9'(i));
       end
+    for (int lane = 0; lane < LANES; lane++)
+      load_entry(lane, 9'h1E0, sector.single(2 * lane));
   endtask
 
   task automatic test_isolated();
@@ -1000,7 +1002,7 @@ module splitter_tb;
     // lane that waited for a late first word elsewhere would hold a backlog, and its
     // cells are admitted one per cycle, which is contention and not latency.
     measure_latency = 1;
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < 30; i++) begin
       logic [5:0] tag;
       tag = take_tag();
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1014,8 +1016,15 @@ module splitter_tb;
           entries[entries.size() - 1] = 9'h1F0;
           energies[entries.size() - 1] = 16'd1000;
         end
+        // one lane ends well after the others, on row 0, which the drain reads first
+        if (i >= 14 && lane == i % 4) begin
+          entries.push_back(9'h1E0);
+          energies.push_back(16'($urandom_range(1, 65535)));
+        end
         foreach (entries[j]) begin
-          if (j > 0 && i >= 4)
+          if (j > 0 && i >= 14 && lane == i % 4 && j == entries.size() - 1)
+            pause(lane, 14);
+          else if (j > 0 && i >= 4)
             pause(lane, $urandom_range(0, 3));
           send(lane, cell_word(entries[j], energies[j], tag, j == entries.size() - 1));
         end
@@ -1315,11 +1324,8 @@ module splitter_tb;
       read_entry(lane, entry, value);
       if (low_aborted || high_response != OKAY)
         allowed.push_back(old_value);
-      if (!low_aborted) begin
-        allowed.push_back(new_value);
-        if (low_response != OKAY)
-          allowed.push_back({new_value[63:32], staged_before});
-      end
+      if (!low_aborted)
+        allowed.push_back({new_value[63:32], low_response == OKAY ? new_value[31:0] : staged_before});
       found = 0;
       foreach (allowed[i])
         if (value == allowed[i])
@@ -1357,9 +1363,12 @@ module splitter_tb;
     // minimum resets from the power-up state
     start_block(4, 4);
     read_register(STATUS_ADDRESS, data, SLVERR);
-    axi_read_id_busy();
+    access_while_clearing();
     wait_core_ready();
     expect_register(CTRL_ADDRESS, 0, 32'h1);
+    write_register(table_address(2, 9'h1A0, 1), 32'h0000_F000);
+    sector.table_image[2][9'h1A0] = {32'h0000_F000, staged_low};
+    check_entry(2, 9'h1A0);
 
     // known content wherever a damaged address could land
     for (int lane = 0; lane < LANES; lane++)
@@ -1393,12 +1402,16 @@ module splitter_tb;
     finish_run();
   endtask
 
-  task automatic axi_read_id_busy();
+  // While the core clears, ID answers and table accesses are refused with no effect.
+  task automatic access_while_clearing();
     logic [31:0] data;
     read_register(ID_ADDRESS, data);
     if (data != expected_id())
       fail($sformatf("ID reads %h while the core clears", data));
     read_register(table_address(1, targets[1], 1), data, SLVERR);
+    write_register(table_address(2, 9'h1A0, 0), 32'h1234_5678, SLVERR);
+    write_register(table_address(2, 9'h1A0, 1), 32'h9ABC_DEF0, SLVERR);
+    write_register(CTRL_ADDRESS, 32'h1, SLVERR);
   endtask
 
   // TAG ALIGNMENT
@@ -1456,6 +1469,31 @@ module splitter_tb;
         send_shower(take_tag(), 5, 40);
       wait_quiet(60);
     end
+
+    // lane 0 repeats the tag of the event before
+    tag = take_tag();
+    send_shower(tag, 4, 40);
+    send(0, cell_word(sector.pool[0][5], 16'd3000, tag, 0));
+    send(0, cell_word(sector.pool[0][6], 16'd4000, tag, 1));
+    for (int i = 0; i < 2; i++)
+      send_shower(take_tag(), 4, 40);
+    wait_quiet(60);
+
+    // every lane repeats the tag of the event before
+    send_shower(next_tag - 6'd1, 3, 40);
+    for (int i = 0; i < 2; i++)
+      send_shower(take_tag(), 4, 40);
+    wait_quiet(60);
+
+    // a different lane skips each of eight events in a row, so every slot carries ts_error
+    for (int i = 0; i < 8; i++) begin
+      tag = take_tag();
+      send_shower(tag, 3, 40);
+      repeat (3)
+        void'(feed[i % LANES].pop_back());
+    end
+    send_shower(take_tag(), 3, 40);
+    wait_quiet(60);
 
     // a one-word event flipped on lane 3
     while (next_tag[4] != 1'b0)
@@ -1667,6 +1705,27 @@ module splitter_tb;
           send_pad(other, tag);
       wait_quiet(60);
     end
+
+    // resets straight from the pins in test mode
+    test_mode = 1;
+    expect_register(ID_ADDRESS, expected_id());
+    @(posedge axi_aclk);
+    #1;
+    axi_reset_begin();
+    #(2 * period_ns);
+    axi_aresetn = 1;
+    expect_register(CTRL_ADDRESS, 1, 32'h1);
+    @(posedge clk);
+    #1;
+    core_reset_begin();
+    #(2 * period_ns);
+    core_reset_end();
+    read_register(STATUS_ADDRESS, data, SLVERR);
+    wait_core_ready();
+    expect_register(CTRL_ADDRESS, 0, 32'h1);
+    test_mode = 0;
+    prime_lanes();
+    set_enable(1);
 
     // lanes closed in traffic, and sticky status
     for (int i = 0; i < 6; i++)
