@@ -12,6 +12,7 @@ report_corner_timing "after global route"
 
 # REPAIR ON ROUTES
 global_route -start_incremental
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 connect_supplies
