@@ -3,8 +3,8 @@ source flow/checks.tcl
 source flow/timing.tcl
 
 read_db $build/6_detail_place.odb
-read_corner_views
-read_constraints $::env(FLOW_SDC)
+read_scene_views
+read_mode_constraints
 set_wire_parasitics
 set_routing_estimate
 
@@ -51,8 +51,8 @@ proc network_latency {clock corner} {
 # the handshakes between them are timed as synchronous paths. Buffers go in after the axi_aclk
 # pin until both trees end at the same mean latency at the slow corner, and they are kept out of
 # later repairs.
-set target [network_latency clk slow]
-set latency [network_latency axi_aclk slow]
+set target [network_latency clk func_slow]
+set latency [network_latency axi_aclk func_slow]
 puts [format "clock tree: clk %.3f ns, axi_aclk %.3f ns at the slow corner" $target $latency]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set pin_box [[lindex [[[ord::get_db_block] findBTerm axi_aclk] getBPins] 0] getBBox]
@@ -65,40 +65,39 @@ while {$target - $latency > $step / 2 && [llength $delay_cells] < 40} {
   lappend delay_cells $cell
   estimate_parasitics -placement
   set previous $latency
-  set latency [network_latency axi_aclk slow]
+  set latency [network_latency axi_aclk func_slow]
   set step [expr {$latency - $previous}]
 }
 foreach cell $delay_cells {
   set_dont_touch $cell
 }
 puts [format "clock tree: %d buffers after axi_aclk, which now ends at %.3f ns" [llength $delay_cells] $latency]
-foreach corner {slow fast} {
-  puts [format "clock tree: %s corner, clk %.3f ns, axi_aclk %.3f ns" $corner \
-    [network_latency clk $corner] [network_latency axi_aclk $corner]]
+foreach scene {func_slow func_fast} {
+  puts [format "clock tree: %s, clk %.3f ns, axi_aclk %.3f ns" $scene \
+    [network_latency clk $scene] [network_latency axi_aclk $scene]]
 }
 
 # CONSTRAINTS ON THE TREE
 # The port budgets now count from a register at the mean arrival of each clock.
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_mode_constraints
 estimate_parasitics -placement
 report_clock_latency
-report_corner_timing "after the tree"
+report_scene_timing "after the tree"
 
 # REPAIR
 # SRAM address and data pins need up to 1 ns of hold, which the fast corner does not ease, and
 # 100 ps is kept in hand at both corners.
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 connect_supplies
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_corner_timing "after repair"
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout}
-report_checks -path_delay min -scenes fast -group_path_count 5
+report_scene_timing "after repair"
+report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {slew capacitance fanout}
+report_checks -path_delay min -scenes func_fast -group_path_count 5
 report_clock_arrivals
 report_cts
 report_design_area

@@ -22,7 +22,7 @@ proc read_extracted_parasitics {} {
 # DETAILED ROUTE
 route_in_detail
 read_extracted_parasitics
-report_corner_timing "after detailed route"
+report_scene_timing "after detailed route"
 
 # REPAIR ON EXTRACTED WIRES
 # Long nets that the estimates took too lightly break load and slew limits once extracted, and
@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -cap_margin 15 -slew_margin 15
-repair_timing -setup
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 connect_supplies
 detailed_placement
@@ -104,8 +104,8 @@ puts "detailed route: $markers markers"
 puts "detailed route: [check_antennas -report_file $build/8_antenna.rpt] antenna violations"
 
 read_extracted_parasitics
-report_corner_timing "after repair on extracted wires"
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout}
-report_checks -path_delay min -scenes fast -group_path_count 5
+report_scene_timing "after repair on extracted wires"
+report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {slew capacitance fanout}
+report_checks -path_delay min -scenes func_fast -group_path_count 5
 report_clock_arrivals
 report_design_area

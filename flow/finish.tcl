@@ -35,13 +35,14 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/splitter_final.spef
 read_spef $build/splitter_final.spef
-report_corner_timing "final"
-foreach corner {slow fast} {
-  set paths [find_timing_paths -path_delay min -scenes $corner -to [get_pins *.u_sram/*] -sort_by_slack]
-  puts [format "  %s hold into the SRAMs worst %.3f" $corner [get_property [lindex $paths 0] slack]]
+report_scene_timing "final"
+foreach scene [scenes] {
+  set paths [find_timing_paths -path_delay min -scenes $scene -to [get_pins *.u_sram/*] -sort_by_slack]
+  puts [format "  %s hold into the SRAMs worst %.3f" $scene [get_property [lindex $paths 0] slack]]
 }
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout}
-report_checks -path_delay min -scenes fast -group_path_count 5
+report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {slew capacitance fanout}
+report_checks -path_delay min -scenes func_fast -group_path_count 5
+report_checks -path_delay min -scenes shift_fast -group_path_count 5
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_arrivals
 report_design_area

@@ -1,10 +1,11 @@
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/splitter.v
 FLOW_SDC ?= constraints/func.sdc
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_THREADS ?= $(or $(THREADS),4)
 FLOW_CHECK_LIMITS ?=
 
-export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_THREADS
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS
 
 FLOW_COMMON = flow/setup.tcl flow/checks.tcl
 
@@ -36,8 +37,8 @@ $(FLOW_DIR)/6_detail_place.odb: flow/detail_place.tcl $(FLOW_DIR)/5_scan_stitch.
 
 $(FLOW_DIR)/splitter_placed.def $(FLOW_DIR)/splitter_placed.v: $(FLOW_DIR)/6_detail_place.odb
 
-# Behind the tree every stage times both corners with the clocks propagated.
-FLOW_TIMED = $(FLOW_COMMON) flow/timing.tcl
+# Behind the tree every stage times both modes at both corners with the clocks propagated.
+FLOW_TIMED = $(FLOW_COMMON) flow/timing.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 
 $(FLOW_DIR)/7_clock_tree.odb: flow/clock_tree.tcl $(FLOW_TIMED) $(PNR_HOOKS) $(FLOW_DIR)/6_detail_place.odb
 	$(call flow_stage,clock_tree,7_clock_tree)

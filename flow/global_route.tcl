@@ -8,12 +8,12 @@ set_routing_estimate
 # GLOBAL ROUTE
 global_route -verbose -congestion_report_file $build/8_congestion.rpt
 estimate_parasitics -global_routing
-report_corner_timing "after global route"
+report_scene_timing "after global route"
 
 # REPAIR ON ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 connect_supplies
 detailed_placement
@@ -28,9 +28,9 @@ check_placement -verbose
 check_antennas
 
 estimate_parasitics -global_routing
-report_corner_timing "after repair on global routes"
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout}
-report_checks -path_delay min -scenes fast -group_path_count 5
+report_scene_timing "after repair on global routes"
+report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {slew capacitance fanout}
+report_checks -path_delay min -scenes func_fast -group_path_count 5
 report_clock_arrivals
 report_design_area
 

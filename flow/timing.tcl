@@ -1,44 +1,76 @@
-# CORNERS
-# Setup is closed at the slow corner and hold at both. The kit characterizes the SRAMs' fast view
-# at -55 C, against -40 C for the cells, and that view stands in for the fast corner.
+# MODES AND CORNERS
+# Both modes are closed at both corners, setup at the slow one and hold at both. The kit
+# characterizes the SRAMs' fast view at -55 C, against -40 C for the cells, and that view stands
+# in for the fast corner.
 set corner_libraries {
   slow {slow_1p08V_125C slow_1p08V_125C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
+set mode_constraints [list func $::env(FLOW_SDC) shift $::env(FLOW_SHIFT_SDC)]
 
-proc read_corner_views {} {
-  global kit sram_masters corner_libraries
-  define_corners {*}[dict keys $corner_libraries]
-  dict for {name views} $corner_libraries {
+proc scenes {} {
+  global corner_libraries mode_constraints
+  set names {}
+  foreach mode [dict keys $mode_constraints] {
+    foreach corner [dict keys $corner_libraries] {
+      lappend names ${mode}_$corner
+    }
+  }
+  return $names
+}
+
+proc read_scene_views {} {
+  global kit sram_masters corner_libraries mode_constraints
+  dict for {corner views} $corner_libraries {
     lassign $views cell_view sram_view
-    read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+    set files($corner) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
     foreach master $sram_masters {
-      read_liberty -corner $name $kit/sg13g2_sram/lib/${master}_$sram_view.lib
+      lappend files($corner) $kit/sg13g2_sram/lib/${master}_$sram_view.lib
+    }
+    foreach file $files($corner) {
+      read_liberty $file
     }
   }
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+  foreach mode [dict keys $mode_constraints] {
+    set_mode $mode
+    foreach corner [dict keys $corner_libraries] {
+      define_scene ${mode}_$corner -mode $mode -liberty $files($corner)
+    }
+  }
+  set_mode [lindex $mode_constraints 0]
 }
 
 # Once the tree stands, the port budgets count from the mean clock arrival at the registers, which
 # the constraints find only with the flag set before they are read.
+proc read_mode_constraints {} {
+  global mode_constraints
+  dict for {mode file} $mode_constraints {
+    set_mode $mode
+    read_constraints $file
+    if {[info exists ::clock_tree_built]} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode [lindex $mode_constraints 0]
+}
+
 proc open_clocked_stage {name} {
   global build
   read_db $build/$name.odb
-  read_corner_views
+  read_scene_views
   set ::clock_tree_built 1
-  read_constraints $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
+  read_mode_constraints
   set_wire_parasitics
 }
 
-proc report_corner_timing {title} {
-  global corner_libraries
+proc report_scene_timing {title} {
   puts "TIMING $title"
-  foreach name [dict keys $corner_libraries] {
+  foreach scene [scenes] {
     foreach side {max min} {
-      set paths [find_timing_paths -path_delay $side -scenes $name -sort_by_slack -group_path_count 1]
+      set paths [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
       set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
-      puts "  $name [expr {$side eq "max" ? "setup" : "hold"}] worst $slack"
+      puts "  $scene [expr {$side eq "max" ? "setup" : "hold"}] worst $slack"
     }
   }
   report_tns
