@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 connect_supplies
 detailed_placement
 
