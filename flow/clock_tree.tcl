@@ -9,13 +9,8 @@ set_wire_parasitics
 set_routing_estimate
 
 # PORT BUFFERS
-# Every data port gets a buffer of its own, which rev B moves along with its pin. buffer_ports
-# leaves out the ports that the functional mode holds constant, so those get theirs by hand.
+# Every data port gets a buffer of its own, which rev B moves along with its pin.
 buffer_ports -inputs -outputs
-foreach port {scan_en test_mode} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
 connect_supplies
 detailed_placement
 
