@@ -8,3 +8,7 @@ placement_outline_plan,527ec11,detail_place,0.69,0.00,-0.67,4155,,1518645
 placement_outline,1af3a43,global_place,-0.09,-0.09,-0.63,,,1514594
 placement_outline,1af3a43,detail_place,0.68,0.00,-0.61,69,,1517448
 synthesis_first,527ec11,synthesis,,,,,,1245186
+route_first,b1f42aa,clock_tree,0.27,0.00,0.10,,,1558939
+route_first,b1f42aa,global_route,0.56,0.00,0.10,149,,1569984
+route_first,b1f42aa,detail_route,0.48,0.00,0.11,,0,1579787
+route_first,b1f42aa,final,0.48,0.00,0.11,,0,1579787
