@@ -63,7 +63,7 @@ eqcheck: $(EQCHECK).passed
 SIGNOFF := build/signoff
 SIGNOFF_CONFIG := $(CONFIG) signoff/$(TOP).limits.toml design.json $(wildcard signoff/pending tb/pending)
 SIGNOFF_RUN := signoff run -j $(THREADS)
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 PLACED_DEF := $(FLOW_DIR)/$(TOP)_placed.def
 
 $(STAMPS)/bench.md5: $(SIGNOFF_CONFIG) $(RTL) $(BENCH_FILES)
