@@ -140,26 +140,30 @@ package splitter_model;
     endfunction
 
     // The oldest head is the one that every other head is equal to or newer than.
-    function logic [5:0] oldest_head();
-      logic [5:0] best;
-      int best_spread;
-      best = head_tag(0);
-      best_spread = 64;
+    function bit oldest_head(output logic [5:0] oldest);
+      oldest = head_tag(0);
       for (int lane = 0; lane < LANES; lane++) begin
-        int spread;
-        spread = 0;
-        for (int other = 0; other < LANES; other++) begin
-          logic [5:0] distance;
-          distance = head_tag(other) - head_tag(lane);
-          if (int'(distance) > spread)
-            spread = int'(distance);
-        end
-        if (spread < best_spread) begin
-          best_spread = spread;
-          best = head_tag(lane);
+        bit first;
+        first = 1;
+        for (int other = 0; other < LANES; other++)
+          if (head_tag(other) != head_tag(lane) && !newer(head_tag(other), head_tag(lane)))
+            first = 0;
+        if (first) begin
+          oldest = head_tag(lane);
+          return 1;
         end
       end
-      return best;
+      return 0;
+    endfunction
+
+    // Throws away a lane's held event, or returns 0 while its last word is still to come.
+    function bit discard(int lane);
+      if (!group_complete(lane))
+        return 0;
+      take_group(lane, null);
+      pending_error = 1;
+      tag_error = 1;
+      return 1;
     endfunction
 
     // EVENT SEQUENCE
@@ -171,6 +175,7 @@ package splitter_model;
       forever begin
         logic [5:0] tag;
         bit discarded;
+        bit [LANES-1:0] repeated;
         bit all_equal;
 
         for (int lane = 0; lane < LANES; lane++)
@@ -182,31 +187,43 @@ package splitter_model;
         if (last_valid)
           for (int lane = 0; lane < LANES; lane++)
             if (!newer(head_tag(lane), last_tag)) begin
-              if (!group_complete(lane))
+              if (!discard(lane))
                 return 0;
-              take_group(lane, null);
-              pending_error = 1;
-              tag_error = 1;
               discarded = 1;
             end
         if (discarded)
           continue;
 
-        // second sit-out in a row
-        tag = oldest_head();
+        // no oldest head, so lane 0's tag stays
+        if (!oldest_head(tag)) begin
+          tag = head_tag(0);
+          for (int lane = 1; lane < LANES; lane++)
+            if (head_tag(lane) != tag && !group_complete(lane))
+              return 0;
+          for (int lane = 1; lane < LANES; lane++)
+            if (head_tag(lane) != tag)
+              void'(discard(lane));
+          continue;
+        end
+
+        // second sit-out in a row while aligned
+        repeated = 0;
         if (aligned)
           for (int lane = 0; lane < LANES; lane++)
-            if (head_tag(lane) != tag && sat_out[lane]) begin
-              if (!group_complete(lane))
-                return 0;
-              take_group(lane, null);
+            if (head_tag(lane) != tag && sat_out[lane])
+              repeated[lane] = 1;
+        if (repeated != 0) begin
+          for (int lane = 0; lane < LANES; lane++)
+            if (repeated[lane] && !group_complete(lane))
+              return 0;
+          for (int lane = 0; lane < LANES; lane++)
+            if (repeated[lane]) begin
+              void'(discard(lane));
               sat_out[lane] = 0;
-              pending_error = 1;
-              tag_error = 1;
-              discarded = 1;
             end
-        if (discarded)
+          aligned = 0;
           continue;
+        end
 
         for (int lane = 0; lane < LANES; lane++)
           if (head_tag(lane) == tag && !group_complete(lane))

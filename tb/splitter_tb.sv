@@ -1064,13 +1064,48 @@ module splitter_tb;
     end
   endfunction
 
+  // Entries 140+r put the cell on row r of bank 0, on every lane.
+  task automatic load_bank_zero_rows();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int row = 0; row < sector.bank_rows(0); row++)
+        load_entry(lane, 9'h140 + 9'(row), sector.single(row * banks));
+  endtask
+
+  // Forty cells on each busy lane and a padding word on each idle one, late, so that
+  // the event starts while the one ahead drains. The busy lanes interleave their rows
+  // to keep merges rare. Energies stay low, because a saturated tower would hide a
+  // lost update.
+  function automatic void send_bank_zero_rows(logic [5:0] tag, logic [3:0] idle, int late);
+    int busy;
+    int index;
+    busy = LANES - $countones(idle);
+    index = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (idle[lane]) begin
+        pause(lane, late);
+        send_pad(lane, tag);
+      end else begin
+        logic [8:0] entries[$];
+        logic [15:0] energies[$];
+        for (int j = 0; j < 40; j++) begin
+          entries.push_back(9'h140 + 9'((busy * j + index) % sector.bank_rows(0)));
+          energies.push_back(16'($urandom_range(1, 16000)));
+        end
+        send_group(lane, tag, entries, energies);
+        index++;
+      end
+  endfunction
+
   task automatic test_showers();
     int first;
     int hot;
     real interval;
+    logic [3:0] idle_sets[$];
+    idle_sets = '{4'b0010, 4'b1000, 4'b0001, 4'b0100, 4'b1100, 4'b0011, 4'b0101, 4'b1010};
     bring_up();
     load_footprints(48, 9'h000);
     load_bank_zero();
+    load_bank_zero_rows();
     hot = sector.random_base();
     for (int lane = 0; lane < LANES; lane++)
       load_entry(lane, 9'h180, sector.single(hot));
@@ -1104,6 +1139,14 @@ module splitter_tb;
       send_pad(2, tag);
       send_pad(3, tag);
     end
+    wait_quiet(100);
+
+    // two or three lanes share the last credits of bank 0 while the event ahead drains
+    foreach (idle_sets[i])
+      for (int late = 10; late <= 22; late += 6) begin
+        send_shower(take_tag(), 32, 64);
+        send_bank_zero_rows(take_tag(), idle_sets[i], late);
+      end
     wait_quiet(100);
 
     // spread shower over the towers of bank 0
@@ -1394,11 +1437,20 @@ module splitter_tb;
         end
     end
 
-    // traffic still flows
+    // traffic still flows, and the first start has no oldest tag
     prime_lanes();
     set_enable(1);
-    for (int i = 0; i < 4; i++)
-      send_shower(take_tag(), 4, 40);
+    for (int i = 0; i < 4; i++) begin
+      logic [5:0] tag;
+      tag = take_tag();
+      send_shower(tag, 4, 40);
+      if (i == 0)
+        foreach (feed[2][j])
+          if (feed[2][j].gap == 0 && feed[2][j].word[30:25] == tag) begin
+            feed[2][j].word[30] = ~feed[2][j].word[30];
+            break;
+          end
+    end
     finish_run();
   endtask
 
@@ -1415,6 +1467,15 @@ module splitter_tb;
   endtask
 
   // TAG ALIGNMENT
+
+  // Takes a lane's words of one event out of its feed, as if the unpacker had skipped it.
+  function automatic void skip_event(int lane, logic [5:0] tag);
+    item_t kept[$];
+    foreach (feed[lane][i])
+      if (feed[lane][i].gap > 0 || feed[lane][i].word[30:25] != tag)
+        kept.push_back(feed[lane][i]);
+    feed[lane] = kept;
+  endfunction
 
   task automatic test_tags();
     logic [5:0] tag;
@@ -1504,6 +1565,24 @@ module splitter_tb;
     feed[3][feed[3].size() - 1].word[29] = 1'b1;
     for (int i = 0; i < 3; i++)
       send_shower(take_tag(), 4, 40);
+    wait_quiet(60);
+
+    // lane 2 two events ahead, then lane 0 three ahead
+    for (int ahead = 2; ahead <= 3; ahead++) begin
+      int lane;
+      lane = ahead == 2 ? 2 : 0;
+      if (!model.aligned)
+        fail("lanes not aligned before a lane runs ahead");
+      for (int i = 0; i < ahead + 4; i++) begin
+        tag = take_tag();
+        send_shower(tag, 4, 40);
+        if (i < ahead)
+          skip_event(lane, tag);
+      end
+      wait_quiet(60);
+      if (!model.aligned)
+        fail($sformatf("lanes never realigned after lane %0d ran %0d events ahead", lane, ahead));
+    end
     finish_run();
   endtask
 
