@@ -1,10 +1,21 @@
-include = "signoff/splitter.limits.toml"
+include = ["signoff/splitter.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 related_clocks = [["clk", "axi_aclk"]]
 
+# The DRC deck alone runs for the better part of an hour on this die.
+patience = 2
+
+# The routed database is given as DEF, since the router's own database format is not one that
+# the sign-off tools read.
 [files]
 synth = "build/synth/splitter.v"
-def = "build/flow/splitter_placed.def"
+def = "build/flow/splitter_final.def"
+gds = "build/flow/splitter.gds"
+
+# The extra rules run on one core and take over an hour at this size. A release of over 10,000
+# cells leaves them out as well.
+[decks]
+extra_rules = false
 
 # The kit's own technology LEF, which synthesis and layout read, in place of the flow platform's copy.
 [platform]
