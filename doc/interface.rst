@@ -196,7 +196,10 @@ beat b carrying towers 8b to 8b+7. ``ts_first`` is high on beat 0 and
 ``ts_last`` on beat 31. ``ts_tag`` and ``ts_error`` hold their value over the
 event. Between events all ``ts_*`` outputs are 0. The bus has no ready, so the
 sorter must take each beat. Events leave in the order in which they started,
-which is the order of their tags as the tag rules resolve them.
+which is the order of their tags as the tag rules resolve them. While the
+lanes are not aligned, after a core reset or after a lane has sat out twice, an
+event's tag can be older than the one before it. Such an event carries
+``ts_error`` unless all four lanes took part in it.
 
 AXI4-Lite
 ---------
@@ -346,10 +349,11 @@ Where requests meet
    * - Lanes presenting different tags at an event start
      - Resolved by the tag rules of the splitter specification (section Tag
        alignment). The event takes the oldest tag and a lane with a newer tag
-       sits out. A lane with a tag not newer than the last event's is
-       discarded. While the lanes are aligned, a lane that sat out the last
-       event and would sit out again has its held event discarded, and the
-       lanes then realign by tag order until all four tags agree. The event
+       sits out. While the lanes are aligned, a lane with a tag not newer
+       than the last event's is discarded, and a lane that sat out the last
+       event and would sit out again has its held event discarded, after
+       which the lanes realign by tag order until all four tags agree. Four
+       tags without an oldest one discard every lane. The event
        that starts after a discard, and every event that a lane sits out,
        carries ``ts_error`` and sets TAG_ERROR
    * - Next event and a slot that is still draining or clearing

@@ -313,10 +313,10 @@ a lane is used. LAST is the tag of the last started event and is undefined
 from a core reset until the first start. At each start the sequencer applies
 these rules to the four head tags.
 
-1. A lane whose tag is not newer than LAST is discarded, if LAST is defined.
-   Its words up to and including its next last word are consumed without a
-   lookup. TAG_ERROR is set and the next event to start carries ``ts_error``.
-   The start is evaluated again after the discard.
+1. While ALIGNED is set, a lane whose tag is not newer than LAST is
+   discarded. Its words up to and including its next last word are consumed
+   without a lookup. TAG_ERROR is set and the next event to start carries
+   ``ts_error``. The start is evaluated again after the discard.
 2. Otherwise the event takes the oldest of the four tags, T, and sends it on
    ``ts_tag``. Lanes with tag T take part. A lane with a newer tag sits the
    event out. If any lane sits out, the event carries ``ts_error`` and
@@ -325,13 +325,18 @@ these rules to the four head tags.
    out again has its held event discarded as in rule 1. Its sat-out mark and
    ALIGNED are cleared.
 4. Four tags without an oldest one (a cycle of newer tags, or two tags 32
-   apart) come only from corrupted words. The lanes whose tag equals lane 0's
-   are kept and the others are discarded as in rule 1, so that the start
-   always makes progress.
+   apart) come only from corrupted words. Every lane is discarded as in
+   rule 1.
+
+The rules apply in this order, and a start at which one of them discards a
+lane is evaluated again once the discards end.
 
 ALIGNED is cleared by a core reset and by a discard under rule 3, and it is set
 by the next start at which all four tags are equal. While it is clear, the
-lanes realign by tag order alone. The oldest tag goes first, a lane with a
+lanes realign by tag order alone, and rules 1 and 3 do not act. Rule 1 waits
+for ALIGNED because LAST can come from a corrupted word before the lanes
+first agree. A good lane would then find its tags not newer than LAST and
+discard until they wrap, while the other lanes wait. The oldest tag goes first, a lane with a
 newer tag sits out each event until the others reach it, and each of those
 events carries ``ts_error``. Rule 3 waits for ALIGNED because a lane that is
 truly ahead, after a reset or after rule 3 has acted once, must be allowed to
@@ -356,6 +361,16 @@ Some cases, with the lanes aligned:
 - A first-word tag is corrupted to an older value, or an event is repeated on
   one lane. The tag is not newer than LAST, so that event is discarded under
   rule 1 and the next event is flagged.
+
+Some cases before the lanes first agree after a core reset:
+
+- The first tag of one lane is corrupted to an older value (lanes 0, 2 and 3
+  present 1 and lane 1 presents 34). An event with tag 34 starts with lane 1
+  alone and is flagged. Lane 1 then presents 2 and sits out event 1, which is
+  flagged, and all four lanes agree at event 2.
+- The first tag of lane 0 is corrupted by 32 (bit 5). No tag is oldest, so
+  all four lanes are discarded under rule 4, the next event to start is
+  flagged, and the lanes agree at the following tag.
 
 A lane that drifts 32 or more events from the others can't be ordered by tag,
 and only a core reset realigns it.
@@ -846,5 +861,38 @@ Both models leave out the data widths, the lookup and its AXI access, the
 multipliers, saturation and the handshake between the clocks. The testbench
 covers those.
 
-The runs of both models have not finished, so no finding is recorded here
-yet. Each counterexample will become a testbench case.
+Sums are kept modulo 2, which still tells a lost or doubled update from a
+correct one. The lanes form a scalarset, and tags and event numbers are kept
+relative to the last event, which removes copies of every state. Each model
+carries deliberate bug switches, and ``make -C model bugs`` checks that each
+one breaks a property.
+
+========================= ============ ========== ==========================
+run                       states       time       result
+========================= ============ ========== ==========================
+message, two-word events  1,089,473    65 s       no error
+message, one tag fault    1,012,400    83 s       no error
+bank                      190,538      72 s       no error
+========================= ============ ========== ==========================
+
+The figures are from ``make model`` on the commit that added this table.
+
+What the models found:
+
+- With rule 1 acting whenever LAST was defined, one first tag corrupted to an
+  older value at the first start after a core reset became LAST. The good
+  lane then found its own tags not newer than LAST and discarded about half
+  the tag range while the other lanes waited, after which it was more than 31
+  events from them. Rule 1 now waits for ALIGNED.
+- Rule 4 kept the lanes with lane 0's tag. A first tag of lane 0 corrupted
+  by 32 was then kept, the other lanes were discarded, and lane 0's event
+  later joined an event 32 tags away without ``ts_error``. Rule 4 now
+  discards every lane.
+- Writing the message model's start as one rule after another showed that
+  the sequencer applied rules 1, 3 and 4 in the same cycle. While aligned, a
+  lane 32 tags away was then both stale and unordered, and the good lanes
+  were discarded with it. The sequencer now applies one rule at a time, in
+  the order given in section Tag alignment.
+
+The bank model found no error at its size. The counterexamples above are
+directed cases of ``test=tags``.

@@ -99,7 +99,6 @@ module sequencer #(
   logic [3:0] discard;                        // lane dropping its held event
   logic [3:0] sat_out;                        // lane sat out the last started event
   logic       aligned;
-  logic       last_valid;
   logic [5:0] last_tag;
   logic       error_pending;
   logic [3:0] grant;                          // enough credits for this lane's rank
@@ -119,6 +118,7 @@ module sequencer #(
   logic [3:0] repeat_out;
   logic       unordered;
   logic [3:0] cut;
+  logic       realign;
   logic [5:0] event_tag;
 
   always_comb begin
@@ -137,20 +137,25 @@ module sequencer #(
     end
   end
 
-  // Tags that no lane can be ordered against (a cycle, or two tags 32 apart) keep lane 0 and
-  // discard the rest, so that the start always makes progress.
+  // Tags that no lane can be ordered against (a cycle, or two tags 32 apart) discard every lane.
+  // A single corrupted word gives this only as one tag 32 from the others, and keeping any one
+  // lane's tag could let that lane join an event 32 away.
   assign unordered = &sits_out;
 
-  // Lanes to discard before the start
+  // Stale and repeated sit-outs count only while aligned. Before the lanes first agree, LAST can
+  // come from a corrupted word, and good lanes would then discard until their tags wrap.
   always_comb begin
     event_tag = '0;
     for (int l = 0; l < 4; l++) begin
-      stale[l] = last_valid && !newer(tags[l], last_tag);
+      stale[l] = aligned && !newer(tags[l], last_tag);
       repeat_out[l] = aligned && sat_out[l] && sits_out[l];
-      cut[l] = stale[l] || repeat_out[l] || (unordered && tags[l] != tags[0]);
       event_tag = event_tag | (tags[l] & {6{!sits_out[l]}});
     end
   end
+
+  // Lanes to discard before the start, one rule at a time
+  assign realign = stale == 4'd0 && !unordered && repeat_out != 4'd0;
+  assign cut = stale != 4'd0 ? stale : unordered ? 4'b1111 : repeat_out;
 
   // EVENT START AND ADMISSION
   logic       heads_ready;
@@ -186,7 +191,6 @@ module sequencer #(
       discard <= '0;
       sat_out <= '0;
       aligned <= 1'b0;
-      last_valid <= 1'b0;
       last_tag <= '0;
       error_pending <= 1'b0;
       tag_error <= 1'b0;
@@ -200,15 +204,13 @@ module sequencer #(
 
       // A lane cut for sitting out twice realigns by tag order, so that a lane two events ahead
       // sits out until the others reach it instead of losing an event at every start.
-      if (discard_start) begin
-        sat_out <= sat_out & ~cut;
-        if ((repeat_out & cut) != 4'd0)
-          aligned <= 1'b0;
+      if (discard_start && realign) begin
+        sat_out <= sat_out & ~repeat_out;
+        aligned <= 1'b0;
       end
 
       if (start) begin
         sat_out <= sits_out;
-        last_valid <= 1'b1;
         last_tag <= event_tag;
         error_pending <= 1'b0;
         if (sits_out == 4'd0)

@@ -56,7 +56,14 @@ package splitter_model;
   class Event;
     logic [5:0] tag;
     bit error;
+    bit aligned;                        // ALIGNED when the event started
     cell_t cells[$];
+
+    function logic [LANES-1:0] lanes();
+      lanes = 0;
+      foreach (cells[i])
+        lanes[cells[i].lane] = 1;
+    endfunction
   endclass
 
   class Model;
@@ -68,7 +75,6 @@ package splitter_model;
     bit dropping[LANES];
 
     // Event sequencing
-    bit last_valid;
     logic [5:0] last_tag;
     bit aligned;
     bit sat_out[LANES];
@@ -94,7 +100,6 @@ package splitter_model;
         dropping[lane] = 1;
         sat_out[lane] = 0;
       end
-      last_valid = 0;
       last_tag = 0;
       aligned = 0;
       pending_error = 0;
@@ -156,11 +161,15 @@ package splitter_model;
       return 0;
     endfunction
 
-    // Throws away a lane's held event, or returns 0 while its last word is still to come.
-    function bit discard(int lane);
-      if (!group_complete(lane))
-        return 0;
-      take_group(lane, null);
+    // Throws away the held events of the given lanes together, or returns 0
+    // while any of their last words is still to come.
+    function bit discard(bit [LANES-1:0] cut);
+      for (int lane = 0; lane < LANES; lane++)
+        if (cut[lane] && !group_complete(lane))
+          return 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (cut[lane])
+          take_group(lane, null);
       pending_error = 1;
       tag_error = 1;
       return 1;
@@ -174,53 +183,43 @@ package splitter_model;
       found = null;
       forever begin
         logic [5:0] tag;
-        bit discarded;
-        bit [LANES-1:0] repeated;
+        bit [LANES-1:0] cut;
         bit all_equal;
 
         for (int lane = 0; lane < LANES; lane++)
           if (words[lane].size() == 0)
             return 0;
 
-        // stale heads
-        discarded = 0;
-        if (last_valid)
+        // rule 1, stale heads while aligned
+        cut = 0;
+        if (aligned)
           for (int lane = 0; lane < LANES; lane++)
-            if (!newer(head_tag(lane), last_tag)) begin
-              if (!discard(lane))
-                return 0;
-              discarded = 1;
-            end
-        if (discarded)
-          continue;
-
-        // no oldest head, so lane 0's tag stays
-        if (!oldest_head(tag)) begin
-          tag = head_tag(0);
-          for (int lane = 1; lane < LANES; lane++)
-            if (head_tag(lane) != tag && !group_complete(lane))
-              return 0;
-          for (int lane = 1; lane < LANES; lane++)
-            if (head_tag(lane) != tag)
-              void'(discard(lane));
+            if (!newer(head_tag(lane), last_tag))
+              cut[lane] = 1;
+        if (cut != 0) begin
+          if (!discard(cut))
+            return 0;
           continue;
         end
 
-        // second sit-out in a row while aligned
-        repeated = 0;
+        // rule 4, no oldest head
+        if (!oldest_head(tag)) begin
+          if (!discard('1))
+            return 0;
+          continue;
+        end
+
+        // rule 3, second sit-out in a row while aligned
         if (aligned)
           for (int lane = 0; lane < LANES; lane++)
             if (head_tag(lane) != tag && sat_out[lane])
-              repeated[lane] = 1;
-        if (repeated != 0) begin
+              cut[lane] = 1;
+        if (cut != 0) begin
+          if (!discard(cut))
+            return 0;
           for (int lane = 0; lane < LANES; lane++)
-            if (repeated[lane] && !group_complete(lane))
-              return 0;
-          for (int lane = 0; lane < LANES; lane++)
-            if (repeated[lane]) begin
-              void'(discard(lane));
+            if (cut[lane])
               sat_out[lane] = 0;
-            end
           aligned = 0;
           continue;
         end
@@ -229,10 +228,11 @@ package splitter_model;
           if (head_tag(lane) == tag && !group_complete(lane))
             return 0;
 
-        // start
+        // rule 2, start with the oldest tag
         found = new;
         found.tag = tag;
         found.error = pending_error;
+        found.aligned = aligned;
         all_equal = 1;
         for (int lane = 0; lane < LANES; lane++)
           if (head_tag(lane) == tag) begin
@@ -248,7 +248,6 @@ package splitter_model;
         if (found.error)
           tag_error = 1;
         last_tag = tag;
-        last_valid = 1;
         pending_error = 0;
         events_sent++;
         return 1;

@@ -333,6 +333,14 @@ module splitter_tb;
   bit measure_latency = 0;
   longint latencies[$];
 
+  // events as sent, for the directed tag cases
+  typedef struct {
+    logic [5:0] tag;
+    bit error;
+    logic [LANES-1:0] lanes;
+  } sent_t;
+  sent_t sent[$];
+
   // AXI
   int axi_reset_edges = 0;
   bit axi_watching = 0;
@@ -494,7 +502,9 @@ module splitter_tb;
     string why;
     if (!model.next_event(expected))
       fail($sformatf("event with tag %0d was not expected", event_tag));
-    if (previous_tag_valid && !newer(event_tag, previous_tag))
+    // Before the lanes first agree the oldest head may be older than LAST, so tags only have to
+    // rise while ALIGNED is set.
+    if (expected.aligned && previous_tag_valid && !newer(event_tag, previous_tag))
       fail($sformatf("event tag %0d follows %0d", event_tag, previous_tag));
     if (event_tag != expected.tag)
       fail($sformatf("event tag %0d, expected %0d", event_tag, expected.tag));
@@ -504,6 +514,7 @@ module splitter_tb;
       fail($sformatf("event %0d sums: %s", event_tag, why));
     previous_tag_valid = 1;
     previous_tag = event_tag;
+    sent.push_back('{event_tag, event_error, expected.lanes()});
     events_seen++;
     events_total++;
     last_beats.push_back(cycle);
@@ -822,13 +833,17 @@ module splitter_tb;
     expect_register(STATUS_ADDRESS, {28'd0, model.row_range, model.split_conflict, model.tag_error, 1'b1}, 32'hF);
   endtask
 
-  task automatic finish_run();
+  function automatic void check_all_sent();
     Event missing;
-    wait_quiet(300);
     if (beat != 0)
       fail("an event stopped part way");
     if (model.next_event(missing))
       fail($sformatf("event with tag %0d never came out", missing.tag));
+  endfunction
+
+  task automatic finish_run();
+    wait_quiet(300);
+    check_all_sent();
     if (enabled)
       for (int lane = 0; lane < LANES; lane++)
         if (!tc_ready[lane] && !tc_valid[lane])
@@ -1437,20 +1452,11 @@ module splitter_tb;
         end
     end
 
-    // traffic still flows, and the first start has no oldest tag
+    // traffic still flows
     prime_lanes();
     set_enable(1);
-    for (int i = 0; i < 4; i++) begin
-      logic [5:0] tag;
-      tag = take_tag();
-      send_shower(tag, 4, 40);
-      if (i == 0)
-        foreach (feed[2][j])
-          if (feed[2][j].gap == 0 && feed[2][j].word[30:25] == tag) begin
-            feed[2][j].word[30] = ~feed[2][j].word[30];
-            break;
-          end
-    end
+    for (int i = 0; i < 4; i++)
+      send_shower(take_tag(), 4, 40);
     finish_run();
   endtask
 
@@ -1477,8 +1483,49 @@ module splitter_tb;
     feed[lane] = kept;
   endfunction
 
+  // Gives the first word of a lane's event another tag, as a corrupted link word would.
+  function automatic void corrupt_first(int lane, logic [5:0] tag, logic [5:0] value);
+    foreach (feed[lane][i])
+      if (feed[lane][i].gap == 0 && feed[lane][i].word[30:25] == tag) begin
+        feed[lane][i].word[30:25] = value;
+        return;
+      end
+    fail($sformatf("no word with tag %0d on lane %0d to corrupt", tag, lane));
+  endfunction
+
+  function automatic void expect_event(string name, int index, logic [5:0] tag, bit error, logic [LANES-1:0] lanes);
+    if (index >= sent.size())
+      fail($sformatf("%s: event %0d of the case never came out", name, index));
+    if (sent[index].tag != tag || sent[index].error != error || sent[index].lanes != lanes)
+      fail($sformatf("%s: event %0d has tag %0d, ts_error %b and lanes %b, expected %0d, %b and %b", name, index,
+                     sent[index].tag, sent[index].error, sent[index].lanes, tag, error, lanes));
+  endfunction
+
+  // Checks that a case sent exactly its events and left no word behind on any lane.
+  function automatic void expect_case_end(string name, int count, bit aligned);
+    check_all_sent();
+    if (sent.size() != count)
+      fail($sformatf("%s: %0d events sent, expected %0d", name, sent.size(), count));
+    for (int lane = 0; lane < LANES; lane++)
+      if (model.words[lane].size() != 0)
+        fail($sformatf("%s: lane %0d still holds %0d words", name, lane, model.words[lane].size()));
+    if (model.aligned != aligned)
+      fail($sformatf("%s: ALIGNED %b at the end, expected %b", name, model.aligned, aligned));
+  endfunction
+
+  // Core reset with the lanes idle, after which the lanes start at the given tag.
+  task automatic restart_lanes(logic [5:0] first);
+    wait_quiet(60);
+    check_all_sent();
+    reset_in_traffic(4);
+    next_tag = first;
+    prime_lanes();
+    sent.delete();
+  endtask
+
   task automatic test_tags();
     logic [5:0] tag;
+    logic [5:0] first;
     bring_up();
     load_footprints(32, 9'h000);
     set_enable(1);
@@ -1515,23 +1562,33 @@ module splitter_tb;
     expect_register(STATUS_ADDRESS, 32'h1, 32'hF);
     model.tag_error = 0;
 
-    // first word of lane 1 with tag bit 4 flipped, once each way
+    // first word of lane 1 with tag bit 4 flipped while aligned, once each way
     for (int way = 0; way < 2; way++) begin
+      string name;
+      name = way == 0 ? "lane 1 tag 16 newer" : "lane 1 tag 16 older";
       while (next_tag[4] != way[0])
         send_shower(take_tag(), 3, 40);
+      wait_quiet(60);
+      if (!model.aligned)
+        fail($sformatf("%s: lanes not aligned before the case", name));
+      sent.delete();
       tag = take_tag();
       send_shower(tag, 5, 40);
-      for (int i = 0; i < feed[1].size(); i++)
-        if (feed[1][i].word[30:25] == tag) begin
-          feed[1][i].word[29] = ~feed[1][i].word[29];
-          break;
-        end
+      corrupt_first(1, tag, tag ^ 6'h10);
       for (int i = 0; i < 4; i++)
         send_shower(take_tag(), 5, 40);
       wait_quiet(60);
+
+      // A newer tag is cut by rule 3 at the next start, an older one by rule 1 at once.
+      expect_event(name, 0, tag, 1, 4'b1101);
+      expect_event(name, 1, tag + 6'd1, way == 0, 4'b1111);
+      for (int i = 2; i < 5; i++)
+        expect_event(name, i, tag + 6'(i), 0, 4'b1111);
+      expect_case_end(name, 5, 1);
     end
 
     // lane 0 repeats the tag of the event before
+    sent.delete();
     tag = take_tag();
     send_shower(tag, 4, 40);
     send(0, cell_word(sector.pool[0][5], 16'd3000, tag, 0));
@@ -1539,6 +1596,10 @@ module splitter_tb;
     for (int i = 0; i < 2; i++)
       send_shower(take_tag(), 4, 40);
     wait_quiet(60);
+    expect_event("lane 0 repeat", 0, tag, 0, 4'b1111);
+    expect_event("lane 0 repeat", 1, tag + 6'd1, 1, 4'b1111);
+    expect_event("lane 0 repeat", 2, tag + 6'd2, 0, 4'b1111);
+    expect_case_end("lane 0 repeat", 3, 1);
 
     // every lane repeats the tag of the event before
     send_shower(next_tag - 6'd1, 3, 40);
@@ -1583,6 +1644,65 @@ module splitter_tb;
       if (!model.aligned)
         fail($sformatf("lanes never realigned after lane %0d ran %0d events ahead", lane, ahead));
     end
+
+    // lane 0 tag 32 away while aligned
+    // Rule 1 must cut lane 0 alone before rule 4 sees two tags 32 apart.
+    sent.delete();
+    tag = take_tag();
+    send_shower(tag, 5, 40);
+    corrupt_first(0, tag, tag ^ 6'h20);
+    for (int i = 0; i < 3; i++)
+      send_shower(take_tag(), 5, 40);
+    wait_quiet(60);
+    expect_event("lane 0 tag 32 away", 0, tag, 1, 4'b1110);
+    for (int i = 1; i < 4; i++)
+      expect_event("lane 0 tag 32 away", i, tag + 6'(i), 0, 4'b1111);
+    expect_case_end("lane 0 tag 32 away", 4, 1);
+
+    // first start after reset with lane 1's tag 31 older
+    restart_lanes(6'd1);
+    send_shower(take_tag(), 5, 40);
+    corrupt_first(1, 6'd1, 6'd34);
+    for (int i = 0; i < 3; i++)
+      send_shower(take_tag(), 5, 40);
+    wait_quiet(60);
+    expect_event("reset, lane 1 older", 0, 6'd34, 1, 4'b0010);
+    expect_event("reset, lane 1 older", 1, 6'd1, 1, 4'b1101);
+    for (int i = 2; i < 5; i++)
+      expect_event("reset, lane 1 older", i, 6'(i), 0, 4'b1111);
+    expect_case_end("reset, lane 1 older", 5, 1);
+
+    // first start after reset with tags 32 apart
+    first = 6'($urandom);
+    restart_lanes(first);
+    send_shower(take_tag(), 5, 40);
+    corrupt_first(0, first, first ^ 6'h20);
+    for (int i = 0; i < 3; i++)
+      send_shower(take_tag(), 5, 40);
+    wait_quiet(60);
+    expect_event("reset, tags 32 apart", 0, first + 6'd1, 1, 4'b1111);
+    expect_event("reset, tags 32 apart", 1, first + 6'd2, 0, 4'b1111);
+    expect_event("reset, tags 32 apart", 2, first + 6'd3, 0, 4'b1111);
+    expect_case_end("reset, tags 32 apart", 3, 1);
+
+    // older tag before the lanes first agree
+    // Lane 3 skips the first event, so the lanes are not aligned when lane 0 presents a tag
+    // older than LAST. It must start an event of its own instead of being cut by rule 1.
+    first = 6'($urandom);
+    restart_lanes(first);
+    send_shower(take_tag(), 5, 40);
+    skip_event(3, first);
+    send_shower(take_tag(), 5, 40);
+    corrupt_first(0, first + 6'd1, first - 6'd15);
+    for (int i = 0; i < 2; i++)
+      send_shower(take_tag(), 5, 40);
+    wait_quiet(60);
+    expect_event("reset, older before aligned", 0, first, 1, 4'b0111);
+    expect_event("reset, older before aligned", 1, first - 6'd15, 1, 4'b0001);
+    expect_event("reset, older before aligned", 2, first + 6'd1, 1, 4'b1110);
+    expect_event("reset, older before aligned", 3, first + 6'd2, 0, 4'b1111);
+    expect_event("reset, older before aligned", 4, first + 6'd3, 0, 4'b1111);
+    expect_case_end("reset, older before aligned", 5, 1);
     finish_run();
   endtask
 
