@@ -16,6 +16,6 @@ export PNR_HOOKS = tools/pnr_hooks.tcl
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 
 # EQUIVALENCE
-# $(EQCHECK_RUN) FOLDER NETLIST STAGES RTL...
-EQCHECK_RUN = THREADS=$(THREADS) tools/eqcheck.sh
-EQCHECK_TOOL_FILES = tools/eqcheck.sh tools/eqcheck.yaml
+# $(EQUIV_RUN) FOLDER NETLIST STAGES RTL...
+EQUIV_RUN = THREADS=$(THREADS) tools/eqcheck.sh
+EQUIV_TOOL_FILES = tools/eqcheck.sh tools/eqcheck.yaml
