@@ -8,7 +8,7 @@ design = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.
 RTL := $(call design,["files"])
 BENCH_FILES := $(call design,["bench"]["files"])
 
-all: bench model synth place eqcheck early check scan_shift xcheck picture
+all: bench model synth place equivalence early check scan_shift xcheck picture
 
 include tools/tools.mk
 
@@ -45,19 +45,20 @@ synth: $(SYNTH_NETLIST)
 
 include flow/flow.mk
 include scripts/checks.mk
+include signoff/signoff.mk
 
 # EQUIVALENCE
 # The netlist that global placement and scan stitching leave is held against the RTL.
-EQCHECK := build/eqcheck
-EQCHECK_NETLIST ?= $(FLOW_DIR)/$(TOP)_placed.v
+EQUIVALENCE := build/equivalence
+EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/$(TOP)_placed.v
 
-$(STAMPS)/eqcheck.md5: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) $(RTL) tools/tools.mk $(EQCHECK_TOOL_FILES)
+$(STAMPS)/equivalence.md5: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) $(RTL) tools/tools.mk $(EQUIV_TOOL_FILES)
 
-$(EQCHECK).passed: $(STAMPS)/eqcheck.md5
-	$(EQCHECK_RUN) $(EQCHECK) $(EQCHECK_NETLIST) $(SYNTH_RUN_DIR)/stages $(RTL)
+$(EQUIVALENCE).passed: $(STAMPS)/equivalence.md5
+	$(EQUIV_RUN) $(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(SYNTH_RUN_DIR)/stages $(RTL)
 	@touch $@
 
-eqcheck: $(EQCHECK).passed
+equivalence: $(EQUIVALENCE).passed
 
 # SIGN-OFF
 SIGNOFF := build/signoff
@@ -94,7 +95,7 @@ model:
 # CI
 # Every step runs in order and the first failure ends the run, so later steps are reported as
 # not run.
-CI_STEPS := bench synth place eqcheck early check scan_shift xcheck
+CI_STEPS := bench synth place equivalence early check scan_shift xcheck
 
 ci:
 	@failed=; \
@@ -106,6 +107,6 @@ ci:
 	[ -z "$$failed" ]
 
 clean:
-	rm -rf build/synth build/flow build/eqcheck $(EQCHECK).passed build/signoff $(STAMPS)
+	rm -rf build/synth build/flow build/equivalence $(EQUIVALENCE).passed build/signoff $(STAMPS)
 
-.PHONY: all synth place eqcheck bench early check model ci clean FORCE
+.PHONY: all synth place equivalence bench early check model ci clean FORCE

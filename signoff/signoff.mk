@@ -1,0 +1,71 @@
+SIGNOFF_THREADS ?= 6
+ROUTED_DEF := $(FLOW_DIR)/$(TOP)_final.def
+ROUTED_NETLIST := $(FLOW_DIR)/$(TOP)_final.v
+SIGNOFF_REPORT = $(SIGNOFF)/$(TOP)
+TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# FEED POINTS
+# The file is committed, so that CI can read the configuration on a checkout with no layout. A
+# new grid shows up as a change to it.
+POWER_SOURCES := signoff/power_sources.toml
+
+$(POWER_SOURCES): scripts/power_sources.py $(ROUTED_DEF)
+	python3 scripts/power_sources.py $(ROUTED_DEF) $@
+
+power_sources: $(POWER_SOURCES)
+
+# WHOLE RUN
+# Only SIGNOFF PASS counts. An OPEN verdict still has items on signoff/pending, so it fails here.
+signoff_run: $(POWER_SOURCES)
+	@mkdir -p $(SIGNOFF)
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF)/$(TOP).log
+	@verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF)/$(TOP).log | tail -n 1); \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS"*) ;; \
+	    "SIGNOFF OPEN"*) echo "signoff_run: open items remain in signoff/pending"; exit 1 ;; \
+	    "") echo "signoff_run: no verdict"; exit 1 ;; \
+	    *) exit 1 ;; \
+	  esac
+
+# CLOCK TREES
+# CLOCK_TREES_LIMITS names a Tcl file that overrides the limits, and a case in tests/cases/ must
+# then fail. The check always runs, since it takes under a minute.
+CLOCK_TREES_LIMITS ?=
+CLOCK_TREES_DIR := build/checks/clock_trees
+
+clock_trees: $(FLOW_DIR)/9_final.odb
+	@mkdir -p $(CLOCK_TREES_DIR)
+	@CLOCK_TREES_LIMITS=$(CLOCK_TREES_LIMITS) $(PNR_RUN) scripts/clock_trees.tcl \
+	  > $(CLOCK_TREES_DIR)/clock_trees.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|clock_trees)' $(CLOCK_TREES_DIR)/clock_trees.log || tail -n 20 $(CLOCK_TREES_DIR)/clock_trees.log; \
+	  [ $$status -eq 0 ] && grep -q '^clock_trees: PASS' $(CLOCK_TREES_DIR)/clock_trees.log
+
+# CURRENT DENSITY
+# Reads the segment currents of the last whole run. CURRENT_FILES can name a case instead, and
+# tests/cases/VDD.current_over.csv must fail.
+CURRENT_FILES ?= $(SIGNOFF_REPORT)/ir/VDD.current.csv $(SIGNOFF_REPORT)/ir/VSS.current.csv
+SRAM_LEFS := $(foreach master,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
+
+current_density:
+	python3 scripts/current_density.py $(addprefix --macro-lef ,$(SRAM_LEFS)) $(TECH_LEF) $(ROUTED_DEF) $(CURRENT_FILES)
+
+# SIGN-OFF
+# The layout is built first, and a failure there ends the target. Every later step runs even
+# when an earlier one fails, so that one run lists all that is open.
+SIGNOFF_STEPS := signoff_run scan_shift_routed xcheck check clock_trees current_density
+
+scan_shift_routed: $(ROUTED_NETLIST)
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ROUTED_NETLIST)
+
+signoff:
+	$(MAKE) --no-print-directory gds
+	@failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
+	  else echo "signoff: $$step failed"; failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL,$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
+
+.PHONY: power_sources signoff_run clock_trees current_density scan_shift_routed signoff
