@@ -195,13 +195,32 @@ checkout.
    * - LEF
      - Abstract with pins, obstructions and the TopMetal1 supply pins
    * - Liberty
-     - Timing model at the slow and fast corners
+     - Timing model at the slow, typical and fast corners
    * - Netlist
      - Verilog of the routed design, with the scan chains
    * - SPEF
      - Parasitics extracted from the routed design
    * - SDC
      - Constraints for func and shift, with the ``axi_aclk`` window
+
+``make views`` writes the set into ``build/flow/views``: ``splitter.gds``,
+``splitter.lef``, ``splitter.v``, ``splitter.spef``, ``splitter_func.sdc``,
+``splitter_shift.sdc`` and one Liberty file per corner. The corners are
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the
+SRAMs' view at -55 C stands in at the fast one. Each Liberty file is written
+in a session of its own with only that corner loaded, because with several
+corners loaded the fast view takes the slow clock-to-output and hides hold
+misses at the top level. The timing model is written from the func
+constraints with the ``set_driving_cell`` lines left out and the inputs driven
+ideally, since a driving cell would be counted into every arc. The top level
+times its own drivers of the block's inputs and clocks.
+
+The LEF is an abstract of the routed block. In rev A the pins on the south
+and north edges are on Metal2 and those on the west edge on Metal3. ``VDD``
+and ``VSS`` are pins on the TopMetal1 straps. Metal1 to TopMetal1 are
+obstructed over the whole outline, so the top level routes across the block on
+TopMetal2 only and reaches the supply straps with TopVia2. The timing model
+carries no derates, and the top level applies its own.
 
 Rev A and rev B are signed off separately, rev B under its budgets. Until
 both are signed off, the README of the block says which checks are still open.

@@ -52,7 +52,7 @@ $(FLOW_DIR)/8_detail_route.odb: flow/detail_route.tcl $(FLOW_TIMED) $(FLOW_DIR)/
 $(FLOW_DIR)/9_final.odb: flow/finish.tcl $(FLOW_TIMED) $(FLOW_DIR)/8_detail_route.odb
 	$(call flow_stage,finish,9_final)
 
-$(FLOW_DIR)/splitter_final.def $(FLOW_DIR)/splitter_final.v: $(FLOW_DIR)/9_final.odb
+$(FLOW_DIR)/splitter_final.def $(FLOW_DIR)/splitter_final.v $(FLOW_DIR)/splitter_final.spef: $(FLOW_DIR)/9_final.odb
 	@test -f $@
 
 # GDS
@@ -62,6 +62,37 @@ $(FLOW_DIR)/splitter.gds: flow/merge_gds.py $(FLOW_DIR)/splitter_final.def
 	@klayout -zz -rd routed=$(FLOW_DIR)/splitter_final.def -rd merged=$@ -r flow/merge_gds.py \
 	  > $(FLOW_DIR)/gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
 	@grep '^merge_gds:' $(FLOW_DIR)/gds.log
+
+# VIEWS
+# Each corner's timing view is written in a session of its own, because with several corners
+# loaded the fast view takes the slow corner's clock-to-output.
+VIEW_DIR = $(FLOW_DIR)/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/splitter_$(corner).lib)
+VIEW_COPIES = $(VIEW_DIR)/splitter.gds $(VIEW_DIR)/splitter.v $(VIEW_DIR)/splitter.spef \
+  $(VIEW_DIR)/splitter_func.sdc $(VIEW_DIR)/splitter_shift.sdc
+
+define view_session
+	@mkdir -p $(VIEW_DIR)
+	@echo "view $(1)"
+	@VIEW=$(1) $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/views_$(1).log 2>&1 || { tail -n 40 $(FLOW_DIR)/views_$(1).log; exit 1; }
+endef
+
+$(VIEW_DIR)/splitter.lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_final.odb
+	$(call view_session,abstract)
+
+$(VIEW_DIR)/splitter_%.lib: flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/splitter_final.spef
+	$(call view_session,$*)
+
+$(VIEW_DIR)/splitter.gds: $(FLOW_DIR)/splitter.gds
+$(VIEW_DIR)/splitter.v: $(FLOW_DIR)/splitter_final.v
+$(VIEW_DIR)/splitter.spef: $(FLOW_DIR)/splitter_final.spef
+$(VIEW_DIR)/splitter_func.sdc: $(FLOW_SDC)
+$(VIEW_DIR)/splitter_shift.sdc: $(FLOW_SHIFT_SDC)
+
+$(VIEW_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
 
 # CHECKS AND PICTURE
 $(FLOW_DIR)/check_floorplan.passed: scripts/check_floorplan.tcl $(FLOW_DIR)/6_detail_place.odb $(FLOW_CHECK_LIMITS)
@@ -76,7 +107,7 @@ doc/placed.png: flow/picture.tcl $(FLOW_DIR)/splitter_placed.def
 	convert $(FLOW_DIR)/placed.png -colors 32 PNG8:$@
 
 .PHONY: floorplan scan_swap pdn global_place scan_stitch detail_place check_floorplan picture
-.PHONY: cts route final gds
+.PHONY: cts route final gds views
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan_swap: $(FLOW_DIR)/2_scan_swap.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -89,3 +120,4 @@ cts: $(FLOW_DIR)/7_clock_tree.odb
 route: $(FLOW_DIR)/8_detail_route.odb
 final: $(FLOW_DIR)/9_final.odb
 gds: $(FLOW_DIR)/splitter.gds
+views: $(VIEW_DIR)/splitter.lef $(VIEW_LIBERTY) $(VIEW_COPIES)
