@@ -96,6 +96,7 @@ var
   aligned: boolean;
   error_pending: boolean;
   faults_left: 0..FAULTS;
+  joined: boolean;            -- all four lanes took part since the last fault
   credits: array[bank_t] of credit_t;
 
 -- HELPERS
@@ -155,7 +156,10 @@ procedure next_word(var lane: lane_r; last: boolean; fault: 0..FAULT_KINDS);
 var skip: 0..2;
 begin
   skip := fault >= TAGS ? fault + 1 - TAGS : 0;
-  if fault != 0 then faults_left := faults_left - 1; end;
+  if fault != 0 then
+    faults_left := faults_left - 1;
+    joined := false;
+  end;
 
   if lane.last then
     lane.crossing := (lane.crossing + 1 + skip) % CROSSINGS;
@@ -302,6 +306,7 @@ begin
   aligned := false;
   error_pending := false;
   faults_left := FAULTS;
+  joined := true;
 end;
 
 -- UNPACKER AND LANE FRONT
@@ -542,7 +547,10 @@ begin
   slots[s].generated := 0;
   slots[s].drained := 0;
   next_event := (next_event + 1) % EVENTS;
-  if !sits_out then aligned := true; end;
+  if !sits_out then
+    aligned := true;
+    joined := true;
+  end;
   error_pending := false;
 
   -- Tags and crossings are kept relative to the last event's tag. The tag
@@ -653,3 +661,7 @@ invariant "no more events in flight than slots"
 
 liveness "started events drain"
   next_event = drain_event;
+
+-- A lane that is ahead after a fault must take part again.
+liveness "every lane takes part again"
+  joined;
