@@ -34,14 +34,6 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # AXI CLOCK DELAY
-# The latency at the registers is measured from the clock's pin, so the source latency window
-# that the constraints give axi_aclk is taken out.
-proc network_latency {clock corner} {
-  set port [get_ports $clock]
-  set source [expr {([get_property $port arrival_max_rise] + [get_property $port arrival_min_rise]) / 2}]
-  return [expr {[mean_clock_arrival $clock $corner] - $source}]
-}
-
 # axi_aclk drives a small tree in the west zone that ends far earlier than the tree of clk, while
 # the handshakes between them are timed as synchronous paths. Buffers go in after the axi_aclk
 # pin until both trees end at the same mean latency at the slow corner, and they are kept out of
@@ -82,7 +74,7 @@ report_scene_timing "after the tree"
 # REPAIR
 # SRAM address and data pins need up to 1 ns of hold, which the fast corner does not ease, and
 # 100 ps is kept in hand at both corners.
-repair_design
+repair_with_test_nets
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 connect_supplies

@@ -12,6 +12,15 @@ estimate_parasitics -placement
 repair_design
 connect_supplies
 
+# TEST NETS
+# scan_en and test_mode are constant in both modes, so the repair leaves their nets unbuffered,
+# while sign-off still holds them to Liberty's slew limit. They are repaired with the case
+# analysis lifted, and with a margin for the routed wires.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+connect_supplies
+
 # LEGALIZE
 detailed_placement
 improve_placement

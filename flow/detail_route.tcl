@@ -54,7 +54,37 @@ foreach inst [$block getInsts] {
   set state([$inst getName]) [cell_state $inst]
 }
 global_route -start_incremental
-repair_design -cap_margin 15 -slew_margin 15
+
+# AXI CLOCK DELAY ON EXTRACTED WIRES
+# The extracted clk tree ends earlier than the placement estimate on which the tree stage sized
+# the delay buffers after the axi_aclk pin. Buffers are taken out of that chain while doing so
+# brings the mean latencies of both trees at the slow corner closer.
+set chain [get_cells -quiet axi_aclk_delay*]
+set apart [expr {[network_latency axi_aclk func_slow] - [network_latency clk func_slow]}]
+set step 0.0
+foreach cell $chain {
+  set input [get_pins -of_objects $cell -filter "direction==input"]
+  set output [get_pins -of_objects $cell -filter "direction==output"]
+  set step [expr {$step + [get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+}
+set removed 0
+if {[llength $chain] > 0} {
+  set step [expr {$step / [llength $chain]}]
+  set removed [expr {min([llength $chain] - 1, max(0, int(round($apart / $step))))}]
+}
+puts [format "clock tree: axi_aclk %+.3f ns from clk, %d delay buffers of %.3f ns, %d taken out" \
+  $apart [llength $chain] $step $removed]
+if {$removed > 0} {
+  set names [lrange [lsort [lmap cell $chain {get_full_name $cell}]] 0 [expr {$removed - 1}]]
+  foreach name $names {
+    unset_dont_touch [get_cells $name]
+  }
+  remove_buffers {*}$names
+  puts [format "clock tree: axi_aclk now %+.3f ns from clk" \
+    [expr {[network_latency axi_aclk func_slow] - [network_latency clk func_slow]}]]
+}
+
+repair_with_test_nets -cap_margin 15 -slew_margin 15
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 connect_supplies

@@ -12,7 +12,7 @@ report_scene_timing "after global route"
 
 # REPAIR ON ROUTES
 global_route -start_incremental
-repair_design
+repair_with_test_nets
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 connect_supplies

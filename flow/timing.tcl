@@ -50,9 +50,54 @@ proc read_mode_constraints {} {
     read_constraints $file
     if {[info exists ::clock_tree_built]} {
       set_propagated_clock [all_clocks]
+      tighten_output_hold $mode
     }
   }
   set_mode [lindex $mode_constraints 0]
+}
+
+# OUTPUT HOLD ON AXI_ACLK
+# Sign-off credits no common clock path between a port's register and the reference pin of its
+# budget, so the source latency window of axi_aclk (0.9 ns) and the derate on the shared tree
+# count against hold at the outputs timed on axi_aclk, where the timer here removes them. The
+# flow asks those outputs for that much more hold. In shift mode the scan outputs are timed on
+# both clocks, since chain 0 ends on axi_aclk.
+set output_hold_window 1.2
+
+proc tighten_output_hold {mode} {
+  global output_hold_window
+  set outputs [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid}]
+  set_output_delay {*}[at_mean_arrival axi_aclk] -min [expr {-$output_hold_window}] $outputs
+  if {$mode eq "shift"} {
+    set_output_delay {*}[at_mean_arrival axi_aclk] -min [expr {-$output_hold_window}] [get_ports scan_out*] -add_delay
+  }
+}
+
+# TEST NETS
+# scan_en and test_mode are constant in both modes, so the repair passes their nets over, while
+# sign-off holds them to Liberty's slew limit. They are repaired with the case analysis lifted.
+proc repair_with_test_nets {args} {
+  global mode_constraints
+  set ports [get_ports {scan_en test_mode}]
+  foreach mode [dict keys $mode_constraints] {
+    set_mode $mode
+    unset_case_analysis $ports
+  }
+  repair_design {*}$args
+  set_mode func
+  set_case_analysis 0 $ports
+  set_mode shift
+  set_case_analysis 1 $ports
+  set_mode [lindex $mode_constraints 0]
+}
+
+# CLOCK LATENCY
+# Measured from the clock's pin, so the source latency window that the constraints give axi_aclk
+# is taken out.
+proc network_latency {clock corner} {
+  set port [get_ports $clock]
+  set source [expr {([get_property $port arrival_max_rise] + [get_property $port arrival_min_rise]) / 2}]
+  return [expr {[mean_clock_arrival $clock $corner] - $source}]
 }
 
 proc open_clocked_stage {name} {
