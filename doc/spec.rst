@@ -849,8 +849,9 @@ message model is ``model/events.m`` and the bank model ``model/bank.m``, and
   lane and event, and one fault per run (a corrupted tag or a skipped event).
   It checks credits against the queue depth, inserts into a full queue,
   slot use, drain order, drained sums against the updates of each event,
-  unflagged events that mix two crossings, tags that repeat or go back, and
-  deadlock.
+  unflagged events that mix two crossings, tags that repeat or go back while
+  aligned, deadlock, and that every lane takes part in an event again after
+  a fault.
 - The bank model follows one bank cycle by cycle, with the queue, issue, the
   read with no read-during-write, the add with both forward registers and the
   stale-tag select, and the drain read and its clear two edges later. It runs
@@ -870,9 +871,9 @@ one breaks a property.
 ========================= ============ ========== ==========================
 run                       states       time       result
 ========================= ============ ========== ==========================
-message, two-word events  1,089,473    65 s       no error
-message, one tag fault    1,012,400    83 s       no error
-bank                      190,538      72 s       no error
+message, two-word events  1,089,473    76 s       no error
+message, one tag fault    1,024,314    100 s      no error
+bank                      190,538      71 s       no error
 ========================= ============ ========== ==========================
 
 The figures are from ``make model`` on the commit that added this table.
