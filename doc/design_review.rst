@@ -190,11 +190,14 @@ the Models section of the splitter specification.
        its event 5 cells join event 21 without ``ts_error``, and events 6 to
        21 are then sent again with lane 3's cells alone
      - serious
-     - A lane not newer than the last event is discarded. Once the lanes
-       are aligned, a lane that would sit out twice in a row has its held
-       event discarded and clears the alignment, and the lanes realign by
-       tag order. One bad tag then costs at most two flagged events and
-       repeats none
-     - ``test=tags`` (lane 1's first-word tag flipped newer and older, and
-       a flipped one-word event on lane 3), message model
-     - passed in ``test=tags``, model planned
+     - While the lanes are aligned, a lane not newer than the last event is
+       discarded, and a lane that would sit out twice in a row has its held
+       event discarded and clears the alignment, after which the lanes
+       realign by tag order. Four tags without an oldest one discard every
+       lane. One bad tag then costs at most two flagged events and repeats
+       none, also at the first start after a core reset
+     - ``test=tags`` (lane 1's first-word tag flipped newer and older, a
+       flipped one-word event on lane 3, and a first tag 31 older or 32
+       away after a core reset and while aligned), message model with one
+       tag fault
+     - passed in ``test=tags`` and in the message model

@@ -723,14 +723,14 @@ SRAM area of 8 banks:
 The netlist holds 1.8 times the estimated cell area. In that outline it placed
 at 67% utilization, and both cell bands ended over the 60% that the floorplan
 check allows (lane band 63.5%, channel 66.2%, run placement_first). The
-outline therefore follows the synthesized cell area, at the same 48% and 4.5:1,
-until RTL freeze. At the freeze the cell area becomes a fixed number and the
-outline is fixed with it. With the cell area of section Sizing:
+outline therefore follows the synthesized cell area, at the same 48% and 4.5:1.
+It was fixed at RTL freeze on the cell area that synthesis gave then,
+1,248,396 um2, which the floorplan script now holds as a number:
 
-- The core is (1,370,543 + 1,245,186) / 0.48 = 5.449 mm2 of SRAM and cells.
-- The width is the square root of 5.449 mm2 x 4.5, 4,952.0 um, which is
-  4,952.16 um on the site grid. The height is 1,099.98 um.
-- The die is 4,961.76 x 1,107.54 um.
+- The core is (1,370,543 + 1,248,396) / 0.48 = 5.456 mm2 of SRAM and cells.
+- The width is the square root of 5.456 mm2 x 4.5, 4,955.0 um, which is
+  4,955.04 um on the site grid. The height is 1,099.98 um (291 rows).
+- The die is 4,964.64 x 1,107.54 um.
 
 The rows run east-west. From south to north the bands are as follows.
 
@@ -832,6 +832,14 @@ output delay of ``ts_*`` to 4.35 ns. The AXI budget is unchanged.
 
 Because the output register already sits in the east zone, the long paths from
 the far banks do not change, and the ECO moves pins and port buffers only.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``0ba77f2``, whose sequencer applies the tag
+rules one at a time. From then on an RTL change needs a reason from a report,
+a review or a failing test, and it is listed here with that reason. The
+outline was fixed at the freeze (section Floorplan).
 
 Models
 ------

@@ -62,16 +62,17 @@ foreach inst [concat $luts $banks] {
   set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# The cell area is read from the netlist until RTL freeze, when it becomes a fixed number and
-# the outline with it.
-set cell_area 0.0
+# The outline was fixed at RTL freeze on the cell area that synthesis gave then. The netlist's
+# own area is only reported, so that a later netlist does not move the outline.
+set cell_area 1248396.0
+set netlist_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set netlist_area [expr {$netlist_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
-puts [format "floorplan: %.0f um2 of cells in the netlist" $cell_area]
+puts [format "floorplan: %.0f um2 of cells in the netlist, outline set for %.0f um2" $netlist_area $cell_area]
 
 set utilization 0.48
 set aspect 4.5
