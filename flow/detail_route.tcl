@@ -16,7 +16,7 @@ proc read_extracted_parasitics {} {
   global build platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/8_detail_route.spef
-  read_spef $build/8_detail_route.spef
+  read_extracted_corners $build/8_detail_route.spef
 }
 
 # DETAILED ROUTE

@@ -34,7 +34,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/splitter_final.spef
-read_spef $build/splitter_final.spef
+read_extracted_corners $build/splitter_final.spef
 report_scene_timing "final"
 foreach scene [scenes] {
   set paths [find_timing_paths -path_delay min -scenes $scene -to [get_pins *.u_sram/*] -sort_by_slack]

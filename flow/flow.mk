@@ -38,7 +38,7 @@ $(FLOW_DIR)/6_detail_place.odb: flow/detail_place.tcl $(FLOW_DIR)/5_scan_stitch.
 $(FLOW_DIR)/splitter_placed.def $(FLOW_DIR)/splitter_placed.v: $(FLOW_DIR)/6_detail_place.odb
 
 # Behind the tree every stage times both modes at both corners with the clocks propagated.
-FLOW_TIMED = $(FLOW_COMMON) flow/timing.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+FLOW_TIMED = $(FLOW_COMMON) flow/timing.tcl flow/scale_spef.awk $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 
 $(FLOW_DIR)/7_clock_tree.odb: flow/clock_tree.tcl $(FLOW_TIMED) $(PNR_HOOKS) $(FLOW_DIR)/6_detail_place.odb
 	$(call flow_stage,clock_tree,7_clock_tree)

@@ -173,3 +173,19 @@ proc report_clock_arrivals {} {
     }
   }
 }
+
+# EXTRACTED WIRES
+# The kit's extraction rules are nominal only, and sign-off takes the wire capacitance 12% higher
+# at the slow corner and 12% lower at the fast one. On the first routed layout the nominal wires
+# read 0.47 ns more setup slack than the higher ones, so the flow times its wires the same way.
+# Each scene keeps one set for early and late timing, because a different set on each side would
+# count as skew on every hold path.
+proc read_extracted_corners {spef} {
+  global corner_libraries mode_constraints
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    exec awk -v factor=$factor -f flow/scale_spef.awk $spef > $spef.$corner
+    foreach mode [dict keys $mode_constraints] {
+      read_spef -corner ${mode}_$corner $spef.$corner
+    }
+  }
+}

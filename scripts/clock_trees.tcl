@@ -12,7 +12,7 @@ if {[info exists ::env(CLOCK_TREES_LIMITS)] && $::env(CLOCK_TREES_LIMITS) ne ""}
 }
 
 open_clocked_stage 9_final
-read_spef $build/splitter_final.spef
+read_extracted_corners $build/splitter_final.spef
 set misses 0
 
 proc result {ok text} {
