@@ -102,9 +102,9 @@ $(FLOW_DIR)/check_floorplan.passed: scripts/check_floorplan.tcl $(FLOW_DIR)/6_de
 	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_DIR)/check_floorplan.log; \
 	  [ $$status -eq 0 ] && touch $@
 
-doc/placed.png: flow/picture.tcl $(FLOW_DIR)/splitter_placed.def
-	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
-	convert $(FLOW_DIR)/placed.png -colors 32 PNG8:$@
+doc/placed.png doc/final.png: doc/%.png: flow/picture.tcl $(FLOW_DIR)/splitter_%.def
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_DIR)/picture_$*.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture_$*.log; exit 1; }
+	convert $(FLOW_DIR)/$*.png -colors 32 PNG8:$@
 
 .PHONY: floorplan scan_swap pdn global_place scan_stitch detail_place check_floorplan picture
 .PHONY: cts route final gds views
@@ -115,7 +115,7 @@ global_place: $(FLOW_DIR)/4_global_place.odb
 scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
 detail_place: $(FLOW_DIR)/6_detail_place.odb
 check_floorplan: $(FLOW_DIR)/check_floorplan.passed
-picture: doc/placed.png
+picture: doc/placed.png doc/final.png
 cts: $(FLOW_DIR)/7_clock_tree.odb
 route: $(FLOW_DIR)/8_detail_route.odb
 final: $(FLOW_DIR)/9_final.odb
