@@ -12,3 +12,9 @@ route_first,b1f42aa,clock_tree,0.27,0.00,0.10,,,1558939
 route_first,b1f42aa,global_route,0.56,0.00,0.10,149,,1569984
 route_first,b1f42aa,detail_route,0.48,0.00,0.11,,0,1579787
 route_first,b1f42aa,final,0.48,0.00,0.11,,0,1579787
+signoff_first,a3c0f52,signoff,0.022,0.00,-0.722,,0,1579787
+signoff_second,03054cd,signoff,-0.076,-0.088,0.120,,0,1593110
+signoff_third,0cbd965,clock_tree,0.001,0.00,-0.789,,,
+signoff_third,0cbd965,global_route,0.263,0.00,-0.815,1470,,
+signoff_third,0cbd965,final,0.088,0.00,0.120,,0,
+signoff_third,0cbd965,signoff,0.149,0.00,0.127,,0,1594914
