@@ -10,9 +10,10 @@ fixes below are part of the splitter specification.
 A serious fault gives wrong results, a stall or a missed target in ordinary
 use. A minor one needs an unusual input or only costs margin. The last two
 columns name the testbench run (``test=``), the layout run or the Murphi model
-that covers each case, and its result. The testbench runs passed in the
-sign-off bench run of commit 83c4e23. The findings of the models are listed in
-the Models section of the splitter specification.
+that covers each case, and its result. The testbench runs and the layout
+figures are those of sign-off run ``signoff_third`` on commit 0cbd965. The
+findings of the models are listed in the Models section of the splitter
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +44,7 @@ the Models section of the splitter specification.
      - ``test=showers`` (bank 0 rows admitted while the event ahead
        drains, with the RTL's assertions on queue inserts and credit
        counts), message model
-     - passed in ``test=showers``, model planned
+     - passed in ``test=showers`` and in the message model
    * - DR3
      - ``rst_n`` pulses with lane 0 in tag 21 and lane 1 in tag 19. Matched by
        position, all later events mix two crossings
@@ -71,8 +72,8 @@ the Models section of the splitter specification.
      - serious
      - Source latency window of 0.2 ns early to 0.7 ns late on ``axi_aclk``,
        hold fixed against it, and the window stated for the clock unit
-     - sign-off timing in func at both corners, after the clock tree
-     - planned
+     - sign-off timing in func and shift at every corner, after routing
+     - passed in ``signoff_third`` (hold +0.127 ns)
    * - DR6
      - The strip between a 500 um west and a 700 um east zone was 3,200 um,
        and the four LUTs alone take 3,138 um, which left 62 um for four lane
@@ -93,7 +94,8 @@ the Models section of the splitter specification.
        follows the synthesized cell area, which gives the bands 504.7 um
      - placement_first, placement_outline (band densities)
      - failed in placement_first (63.5% and 66.2%), passed in
-       placement_outline (50.7% and 53.8%)
+       placement_outline (50.7% and 53.8%) and in the frozen outline of
+       ``signoff_third`` (51.9% and 48.6%)
    * - DR8
      - An update of event 5 writes at the edge at which event 4's beat 0
        reads, and the drain's clear had been given the write slot of that
@@ -102,7 +104,7 @@ the Models section of the splitter specification.
      - The clear goes two edges after its read, in the write slot that the
        beat left empty
      - bank model, ``test=drain_burst``
-     - passed in ``test=drain_burst``, model planned
+     - passed in ``test=drain_burst`` and in the bank model
    * - DR9
      - Lane 0 in event 7 and lane 3 in event 6. A second event-7 update of a
        tower reads a word tagged 7, which looked stale against a single
@@ -111,7 +113,7 @@ the Models section of the splitter specification.
      - A word counts as zero unless its tag equals the event number of the
        update or drain beat that reads it
      - bank model, ``test=workload``
-     - passed in ``test=workload``, model planned
+     - passed in ``test=workload`` and in the bank model
    * - DR10
      - Four full-weight cells of energy 40,000 in one tower merge to 160,000,
        which wraps a 16-bit queue entry
@@ -159,9 +161,9 @@ the Models section of the splitter specification.
        corner
      - minor
      - About one delay cell per driven SRAM input, 700 to 1,200 cells, and
-       hold repair planned for those inputs
-     - sign-off hold at both corners, after the clock tree
-     - planned
+       hold repair for those inputs, with 100 ps kept in hand
+     - sign-off hold at every corner, after routing
+     - passed in ``signoff_third`` (hold +0.127 ns overall)
    * - DR16
      - A LUT access was to reserve its cycle by dropping ready a cycle ahead.
        With lane 0 stalled on credits, ready is already low and the pin
