@@ -92,6 +92,12 @@ The divider's delay of 0.13 to 0.6 ns lies inside that window, and the
 block's hold fixes assume no more. A top-level clock path that adds skew
 between the two pins must stay within the window as well.
 
+The AXI ports are timed against a register at the mean arrival of the block's
+``axi_aclk`` tree, with the whole window between launch and capture, since the
+AXI master's clock does not share the block's source latency. Their hold
+buffers cover the window: the hold of each AXI input and output is met from
+the earliest launch edge to the latest capture edge that the window allows.
+
 In shift both clocks run at 25 MHz (40.0 ns). Scan shift runs on eight chains,
 and the ``axi_aclk`` flops are on a separate chain.
 
