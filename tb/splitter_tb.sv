@@ -311,6 +311,8 @@ module splitter_tb;
   int unsigned taken[LANES] = '{default: 0};
   longint last_taken = 0;
   int quiet_edges = 0;
+  logic [LANES-1:0] timed_lanes = 0;
+  longint transfer_cycles[LANES][$];
 
   // lane ready expectations
   bit enabled = 0;
@@ -400,6 +402,8 @@ module splitter_tb;
         moved[lane] = 1;
         taken[lane]++;
         last_taken = cycle;
+        if (timed_lanes[lane])
+          transfer_cycles[lane].push_back(cycle);
       end
 
     if (watching) begin
@@ -1164,6 +1168,34 @@ module splitter_tb;
       end
     wait_quiet(100);
 
+    // one lane alone on the last credits of bank 0
+    // A lone lane ranks first in every cycle and needs one credit, which the queue returns
+    // at each issue once the drain ahead has left the read port, so no word waits after it.
+    for (int lane = 0; lane < LANES; lane++)
+      for (int late = 10; late <= 22; late += 6) begin
+        int ahead;
+        int after;
+        longint drained;
+        ahead = last_beats.size();
+        transfer_cycles[lane].delete();
+        timed_lanes = 4'b1 << lane;
+        send_shower(take_tag(), 32, 64);
+        send_bank_zero_rows(take_tag(), ~(4'b1 << lane), late);
+        wait_quiet(100);
+        timed_lanes = 0;
+        drained = last_beats[ahead];
+        after = 0;
+        foreach (transfer_cycles[lane][i])
+          if (transfer_cycles[lane][i] >= drained) begin
+            after++;
+            if (after > 1 && transfer_cycles[lane][i] != transfer_cycles[lane][i - 1] + 1)
+              fail($sformatf("lane %0d alone paused %0d cycles after the drain ahead ended",
+                             lane, transfer_cycles[lane][i] - transfer_cycles[lane][i - 1] - 1));
+          end
+        if (after < 8)
+          fail($sformatf("lane %0d had %0d words left when the drain ahead ended", lane, after));
+      end
+
     // spread shower over the towers of bank 0
     first = events_seen;
     for (int i = 0; i < 6; i++)
@@ -1914,12 +1946,25 @@ module splitter_tb;
     #(2 * period_ns);
     axi_aresetn = 1;
     expect_register(CTRL_ADDRESS, 1, 32'h1);
+    value = sector.footprint(sector.random_base(), 3);
+    write_register(table_address(0, 9'h0C3, 0), value[31:0]);
+    staged_low = value[31:0];
     @(posedge clk);
     #1;
     core_reset_begin();
     #(2 * period_ns);
     core_reset_end();
     read_register(STATUS_ADDRESS, data, SLVERR);
+
+    // refused low half in the bank clear
+    // The bus stays idle until the clear is over, so that the next access is the first
+    // that the core could take.
+    write_register(table_address(0, 9'h0C3, 0), ~value[31:0], SLVERR);
+    repeat (300) @(posedge clk);
+    write_register(table_address(1, 9'h0C3, 1), value[63:32]);
+    sector.table_image[1][9'h0C3] = value;
+    check_entry(1, 9'h0C3);
+    model.lut_known(1, 9'h0C3, value, cycle);
     wait_core_ready();
     expect_register(CTRL_ADDRESS, 0, 32'h1);
     test_mode = 0;
