@@ -18,3 +18,4 @@ signoff_third,0cbd965,clock_tree,0.001,0.00,-0.789,,,
 signoff_third,0cbd965,global_route,0.263,0.00,-0.815,1470,,
 signoff_third,0cbd965,final,0.088,0.00,0.120,,0,
 signoff_third,0cbd965,signoff,0.149,0.00,0.127,,0,1594914
+signoff_fourth,8b66b5d,signoff,0.149,0.00,0.127,,0,1594914

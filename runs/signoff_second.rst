@@ -1,7 +1,7 @@
-Second and third sign-off runs
+Second to fourth sign-off runs
 ==============================
 
-Both are whole runs of ``signoff run signoff/splitter.toml`` in ``func`` and ``shift`` at the
+All three are whole runs of ``signoff run signoff/splitter.toml`` in ``func`` and ``shift`` at the
 slow, typical and fast corners, on layouts built from a clean build with the fixes of
 ``signoff_first``.
 
@@ -59,3 +59,18 @@ Notes
   at most 0.093 ns from the register mean, handshake registers of ``axi_aclk`` +0.008 ns from
   those of ``clk`` at the slow corner), current density stays under 9.1% of any limit, and the
   scan shift of the routed netlist passes on all 8 chains (10,568 flops).
+
+Fourth run
+----------
+
+``signoff_fourth`` ran on commit ``8b66b5d``, with the layout of ``0cbd965`` and the testbench
+sharpened against two mutant survivors (a lane alone on a bank's last credits must admit every
+cycle, and a LUT low half written during the bank clear must leave the staged half alone). It
+caught 26 of 30 mutants (86.7%) and 18 of 20 control mutants, and every other figure repeated
+those of ``signoff_third``. The verdict is SIGNOFF PASS::
+
+    PASS  mutants      2 of 2 items passed, 1339 s
+    PASS  slack        42 of 42 items passed, 386 s
+    PASS  drc          3 of 3 items passed, 1164 s
+    PASS  lvs          11 of 11 items passed, 1168 s
+    SIGNOFF PASS splitter: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
