@@ -35,7 +35,10 @@ $(FLOW_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/4_global_place.o
 $(FLOW_DIR)/6_detail_place.odb: flow/detail_place.tcl $(FLOW_DIR)/5_scan_stitch.odb
 	$(call flow_stage,detail_place,6_detail_place)
 
+# The stage writes these beside its database. One that is missing stops make, since the
+# database alone would not make the stage run again.
 $(FLOW_DIR)/splitter_placed.def $(FLOW_DIR)/splitter_placed.v: $(FLOW_DIR)/6_detail_place.odb
+	@test -f $@ || { echo "$@ is missing: delete $< to run its stage again"; exit 1; }
 
 # Behind the tree every stage times both modes at both corners with the clocks propagated.
 FLOW_TIMED = $(FLOW_COMMON) flow/timing.tcl flow/scale_spef.awk $(FLOW_SDC) $(FLOW_SHIFT_SDC)
@@ -53,7 +56,7 @@ $(FLOW_DIR)/9_final.odb: flow/finish.tcl $(FLOW_TIMED) $(FLOW_DIR)/8_detail_rout
 	$(call flow_stage,finish,9_final)
 
 $(FLOW_DIR)/splitter_final.def $(FLOW_DIR)/splitter_final.v $(FLOW_DIR)/splitter_final.spef: $(FLOW_DIR)/9_final.odb
-	@test -f $@
+	@test -f $@ || { echo "$@ is missing: delete $< to run its stage again"; exit 1; }
 
 # GDS
 # The routed DEF is streamed with the kit's layouts of the cells and SRAMs in place of their LEF.
