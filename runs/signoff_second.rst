@@ -74,3 +74,12 @@ those of ``signoff_third``. The verdict is SIGNOFF PASS::
     PASS  drc          3 of 3 items passed, 1164 s
     PASS  lvs          11 of 11 items passed, 1168 s
     SIGNOFF PASS splitter: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``make signoff`` on a clean checkout of commit ``0b6f178`` then rebuilt everything from
+synthesis to the GDS and ran the command and the project's own checks in 29.8 minutes on 4
+threads (6 jobs for the command). The command gave SIGNOFF PASS with 30 checks passed, the
+record check included, and the scan shift of the routed netlist, the four-state check, the
+floorplan check, the clock tree check and the current density check passed::
+
+    SIGNOFF PASS splitter: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: PASS
