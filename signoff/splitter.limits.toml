@@ -76,3 +76,9 @@ max = 80
 [[goal]]
 figure = "bench_latency"
 max = 44
+
+# Outline fixed at RTL freeze: 4.5:1 at 48% starting utilization of the frozen netlist with its
+# twelve SRAMs (die 4,964.64 x 1,107.54 um).
+[[goal]]
+figure = "die_area_um2"
+max = 5500000
