@@ -36,7 +36,10 @@
       "+test=drain_burst",
       "+test=core_reset",
       "+test=resets +verilator+rand+reset+2",
-      "+test=tags",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+4 +seed=4",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+6 +seed=6",
+      "+test=tags +verilator+rand+reset+2 +verilator+seed+4 +seed=4",
+      "+test=tags +verilator+rand+reset+2 +verilator+seed+6 +seed=6",
       "+test=lut_rewrite",
       "+test=registers"
     ]

@@ -45,6 +45,15 @@ module accum_bank (
     rd_word <= ram_rd_data;
   end
 
+  // ASSERTIONS
+  // The checks below start once an edge has seen the reset. From power-up the synchronizer lets
+  // the first two edges reach the registers before the reset does, so their state means nothing.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // PIPELINE STAGES
   logic        read_update;   // address taken by the SRAM
   logic        read_drain;
@@ -69,8 +78,8 @@ module accum_bank (
       add_update <= read_update;
       add_drain <= read_drain;
       // one user per port and edge
-      assert (!(issue_valid && drain_read));
-      assert (!(clear_valid && (add_update || add_drain)));
+      assert (!reset_seen || !(issue_valid && drain_read));
+      assert (!reset_seen || !(clear_valid && (add_update || add_drain)));
     end
   end
 

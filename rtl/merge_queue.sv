@@ -171,6 +171,15 @@ module merge_queue #(
     end
   end
 
+  // ASSERTIONS
+  // The checks below start once an edge has seen the reset. From power-up the synchronizer lets
+  // the first two edges reach the registers before the reset does, so their state means nothing.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
@@ -182,7 +191,7 @@ module merge_queue #(
         head <= advance(head, 3'd1);
       tail <= advance(tail, allocate_count);
       // The credits leave room for every insert, so an allocation never lands on an entry that stays valid.
-      assert ((entry_load & entry_valid & ~issue_entry) == '0);
+      assert (!reset_seen || (entry_load & entry_valid & ~issue_entry) == '0);
     end
   end
 

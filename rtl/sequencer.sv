@@ -73,6 +73,15 @@ module sequencer #(
     end
   endfunction
 
+  // ASSERTIONS
+  // The checks below start once an edge has seen the reset. From power-up the synchronizer lets
+  // the first two edges reach the registers before the reset does, so their state means nothing.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // BANK CLEAR AFTER RESET
   logic clearing;
 
@@ -220,7 +229,7 @@ module sequencer #(
       if (closing)
         event_number <= event_number + 8'd1;
 
-      assert (admit == 4'd0 || !clearing);
+      assert (!reset_seen || admit == 4'd0 || !clearing);
     end
   end
 
@@ -288,8 +297,8 @@ module sequencer #(
       rotation <= rotation + 2'd1;
 
       for (int b = 0; b < NUM_BANKS; b++) begin
-        assert (credit_base[b] >= SUM_WIDTH'(admit_count));
-        assert (credit_base[b] <= SUM_WIDTH'(QUEUE_DEPTH));
+        assert (!reset_seen || credit_base[b] >= SUM_WIDTH'(admit_count));
+        assert (!reset_seen || credit_base[b] <= SUM_WIDTH'(QUEUE_DEPTH));
       end
     end
   end
@@ -335,7 +344,7 @@ module sequencer #(
       if (closing)
         slot_closed[event_number[2:0]] <= 1'b1;
 
-      assert (!start || !slot_busy[event_number[2:0]]);
+      assert (!reset_seen || !start || !slot_busy[event_number[2:0]]);
 
       // Free the slot on the clear write of its last beat
       if (last_beat_out) begin
@@ -380,7 +389,7 @@ module sequencer #(
       beat_index <= '0;
       beat_event <= '0;
     end else begin
-      assert (!drain_go || slot_busy[drain_number[2:0]]);
+      assert (!reset_seen || !drain_go || slot_busy[drain_number[2:0]]);
 
       if (drain_on) begin
         beat <= beat + 5'd1;
