@@ -80,6 +80,33 @@ Pins and budgets
   registers.
 - In func, ``scan_en`` and ``test_mode`` must be held at 0.
 
+Rev B pin order
+---------------
+
+In rev B the tower-sum pins are placed on the east edge in the order in which
+the tower sorter's input interface takes them, numbered from pin 1 at the south
+end of the edge northwards, with field k of ``ts_sum`` carrying tower 8b+k of
+beat b. The top level must bring the sorter's inputs to the block in exactly
+this order, so that the bus crosses between them without a twist.
+
+=====  =====  ================
+from   to     ports
+=====  =====  ================
+1      1      ts_valid
+2      2      ts_first
+3      3      ts_last
+4      4      ts_error
+5      10     ts_tag[0:5]
+11     26     ts_sum[0:15]
+27     42     ts_sum[16:31]
+43     58     ts_sum[32:47]
+59     74     ts_sum[48:63]
+75     90     ts_sum[64:79]
+91     106    ts_sum[80:95]
+107    122    ts_sum[96:111]
+123    138    ts_sum[112:127]
+=====  =====  ================
+
 Clocks
 ------
 
