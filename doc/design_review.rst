@@ -5,10 +5,13 @@ The plan of the splitter was reviewed before any design work, by reviewers who
 had only the requirements and the plan. They worked concrete cases through it
 and recomputed its budgets, and rows DR1 to DR15 are the faults they showed. A
 second review of the revised plan found the cases in rows DR16 to DR18. The
-fixes below are part of the splitter specification.
+plan for rev B, the ECO that moves the tower-sum bus, had its own review,
+which gave rows DR19 to DR21. The fixes below are part of the splitter
+specification.
 
 A serious fault gives wrong results, a stall or a missed target in ordinary
-use. A minor one needs an unusual input or only costs margin. The last two
+use. A minor one needs an unusual input or only costs margin. A checked row
+is a budget that the reviewer recomputed and found to hold. The last two
 columns name the testbench run (``test=``), the layout run or the Murphi model
 that covers each case, and its result. The testbench runs and the layout
 figures are those of sign-off run ``signoff_third`` on commit 0cbd965. The
@@ -203,3 +206,36 @@ specification.
        away after a core reset and while aligned), message model with one
        tag fault
      - passed in ``test=tags`` and in the message model
+   * - DR19
+     - The rev B ``[frozen]`` table keeps ``pins`` for the south and west
+       pins, but its kinds can't be narrowed to an edge, so all 138 moved
+       ``ts_*`` ports fail it and no rev B run can pass. No kind proves the
+       macros unmoved while standard cells may move
+     - serious
+     - The table keeps ``clock_tree``, ``logic``, ``outline``, ``ports``,
+       ``pins`` and ``pin_order`` with the 138 ``ts_*`` ports under
+       ``except``. The project's own DEF comparison,
+       ``scripts/compare_def.py``, proves every macro unmoved and counts the
+       cells added, moved, resized and removed against the 4% limit
+     - frozen check of the rev B sign-off run, ``scripts/compare_def.py``
+       (seen to fail on its cases in ``tests/cases/``)
+     - open
+   * - DR20
+     - Timing rev A's database under rev B's constraints still times the
+       nets to the north pins, so the paths to the east edge are not seen
+     - minor
+     - The first timing report of the ECO follows the pin and port buffer
+       move and an incremental global route, and the repair is designed
+       from it
+     - ``runs/revb_eco.rst``
+     - open
+   * - DR21
+     - Rev B budgets recomputed at the slow corner with 260 ps of
+       uncertainty and 5% OCV leave about 3.79 ns inside the block for the
+       ``tc*`` inputs and 3.83 ns for the ``ts_*`` outputs. Hold is
+       unchanged, because the minimum external delays stay 0
+     - checked, holds
+     - None needed. Every ``ts_*`` port comes from the drain output register
+       in the east zone, so the length of the strip is not on a port path
+     - setup and hold slack of the rev B sign-off run
+     - open
