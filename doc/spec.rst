@@ -841,6 +841,15 @@ rules one at a time. From then on an RTL change needs a reason from a report,
 a review or a failing test, and it is listed here with that reason. The
 outline was fixed at the freeze (section Floorplan).
 
+Changes since the freeze:
+
+- Commit ``2ab7ca0``: the assertions of ``sequencer``, ``merge_queue`` and
+  ``accum_bank`` start at the first edge that sees the reset. From a random
+  start state the reset synchronizer lets two edges reach the registers before
+  the reset does, and ``test=resets`` failed with seeds 4 and 6 on the
+  power-up state of the credit counters (``runs/random_starts.rst``). The logic
+  and the synthesized netlist are unchanged.
+
 Models
 ------
 
