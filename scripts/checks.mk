@@ -53,3 +53,16 @@ $(XCHECK_DIR).passed: $(STAMPS)/xcheck.md5
 xcheck: $(XCHECK_DIR).passed
 
 .PHONY: xcheck
+
+# CELL KINDS
+# Counts what the layout added over synthesis, by kind. A case is run by giving the files of
+# tests/cases/cell_kinds_* as CELL_KINDS_NETLIST and CELL_KINDS_DEF, and the check must then fail.
+CELL_KINDS_NETLIST ?= $(SYNTH_NETLIST)
+CELL_KINDS_DEF ?= $(FLOW_DIR)/$(TOP)_final.def
+CELL_KINDS_OUT ?= build/checks/cell_kinds.rst
+
+cell_kinds: scripts/cell_kinds.py $(CELL_KINDS_NETLIST) $(CELL_KINDS_DEF)
+	@mkdir -p $(dir $(CELL_KINDS_OUT))
+	python3 scripts/cell_kinds.py $(CELL_KINDS_NETLIST) $(CELL_KINDS_DEF) --out $(CELL_KINDS_OUT)
+
+.PHONY: cell_kinds
