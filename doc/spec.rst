@@ -76,30 +76,102 @@ Sizing
      - 16
      - Settled, see below
    * - Standard cells
-     - 87,789
-     - Synthesis of commit 527ec11
+     - 88,064
+     - Synthesis of commit 2ab7ca0
    * - Cells without buffers and ties
-     - 84,360
-     - Synthesis of commit 527ec11
+     - 84,435
+     - Synthesis of commit 2ab7ca0
    * - Registers
-     - 10,569
-     - Synthesis of commit 527ec11
+     - 10,568
+     - Synthesis of commit 2ab7ca0
    * - Standard-cell area
-     - 1,245,186 um2
-     - Run placement_outline, read from the same netlist
+     - 1,248,396 um2
+     - The netlist at RTL freeze, which fixes the outline
 
 Nothing else is a parameter of the top.
 
-The netlist is about 2.8 times the 31,000 cells of the plan. Most of the
-excess is in the merge queues. Each 16-entry queue takes four inserts and one
-issue per cycle and can add a 24-bit value into any of its entries, so each
-entry carries its own compare, select and adder, and one queue costs about
-7,600 cells. The queues and bank pipelines hold most of the registers.
+The requirements plan about 31,000 cells, and they call every cell count an
+estimate. With 8 banks, the bottom of the accepted range, the netlist has
+84,435 standard cells without buffers and ties, about 2.7 times the plan, so
+the planned size is now the synthesized one. No function was cut to meet the
+plan and nothing was added to the netlist.
+
+The size by unit comes from run ``unit_sizes`` (``scripts/unit_sizes.py`` on
+the RTL of commit 2ab7ca0). It synthesizes every instance as a module of its
+own, with the SRAMs as black boxes, and counts the mapped cells without ties.
+It maps for area with no timing, so it inserts no buffers. The registers are
+counted from the project's flat netlist, in which every register keeps its
+module path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 14
+
+   * - Unit
+     - Instances
+     - Cells each
+     - Cells
+     - Registers
+   * - merge queues (``merge_queue``)
+     - 8
+     - 7,236
+     - 57,888
+     - 6,144
+   * - lane fronts (``lane_front``)
+     - 4
+     - 2,892
+     - 11,568
+     - 1,200
+   * - bank pipelines (``accum_bank``)
+     - 8
+     - 634
+     - 5,074
+     - 1,568
+   * - crossbar (``update_xbar``)
+     - 1
+     - 3,712
+     - 3,712
+     - 992
+   * - sequencer
+     - 1
+     - 1,501
+     - 1,501
+     - 239
+   * - AXI slave
+     - 1
+     - 1,002
+     - 1,002
+     - 283
+   * - drain
+     - 1
+     - 571
+     - 571
+     - 138
+   * - wrappers and top level
+     - 29
+     -
+     - 51
+     - 4
+   * - total
+     -
+     -
+     - 81,367
+     - 10,568
+
+The eight merge queues hold 71% of the cells. Each 16-entry queue takes four
+inserts and one issue per cycle and can add a 24-bit value into any of its
+entries, so every entry carries its own compare, select and adder. A
+standalone synthesis of one queue with the project's tools gave about 7,600
+cells (run ``queue_depth``), against 7,236 here. The total of this run is
+3.6% below the 84,435 cells of the project's synthesis, which sizes the cells
+for timing on the flattened netlist. That synthesis adds 3,627 buffers and 2
+ties, for 88,064 standard cells, or 88,076 instances with the 12 SRAMs (84,447
+without buffers and ties).
 
 We keep 8 banks. The splitter requirements (section Function) accept 8 to 12
 after trial synthesis, but every bank beyond 8 adds a queue and a bank
-pipeline and takes the block further from the planned size. Eight banks
-already hold the 80-cycle interval (section Throughput).
+pipeline, about 7,900 cells, and takes the block further from the planned
+size. Eight banks already hold the 80-cycle interval (section Throughput).
 
 The queue depth follows from the credits (section Credits). An admitted cell
 holds a credit in every bank from the cycle of its admission until the
