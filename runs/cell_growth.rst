@@ -45,7 +45,7 @@ Notes
 - The 2 synthesized ties are joined by 2,860 ties that global placement split off, one per SRAM
   constant pin (BIST, bit mask and delay inputs), each named after its SRAM.
 - The hold and delay cells (3,086, of which 1,505 are delay gates) exceed the 700 to 1,200 delay
-  cells that the specification (section Floorplan) estimates for the SRAM inputs. The count
+  cells that the specification (section Timing budgets) estimates for the SRAM inputs. The count
   also holds the hold repair of the AXI ports and of the shift mode, and it was not split by
   endpoint.
 - The clock trees add 1,860 buffers and no clock gate. The 14 gates are the RTL's.
