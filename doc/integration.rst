@@ -16,11 +16,11 @@ design itself in the splitter specification.
 Outline
 -------
 
-The die is 4,961.76 x 1,107.54 um, long axis east-west, with a core of
-4,952.16 x 1,099.98 um (run placement_outline). It is sized from the
-synthesized cell area at 48% utilization and 4.5:1, and it follows the netlist
-until RTL freeze, when it is fixed for both revisions. The splitter
-specification (section Floorplan) gives the derivation.
+The die is 4,964.64 x 1,107.54 um, long axis east-west, with a core of
+4,955.04 x 1,099.98 um. It was sized from the synthesized cell area of
+1,248,396 um2 at 48% utilization and 4.5:1, and fixed at RTL freeze (commit
+dedf7f0) for both revisions. The splitter specification (section Floorplan)
+gives the derivation.
 
 Pins and budgets
 ----------------
@@ -43,7 +43,7 @@ Pins and budgets
      - ``tcN_ready`` out
      - 4
      - 3.5 ns out
-     - 3.5 ns out
+     - 3.5 ns out, unchanged
    * - north (A), east (B)
      - ``ts_sum``, ``ts_tag``, ``ts_valid``, ``ts_first``, ``ts_last``,
        ``ts_error`` out
@@ -69,16 +69,76 @@ Pins and budgets
 - Each budget is the external delay against the mean clock arrival at the
   block's port registers. The Liberty views carry the block's clock
   insertion delay, so the top level sees the real figures.
+- A lane input or tower-sum output leaves 8.70 - 3.5 - 0.26 = 4.94 ns inside
+  the block in rev A and 4.09 ns in rev B, before the 5% derate. With the
+  derate, rev B leaves about 3.79 ns for the ``tc*`` inputs and 3.83 ns for
+  the ``ts_*`` outputs at the slow corner (design review, row DR21).
 - Minimum external delays are 0.
 - Inputs are assumed driven by ``sg13g2_buf_4`` and clocks by
   ``sg13g2_buf_8``. Outputs are assumed to see 15 fF.
-- Lane N's 34 pins sit on the south edge in the 341.1 um gap west of its
+- Lane N's 34 pins sit on the south edge in the 341.8 um gap west of its
   LUT. The tower-sum pins sit in the east zone of 250 um, on the north edge in
   rev A. In rev B they are on the east edge in the sorter's pin order.
 - The lane and tower-sum ports connect straight to registers, so the rev B
   budgets are met without moving logic, and the AXI outputs come from
   registers.
 - In func, ``scan_en`` and ``test_mode`` must be held at 0.
+
+Pin order
+---------
+
+The floorplan places each group of pins in a row at a fixed pitch, in the
+dictionary order of the port names, so each bus starts with bit 0 at the west
+or south end. The
+positions are the pin centres in the layout of sign-off run
+``signoff_fourth`` (commit 0cbd965), measured along the edge from the die's
+south-west corner. The south and west pins are frozen for rev B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 50 24
+
+   * - Edge
+     - Layer, pitch
+     - Order
+     - Position (um)
+   * - south
+     - Metal2, 1.92 um
+     - West to east, per lane: ``tcN_data[0:31]``, ``tcN_ready``,
+       ``tcN_valid``, lanes 0 to 3
+     - lane 0 344.16 to 407.52, lane 1 1,470.24 to 1,533.60, lane 2
+       2,596.32 to 2,659.68, lane 3 3,722.88 to 3,786.24
+   * - north, rev A
+     - Metal2, 1.44 um
+     - West to east: ``ts_error``, ``ts_first``, ``ts_last``,
+       ``ts_sum[0:127]``, ``ts_tag[0:5]``, ``ts_valid``
+     - 4,736.16 to 4,933.44
+   * - east, rev B
+     - rev B: from run revb_signoff
+     - South to north, as in section Rev B pin order
+     - rev B: from run revb_signoff
+   * - west
+     - Metal3, 2.52 um
+     - South to north: ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``,
+       ``test_mode``
+     - 23.94 to 66.78
+   * - west
+     - Metal3, 2.52 um
+     - South to north: ``axi_aresetn``, ``axi_aclk``, ``clk``, ``rst_n``, at
+       the height of the clock trunk
+     - 388.50 to 396.06
+   * - west
+     - Metal3, 2.52 um
+     - South to north: ``axi_araddr[0:15]``, ``axi_arready``,
+       ``axi_arvalid``, ``axi_awaddr[0:15]``, ``axi_awready``,
+       ``axi_awvalid``, ``axi_bready``, ``axi_bresp[0:1]``, ``axi_bvalid``,
+       ``axi_rdata[0:31]``, ``axi_rready``, ``axi_rresp[0:1]``,
+       ``axi_rvalid``, ``axi_wdata[0:31]``, ``axi_wready``,
+       ``axi_wstrb[0:3]``, ``axi_wvalid``
+     - 412.44 to 697.20
+
+Rev A's north order is the floorplan's own and not the sorter's. In rev B the
+north edge carries no pins.
 
 Rev B pin order
 ---------------
@@ -127,6 +187,37 @@ the earliest launch edge to the latest capture edge that the window allows.
 
 In shift both clocks run at 25 MHz (40.0 ns). Scan shift runs on eight chains,
 and the ``axi_aclk`` flops are on a separate chain.
+
+The clock trees of rev A give these arrivals at the port registers' clock
+pins, in func, as the clock check of sign-off run ``signoff_fourth`` reports
+them (layout of commit 0cbd965). The spread is the largest distance of one
+register's arrival from the mean. In shift the means are the same, over 1,041
+``clk`` and 127 ``axi_aclk`` port registers, and the ``clk`` spread is at most
+0.215 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 23 23 22
+
+   * - Clock
+     - Port registers
+     - slow_1p08V_125C (ns)
+     - typ_1p20V_25C (ns)
+     - fast_1p32V_m40C (ns)
+   * - ``clk``
+     - 423
+     - 2.177, spread 0.213
+     - 1.472, spread 0.154
+     - 1.050, spread 0.116
+   * - ``axi_aclk``
+     - 93
+     - 2.256, spread 0.015
+     - 1.506, spread 0.012
+     - 1.091, spread 0.010
+
+Rev B keeps the clock trees, so these figures should not change.
+
+rev B: from run revb_signoff
 
 Resets
 ------
@@ -200,16 +291,65 @@ by tag, and only a core reset realigns it.
 Power
 -----
 
-The block's supply pins are on TopMetal1, as north-south straps. TopMetal2
-belongs to the top level, and the block places nothing on it.
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. Its supply
+pins are the TopMetal1 straps, which run north-south over the whole height of
+the core, 2.2 um wide and 75.6 um apart for each net, with ``VDD`` and
+``VSS`` alternating every 37.8 um (65 ``VDD`` and 66 ``VSS`` straps).
+TopMetal2 belongs to the top level, and the block places nothing on it.
 
 The block's static IR drop is analysed with ideal feed points where the top's
-TopMetal2 straps cross the block's TopMetal1 straps. We assume horizontal
-TopMetal2 straps at a pitch of 100 um, to be confirmed by the top level. The
-block holds its drop within 3% of the supply per rail, measured from those
-feed points. The IR limit is shared between the levels because their drops
-add, so the top level's budget for its grid down to these straps must
-leave the block its share.
+TopMetal2 straps cross the block's TopMetal1 straps. We assume east-west
+TopMetal2 straps at a pitch of 100 um, the first 50 um above the die's south
+edge, to be confirmed by the top level. That gives 11 rows of feed points,
+715 on ``VDD`` and 726 on ``VSS``, which ``scripts/power_sources.py`` writes
+into ``signoff/power_sources.toml`` from the routed DEF. The block holds its
+drop within 3% of the supply per rail, measured from those feed points. The
+IR limit is shared between the levels because their drops add, so the top
+level's budget for its grid down to these straps must leave the block its
+share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, ``signoff_fourth``
+     - Rev A
+     - Rev B
+   * - Power at the workload, typical corner (estimate)
+     - 38.2 mW
+     - rev B: from run revb_signoff
+   * - Worst static drop, ``VDD`` (estimate)
+     - 0.055% (0.665 mV)
+     - rev B: from run revb_signoff
+   * - Worst static drop, ``VSS`` (estimate)
+     - 0.059% (0.706 mV)
+     - rev B: from run revb_signoff
+
+The power and drop figures are estimates. They are taken at the typical
+corner only, and the SRAMs enter them through their Liberty power tables and
+the pins of their LEF abstracts, not through their layout.
+
+What the top level provides
+---------------------------
+
+- ``clk`` at 115 MHz and ``axi_aclk`` at half that from the chip's clock
+  unit, with the ``axi_aclk`` edges inside the window of section Clocks, and
+  both at 25 MHz in shift.
+- Input drivers no weaker than ``sg13g2_buf_4``, clock drivers no weaker than
+  ``sg13g2_buf_8``, and at most 15 fF on each output, as the budgets assume.
+- Arrival and required times inside the budgets of section Pins and budgets
+  for the revision that is built.
+- ``scan_en`` and ``test_mode`` held at 0 in func, and the resets of section
+  Resets at their minimum lengths.
+- The unpacker on the south edge, behaving as in section Unpacker, and the
+  sorter on the north edge in rev A or the east edge in rev B, accepting every
+  beat. In rev B the sorter's inputs must be in the order of section Rev B pin
+  order.
+- East-west TopMetal2 straps at a pitch of 100 um over the block, each with a
+  TopVia2 to every TopMetal1 strap of its net that it crosses, where section
+  Power assumes the feed points. A different pitch or offset needs the drop
+  analysis run again on the new points.
+- No routing over the block below TopMetal2.
 
 Hand-off views
 --------------
