@@ -44,6 +44,7 @@ $(SYNTH_NETLIST): $(SYNTH)/run.done
 synth: $(SYNTH_NETLIST)
 
 include flow/flow.mk
+include eco/eco.mk
 include scripts/checks.mk
 include signoff/signoff.mk
 
