@@ -16,16 +16,25 @@ power_sources: $(POWER_SOURCES)
 
 # WHOLE RUN
 # Only SIGNOFF PASS counts. An OPEN verdict still has items on signoff/pending, so it fails here.
-signoff_run: $(POWER_SOURCES)
+# $(call signoff_whole,CONFIG,NAME)
+define signoff_whole
 	@mkdir -p $(SIGNOFF)
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF)/$(TOP).log
-	@verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF)/$(TOP).log | tail -n 1); \
+	signoff run $(1) -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF)/$(2).log
+	@verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF)/$(2).log | tail -n 1); \
 	  case "$$verdict" in \
 	    "SIGNOFF PASS"*) ;; \
-	    "SIGNOFF OPEN"*) echo "signoff_run: open items remain in signoff/pending"; exit 1 ;; \
-	    "") echo "signoff_run: no verdict"; exit 1 ;; \
+	    "SIGNOFF OPEN"*) echo "$@: open items remain in signoff/pending"; exit 1 ;; \
+	    "") echo "$@: no verdict"; exit 1 ;; \
 	    *) exit 1 ;; \
 	  esac
+endef
+
+signoff_run: $(POWER_SOURCES)
+	$(call signoff_whole,$(CONFIG),$(TOP))
+
+# Rev B is the ECO of the routed rev A, on the same grid and feed points.
+signoff_revb_run: $(POWER_SOURCES)
+	$(call signoff_whole,signoff/$(TOP)_revb.toml,$(TOP)_revb)
 
 # CLOCK TREES
 # CLOCK_TREES_LIMITS names a Tcl file that overrides the limits, and a case in tests/cases/ must
@@ -53,13 +62,13 @@ current_density:
 # SIGN-OFF
 # The layout is built first, and a failure there ends the target. Every later step runs even
 # when an earlier one fails, so that one run lists all that is open.
-SIGNOFF_STEPS := signoff_run scan_shift_routed xcheck check clock_trees current_density
+SIGNOFF_STEPS := signoff_run signoff_revb_run scan_shift_routed xcheck check clock_trees current_density
 
 scan_shift_routed: $(ROUTED_NETLIST)
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ROUTED_NETLIST)
 
 signoff:
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory gds revb
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
@@ -68,4 +77,4 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL,$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
 
-.PHONY: power_sources signoff_run clock_trees current_density scan_shift_routed signoff
+.PHONY: power_sources signoff_run signoff_revb_run clock_trees current_density scan_shift_routed signoff
