@@ -843,22 +843,54 @@ The rows run east-west. From south to north the bands are as follows.
   put on the row grid. The plan's outline left 383.7 um.
 - The CI floorplan check holds each band to at most 60% before the clock
   tree, so that the 48% average is not met only by empty end zones.
-- A west zone of 200 um holds the AXI slave, the reset synchronizers, the
-  clock entry and the scan pins. An east zone of 250 um holds the ``drain``
-  output register and the ``ts_*`` pins, on the north edge in rev A and on the
-  east edge beside it in rev B. The long paths from the far banks end inside
-  the block in both revisions, and the ECO only moves pins and port buffers.
+- A west zone of 220 um, sized below, holds the AXI slave, the reset
+  synchronizers, the clock entry and the scan pins. An east zone of 250 um
+  holds the ``drain`` output register and the ``ts_*`` pins, on the north edge
+  in rev A and on the east edge beside it in rev B. The long paths from the
+  far banks end inside the block in both revisions, and the ECO only moves
+  pins and port buffers.
 - The four lane gaps share the strip between the zones evenly, each
-  (4,952.16 - 200 - 250 - 4 x 784.48) / 4 = 341.1 um wide, including the
+  (4,955.04 - 220 - 250 - 4 x 784.48) / 4 = 336.8 um wide, including the
   LUTs' side halos.
-- The banks of each row sit in slots of (4,952.16 - 200 - 250) / 4 =
-  1,125.5 um, centred in their slot, with B(k+4) above Bk. That leaves
-  422.7 um between the banks of a row. The gaps of row S carry the crossbar
+- The banks of each row sit in slots of (4,955.04 - 220 - 250) / 4 =
+  1,121.3 um, centred in their slot, with B(k+4) above Bk. That leaves
+  418.4 um between the banks of a row. The gaps of row S carry the crossbar
   to the channel, and cells there are held to 50% density, because the
   global route found them the most crowded part of the strip (run
   placement_first).
 - The clock enters at the west, runs on a trunk to the middle of the strip,
   and then along it.
+
+The west zone is sized from what it holds in the final layout of
+signoff_fourth, as counted in run west_zone:
+
+- the 287 flops of the AXI slave and both reset synchronizers, with the
+  slave's clock gate, 18,298 um2 as scan flops,
+- 6,027 um2 of the slave's gates,
+- 855 hold cells (13,180 um2) at the AXI inputs, at the AXI outputs and on the
+  handshakes between the clocks, which the 0.9 ns source latency window of
+  ``axi_aclk`` asks for,
+- 83 port buffers and the 84 cells of the ``axi_aclk`` tree and its delay
+  chain, 1,909 um2.
+
+That is 39,414 um2, and it lies beside the clock and AXI pins, which span
+309 um of the west edge (y = 388.6 to 697.2 um). At the 60% that the floorplan
+check allows a band, it needs 39,414 / (0.6 x 309) = 213 um, so the zone is
+220 um wide.
+
+The registers of the zone are kept in a region of its full width that grows
+north from the clock pins. Hold repair puts its delay cells beside the
+registers that they feed, so the region is sized at half density for the
+registers and the 13,200 um2 of hold cells together:
+(18,298 + 13,200) / 0.5 / 220 = 286 um, which reaches y = 678 um, close to the
+top AXI pin. The layout of signoff_fourth sized this region for the registers
+alone, counted as the plain flops that the scan swap replaces, so it was
+141 um tall and the scan flops filled 65% of it before the tree and 89% at the
+end. Hold repair at the tree found no room beside the AXI registers and left
+the AXI inputs at -0.79 ns. Every region now counts its registers as scan
+flops, which makes the lane pin regions 26 to 27 um and the drain's region
+71 um tall. In run west_zone the west region is 40% full after global routing,
+and the AXI inputs meet hold from the tree on (+0.142 ns at the fast corner).
 
 With scan and repair, 1,517,448 um2 of cells are placed, 53.0% of the core.
 Every band stays under the 60% limit (lane band 50.7%, channel 53.8%), and the

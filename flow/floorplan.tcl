@@ -80,7 +80,7 @@ set core_area [expr {($macro_area + $cell_area) / $utilization}]
 set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 
-set west_zone 200.0                 ;# AXI slave, reset synchronizers, clock entry, scan pins
+set west_zone 220.0                 ;# AXI slave, reset synchronizers, clock entry, scan pins
 set east_zone 250.0                 ;# drain output register, ts_* pins
 if {$core_width < $west_zone + $east_zone + $lane_count * ($lut_width + 100.0)} {
   error "the LUT row does not fit the strip"
@@ -372,12 +372,17 @@ proc port_registers {pattern depth} {
 }
 
 # The placer keeps every other cell out of a region, so each one is cut to its registers at half
-# density: it spans the given width and grows from the given edge, up or down.
-proc keep_in_region {name x1 x2 y direction insts} {
+# density: it spans the given width and grows from the given edge, up or down. A register counts
+# at the size of the scan flop that replaces it after the floorplan, and a reserve keeps room for
+# the cells that repairs add beside the registers.
+proc keep_in_region {name x1 x2 y direction insts {reserve 0.0}} {
   global block dbu
-  set area 0.0
+  set area $reserve
   foreach inst $insts {
     set master [$inst getMaster]
+    if {[regsub {^sg13g2_df(rbpq?_\d)$} [$master getName] {sg13g2_sdf\1} scan_name]} {
+      set master [[ord::get_db] findMaster $scan_name]
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   set height [expr {ceil($area / 0.5 / ($x2 - $x1))}]
@@ -390,7 +395,8 @@ proc keep_in_region {name x1 x2 y direction insts} {
   foreach inst $insts {
     $group addInst $inst
   }
-  puts [format "floorplan: region %s %.0f x %.0f um holds %d registers" $name [expr {$x2 - $x1}] $height [llength $insts]]
+  puts [format "floorplan: region %s %.0f x %.0f um holds %d registers and %.0f um2 in reserve" \
+    $name [expr {$x2 - $x1}] $height [llength $insts] $reserve]
 }
 
 set core_top [expr {$core_y + $core_height}]
@@ -410,7 +416,11 @@ foreach inst [$block getInsts] {
     lappend west_registers $inst
   }
 }
-keep_in_region west_zone $core_x [expr {$core_x + $west_zone}] $trunk_y 1 $west_registers
+# The source latency window of axi_aclk gives the AXI ports and the handshakes between the
+# clocks about 1 ns of hold to fill, and the repair puts most of those delay cells beside the
+# registers. The reserve is their area in the signed-off rev A layout.
+set west_hold_area 13200.0
+keep_in_region west_zone $core_x [expr {$core_x + $west_zone}] $trunk_y 1 $west_registers $west_hold_area
 
 connect_supplies
 check_supplies

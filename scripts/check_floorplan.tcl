@@ -1,7 +1,7 @@
 # TARGETS
 set utilization_max 0.55            ;# cells and macros over the core, before the clock tree
 set band_density_max 0.60           ;# every band and end zone, before the clock tree
-set west_zone 200.0
+set west_zone 220.0
 set east_zone 250.0
 set pin_halo 40.0
 set side_halo 10.0
