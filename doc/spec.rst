@@ -699,6 +699,9 @@ Each mode has a separate constraint set, and the pins are held by case analysis.
 - No chain ends on the first stage of a synchronizer. That stage samples
   an asynchronous pin in capture, and a further flop gives a late-resolving
   value a cycle to settle before it reaches ``scan_out``.
+- A chain's last flop drives its ``scan_out`` pin in both modes, so each chain
+  ends on the flop of its domain nearest to that pin, at the south end of the
+  west edge. In run west_zone the last flops lie 289 to 355 um from their pins.
 - Clock gates are instantiated in the RTL through ``clock_gate``
   (``sg13g2_slgcp_1``, test enable from ``scan_en``). There is one per lane,
   one per bank covering its queue and bank, one for the drain and one for the

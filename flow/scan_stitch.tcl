@@ -125,21 +125,48 @@ proc snake {flops westward} {
   return [lmap entry $order {lindex $entry 0}]
 }
 
+# CHAIN ENDS
+# The last flop of a chain drives its scan_out pin in both modes, and the scan pins sit at the
+# south end of the west edge, far from most bands. Each chain therefore ends on the flop of its
+# domain nearest to its scan_out pin, which is taken out of the bands, and never on the first
+# stage of a synchronizer.
+proc pin_center {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set chains {}
+set index 0
 foreach port [lsort [dict keys $domains]] {
-  set flops [lsort -integer -index 2 [dict get $domains $port]]
+  set flops [dict get $domains $port]
   set count [dict get $shares $port]
+  set ends {}
+  for {set band 0} {$band < $count} {incr band} {
+    lassign [pin_center "scan_out\[[expr {$index + $band}]\]"] pin_x pin_y
+    set ranked [lsort -integer -index 1 [lmap flop $flops {
+      lassign $flop inst x y
+      list $inst [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    }]]
+    foreach entry $ranked {
+      if {![is_first_stage [lindex $entry 0]]} {
+        break
+      }
+    }
+    set end [lsearch -exact -index 0 $flops [lindex $entry 0]]
+    lappend ends [lindex $flops $end 0]
+    set flops [lreplace $flops $end $end]
+  }
+
+  set flops [lsort -integer -index 2 $flops]
   for {set band 0} {$band < $count} {incr band} {
     set first [expr {$band * [llength $flops] / $count}]
     set last [expr {($band + 1) * [llength $flops] / $count - 1}]
     set members [lrange $flops $first $last]
     set middle [expr {[llength $members] / 2}]
     set chain [concat [snake [lrange $members 0 [expr {$middle - 1}]] 0] [snake [lrange $members $middle end] 1]]
-    if {[is_first_stage [lindex $chain end]]} {
-      set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
-    }
-    lappend chains [list $port $chain]
+    lappend chains [list $port [concat $chain [list [lindex $ends $band]]]]
   }
+  incr index $count
 }
 
 # STITCH
@@ -179,8 +206,11 @@ foreach entry $chains {
     set last_y $y
   }
   set scan_length [expr {$scan_length + $length}]
-  puts [format "scan chain %d: %s, %d flops, %.0f um between flops" \
-    $index $port [llength $chain] [expr {$length / double([$block getDbUnitsPerMicron])}]]
+  lassign [pin_center "scan_out\[$index\]"] pin_x pin_y
+  set reach [expr {abs($last_x - $pin_x) + abs($last_y - $pin_y)}]
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "scan chain %d: %s, %d flops, %.0f um between flops, last flop %.0f um from scan_out\[%d\]" \
+    $index $port [llength $chain] [expr {$length / double($dbu)}] [expr {$reach / double($dbu)}] $index]
 }
 
 # Every flop must now take its scan data from a chain, never from its own output.
