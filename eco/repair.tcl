@@ -10,23 +10,33 @@ read_eco_parasitics 3_repair_start
 
 # REPAIR
 # Data-path cells only: sizes, buffers and delay cells, with the flow's margins on extracted wires.
+# The flow asks the scan outputs for more hold than sign-off does, and rev A's flow leaves some of
+# them short of it (by 0.28 ns at its final stage), while setup repair would trade their hold for
+# setup. Setup and hold are therefore repaired only when some other end falls under the margin, so
+# that the ECO spends no cells on paths that it leaves as they are.
+proc short_ends {side margin} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {![string match scan_out* $end]} {
+      lappend ends $end
+    }
+  }
+  return $ends
+}
+
 set pins [net_pins]
 set states [cell_states]
 global_route -start_incremental
 repair_with_test_nets -cap_margin 15 -slew_margin 15
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp {*}[eco_repair_limits]
 
-# The flow asks the scan outputs for more hold than sign-off does, and its own repair leaves some
-# of them short in rev A with no fix that closes them (by 0.28 ns at rev A's final stage).
-# Hold is repaired only when some other end falls under the margin, so that the ECO
-# spends no cells there.
-set short {}
-foreach path [find_timing_paths -path_delay min -slack_max 0.1 -group_path_count 100000 -endpoint_path_count 1] {
-  set end [get_full_name [get_property $path endpoint]]
-  if {![string match scan_out* $end]} {
-    lappend short $end
-  }
+set short [short_ends max 0.1]
+puts "repair: [llength $short] setup ends under 0.1 ns besides the scan outputs"
+if {[llength $short] > 0} {
+  repair_timing -setup -setup_margin 0.1 -skip_last_gasp {*}[eco_repair_limits]
 }
+
+set short [short_ends min 0.1]
 puts "repair: [llength $short] hold ends under 0.1 ns besides the scan outputs"
 if {[llength $short] > 0} {
   repair_timing -hold -hold_margin 0.1 {*}[eco_repair_limits]
