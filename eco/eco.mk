@@ -43,6 +43,13 @@ $(ECO_DIR)/compare_def.txt: scripts/compare_def.py $(FLOW_DIR)/splitter_final.de
 	@python3 scripts/compare_def.py $(FLOW_DIR)/splitter_final.def $(ECO_DIR)/splitter_final.def > $@.new; \
 	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
+# EQUIVALENCE
+# Rev B's routed netlist is proved equal to the RTL, as rev A's placed one is.
+$(ECO_DIR)/equivalence.passed: $(ECO_DIR)/splitter_final.v $(SYNTH_NETLIST) $(RTL) tools/tools.mk $(EQUIV_TOOL_FILES)
+	@rm -f $@
+	$(EQUIV_RUN) $(ECO_DIR)/equivalence $(ECO_DIR)/splitter_final.v $(SYNTH_RUN_DIR)/stages $(RTL)
+	@touch $@
+
 # Each case must make its check fail, and the good inputs must pass.
 ECO_CASES := tests/cases/compare_def_macro_moved.def tests/cases/compare_def_over_limit.def
 PIN_ORDER_CASES := tests/cases/pin_order_missing.rst tests/cases/pin_order_repeated.rst
@@ -89,9 +96,10 @@ $(ECO_VIEW_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: eco_before eco_pins eco_repair revb revb_cases revb_views
+.PHONY: eco_before eco_pins eco_repair revb revb_equivalence revb_cases revb_views
 eco_before: $(ECO_DIR)/1_before_missed.rpt
 eco_pins: $(ECO_DIR)/2_pins.odb
 eco_repair: $(ECO_DIR)/8_detail_route.odb
-revb: $(ECO_DIR)/1_before_missed.rpt $(ECO_DIR)/splitter.gds $(ECO_DIR)/compare_def.txt
+revb: $(ECO_DIR)/1_before_missed.rpt $(ECO_DIR)/splitter.gds $(ECO_DIR)/compare_def.txt $(ECO_DIR)/equivalence.passed
+revb_equivalence: $(ECO_DIR)/equivalence.passed
 revb_views: $(ECO_VIEW_DIR)/splitter.lef $(ECO_VIEW_LIBERTY) $(ECO_VIEW_COPIES)
