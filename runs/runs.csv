@@ -19,3 +19,9 @@ signoff_third,0cbd965,global_route,0.263,0.00,-0.815,1470,,
 signoff_third,0cbd965,final,0.088,0.00,0.120,,0,
 signoff_third,0cbd965,signoff,0.149,0.00,0.127,,0,1594914
 signoff_fourth,8b66b5d,signoff,0.149,0.00,0.127,,0,1594914
+west_zone,f2406a4,detail_place,0.63,0.00,-0.66,1412,,1516219
+west_zone,f2406a4,clock_tree,0.062,0.00,0.100,,,1561238
+west_zone,f2406a4,global_route,0.169,0.00,0.095,1540,,1584784
+west_zone,f2406a4,detail_route,0.114,0.00,0.110,,0,1593910
+west_zone,f2406a4,final,0.114,0.00,0.110,,0,1593910
+west_zone,f2406a4,signoff_slack,0.165,0.00,0.136,,,1593910
