@@ -10,10 +10,10 @@ read_eco_parasitics 3_repair_start
 
 # REPAIR
 # Data-path cells only: sizes, buffers and delay cells, with the flow's margins on extracted wires.
-# The flow asks the scan outputs for more hold than sign-off does, and rev A's flow leaves some of
-# them short of it (by 0.28 ns at its final stage), while setup repair would trade their hold for
-# setup. Setup and hold are therefore repaired only when some other end falls under the margin, so
-# that the ECO spends no cells on paths that it leaves as they are.
+# The flow has asked the scan outputs for more hold than sign-off does, and on the layout of
+# 0cbd965 seven of them fall short of that window by up to 0.28 ns, where setup repair trades
+# their hold for setup. Setup and hold are therefore repaired only when some other end falls under
+# the margin, so that the ECO spends no cells on paths that it leaves as they are.
 proc short_ends {side margin} {
   set ends {}
   foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
