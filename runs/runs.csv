@@ -25,3 +25,10 @@ west_zone,f2406a4,global_route,0.169,0.00,0.095,1540,,1584784
 west_zone,f2406a4,detail_route,0.114,0.00,0.110,,0,1593910
 west_zone,f2406a4,final,0.114,0.00,0.110,,0,1593910
 west_zone,f2406a4,signoff_slack,0.165,0.00,0.136,,,1593910
+revb_eco_first,b2b8c99,eco_before,0.088,0.00,-0.28,,,1594913
+revb_eco_first,b2b8c99,pins,0.088,0.00,-0.28,,,
+revb_eco_first,b2b8c99,final,0.099,0.00,-0.329,,0,
+revb_eco,f654927,eco_before,0.088,0.00,0.120,,,1594913
+revb_eco,f654927,pins,0.088,0.00,0.120,1,,1594913
+revb_eco,f654927,final,0.088,0.00,0.120,,0,1594913
+revb_signoff,f654927,signoff,0.149,0.00,0.127,,,
