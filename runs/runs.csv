@@ -32,3 +32,7 @@ revb_eco,f654927,eco_before,0.088,0.00,0.120,,,1594913
 revb_eco,f654927,pins,0.088,0.00,0.120,1,,1594913
 revb_eco,f654927,final,0.088,0.00,0.120,,0,1594913
 revb_signoff,f654927,signoff,0.149,0.00,0.127,,,
+west_zone_end_load,f2406a4,global_route,0.088,0.00,0.047,2079,,1593750
+west_zone_lut_word,f2406a4,global_route,0.153,0.00,0.095,1639,,1593170
+west_zone_lut_word,f2406a4,final,0.107,0.00,0.106,,0,1602296
+west_zone_lut_word,f2406a4,signoff_slack,0.168,0.00,0.118,,,1602296

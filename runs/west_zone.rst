@@ -141,7 +141,8 @@ The worst sign-off setup path is now the LUT read of lane 1
 is the same SRAM's ``A_DOUT[35]`` (+0.194 ns). The word register lies at x = 1,238 um, 1,095 um
 west of its output pin, and two inverters drive 222 fF into it. The specification puts the LUT
 word registers along the LUT's pin edge, but no region holds them there, and the placer draws
-them towards the multipliers. A region for them is the obvious fix. It was not tried here.
+them towards the multipliers. A region for them mends these paths but gained nothing overall
+(below).
 
 The bank queues at the east end reach ``u_sequencer`` at +0.894 ns (``bank[4].u_bank.add_addr``
 to ``pending_seen[5]``) and +1.123 ns (``bank[3].u_queue.entry_valid[13]`` to
@@ -169,12 +170,24 @@ cleared both layouts with 0 markers. Bringing the overflow back to the 149 track
 Tried and dropped
 -----------------
 
+Both trials ran on the scripts of ``f2406a4`` with one change each, and their rows in
+``runs/runs.csv`` are ``west_zone_end_load`` and ``west_zone_lut_word``.
+
 A rule that the last flop drive at most two other pins, to keep fanout buffers off
 ``scan_out[0]``, moved the end of chain 0 back to ``u_axi.axi_rvalid``. It left
 ``scan_out[0]`` at +0.09 ns after global routing against +0.17 ns, with 2,079 tracks of
 overflow and RSZ-9481 back at the tree on 657 fixes, so it was reverted. It also moved the end
 of chain 4 by 6 um. ``scan_out[0]`` stays bound by its hold: its chain carries the full 1.2 ns
 of extra hold in shift, which sign-off showed to be 0.48 ns more than it needs.
+
+A region for each lane's 64 word registers along its LUT's pin edge, 784 x 11 um beyond the
+halo, took the LUT reads at sign-off from +0.165 to +0.342 ns. The worst path then became the
+east-end queue of bank 3 into the sequencer (``bank[3].u_queue.entry_event[13][1]`` to
+``u_sequencer.pending_seen[0]``, +0.168 ns), which sat at +1.12 ns in ``west_zone``, so the
+worst setup slack gained 0.003 ns while hold lost 0.018 ns (+0.118 ns) and the overflow rose to
+1,639 tracks. With no gain shown, the region was taken out again, and the build was made once
+more from ``f2406a4``, to the same DEF. The swing of that sequencer path between the two
+layouts, from +0.17 to +1.12 ns with no change near it, is the length problem described above.
 
 Checks
 ------
