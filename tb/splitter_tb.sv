@@ -197,18 +197,27 @@ module splitter_tb;
   // CLOCKS AND RESETS
 
   real period_ns = 8.7;
+  real axi_lag = AXI_LAG;
   logic clk = 0;
   logic axi_aclk = 0;
   logic rst_n = 0;
   logic axi_aresetn = 0;
 
+  // With axi_lag at 0 both clocks rise in one step, so each side samples the other's flops as they
+  // were before the edge, as the timed layout does. With a lag the AXI side already sees what the
+  // core flops took on that clk edge, which hold repair rules out in silicon.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2) clk = ~clk;
+    forever begin
+      #(period_ns / 2) clk = ~clk;
+      if (clk && axi_lag == 0.0)
+        axi_aclk = ~axi_aclk;
+    end
   end
 
   always @(posedge clk)
-    axi_aclk <= #(AXI_LAG) ~axi_aclk;
+    if (axi_lag > 0.0)
+      axi_aclk <= #(axi_lag) ~axi_aclk;
 
   // DESIGN
 
@@ -924,6 +933,13 @@ module splitter_tb;
     staged_low = 0;
   endtask
 
+  // The switch waits until the last lagged edge of axi_aclk is out, so that no edge is lost.
+  task automatic set_axi_lag(real lag);
+    @(posedge clk);
+    #1;
+    axi_lag = lag;
+  endtask
+
   // Power-up: both resets from time 0, whatever state the flops hold.
   task automatic start_block(int core_cycles, int axi_cycles);
     core_reset_begin();
@@ -1449,6 +1465,8 @@ module splitter_tb;
     logic [31:0] data;
     int span;
     int index;
+    real lags[2];
+    lags = '{AXI_LAG, 0.0};
 
     // minimum resets from the power-up state
     start_block(4, 4);
@@ -1475,14 +1493,18 @@ module splitter_tb;
       end
 
     index = 0;
-    for (int write = 1; write >= 0; write--) begin
-      access_span(write, span);
-      for (int kind = 0; kind < 3; kind++)
-        for (int offset = 0; offset <= span + 1; offset++) begin
-          reset_trial(kind, write, offset, index);
-          index++;
-        end
+    foreach (lags[l]) begin
+      set_axi_lag(lags[l]);
+      for (int write = 1; write >= 0; write--) begin
+        access_span(write, span);
+        for (int kind = 0; kind < 3; kind++)
+          for (int offset = 0; offset <= span + 1; offset++) begin
+            reset_trial(kind, write, offset, index);
+            index++;
+          end
+      end
     end
+    set_axi_lag(AXI_LAG);
 
     // traffic still flows
     prime_lanes();
@@ -1844,6 +1866,7 @@ module splitter_tb;
     logic [31:0] data;
     logic [63:0] value;
     logic [15:0] unmapped[$];
+    axi_lag = 0.0;
     bring_up();
     axi_jitter = 1;
     expect_register(ID_ADDRESS, expected_id());
