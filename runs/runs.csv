@@ -36,3 +36,12 @@ west_zone_end_load,f2406a4,global_route,0.088,0.00,0.047,2079,,1593750
 west_zone_lut_word,f2406a4,global_route,0.153,0.00,0.095,1639,,1593170
 west_zone_lut_word,f2406a4,final,0.107,0.00,0.106,,0,1602296
 west_zone_lut_word,f2406a4,signoff_slack,0.168,0.00,0.118,,,1602296
+lane_band_a,f2406a4,detail_place,0.38,0.00,-0.63,479,,1521129
+lane_band_a,f2406a4,clock_tree,0.066,0.00,0.100,,,1570700
+lane_band_a,f2406a4,global_route,0.320,0.00,0.092,496,,1595697
+lane_band_b,f2406a4,detail_place,0.58,0.00,-0.66,248,,1515368
+lane_band_b,f2406a4,clock_tree,0.063,0.00,0.100,,,1564807
+lane_band_b,f2406a4,global_route,0.208,0.00,0.101,385,,1587736
+lane_band_b,f2406a4,detail_route,0.151,0.00,0.101,,0,1595835
+lane_band_b,f2406a4,final,0.151,0.00,0.101,,0,1595835
+lane_band_b,f2406a4,signoff_slack,0.250,0.00,0.141,,,1595835
