@@ -19,6 +19,7 @@ const
   BUG_CREDIT_QUEUE_ONLY: 4;   -- credits count queue entries only
   BUG_CLEAR_NEXT_EDGE: 5;     -- clear write one edge after the beat
   BUG_BLOCK_ON_CLOSE: 6;      -- drain holds the read port from the close
+  BUG_STALE_SUMS: 7;          -- reset clear leaves sums behind its stale tags
 
 type
   slot_t: 0..SLOTS-1;
@@ -30,6 +31,7 @@ type
   word_r: record
     tag: event_t;
     sum: sum_t;
+    cleared: boolean;         -- last written by a clear, so the sum is exactly 0
   end;
 
   update_r: record
@@ -123,6 +125,7 @@ var word: word_r;
 begin
   word.tag := junk = 2 ? (event + 1) % EVENTS : event;
   word.sum := junk = 1 ? 1 : 0;
+  word.cleared := false;
   return word;
 end;
 
@@ -269,7 +272,8 @@ begin
   for s: slot_t do
     for r: row_t do
       memory[s][r].tag := (s + EVENTS - SLOTS) % EVENTS;
-      memory[s][r].sum := 0;
+      memory[s][r].sum := BUG = BUG_STALE_SUMS ? 1 : 0;
+      memory[s][r].cleared := BUG != BUG_STALE_SUMS;
       expected[s][r] := 0;
     end;
     occupant[s] := (s + EVENTS - SLOTS) % EVENTS;
@@ -338,11 +342,17 @@ begin
       base := add.word;
     end;
 
+    -- Sums are kept modulo 2, so a word's own sum can't show that it is 0.
+    if base.tag != add.event & !base.cleared then
+      error "stale base word holds a sum";
+    end;
+
     write.valid := true;
     write.slot := slot_of(add.event);
     write.row := add.row;
     write.word.tag := add.event;
     write.word.sum := ((base.tag = add.event ? base.sum : 0) + add.value) % MODULUS;
+    write.word.cleared := false;
   end;
 
   if clears[2].valid then
@@ -419,6 +429,7 @@ begin
     clears[1].row := read_row;
     clears[1].word.tag := drain_event;
     clears[1].word.sum := 0;
+    clears[1].word.cleared := true;
     if BUG = BUG_CLEAR_NEXT_EDGE then
       clears[2] := clears[1];
       clear_write(clears[1]);
@@ -494,6 +505,18 @@ invariant "tags never alias"
       | memory[s][r].tag = (occupant[s] + EVENTS - SLOTS) % EVENTS
     endforall
   endforall;
+
+-- A word that an update of another event could read was written by a
+-- clear, so the stale-tag select of the add never drops a sum.
+invariant "stale words hold no sum"
+  forall s: slot_t do
+    forall r: row_t do
+      memory[s][r].tag != occupant[s] -> memory[s][r].cleared
+    endforall
+  endforall
+  & forall i: 1..FORWARD do
+      forward[i].valid & forward[i].word.tag != occupant[forward[i].slot] -> forward[i].word.cleared
+    endforall;
 
 liveness "started events drain"
   drain_event = open_event & slots[slot_of(open_event)] = S_OPEN;
