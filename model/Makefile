@@ -5,7 +5,7 @@ CC := cc
 CFLAGS := -O2 -mcx16
 TIME_LIMIT := 300
 
-.PHONY: all events bank bugs
+.PHONY: all events bank bugs mutants mutant_cases
 
 all: events bank
 
@@ -61,6 +61,21 @@ bugs: | $(BUILD)
 
 run:
 	@$(call check,$(NAME),bug run)
+
+# MUTANT PROOFS
+# Equivalence proofs of the sign-off mutants that no port sequence can expose. Each case in
+# tests/cases named after a proof replaces its mutation and must give a counterexample.
+MUTANT_PROOFS := lane_code bank_gate bank_active
+
+mutants: | $(BUILD)
+	@for proof in $(MUTANT_PROOFS); do ./mutant_proofs.py $(BUILD)/mutants $$proof || exit 1; done
+
+mutant_cases: | $(BUILD)
+	@for proof in $(MUTANT_PROOFS); do \
+	  for case in ../tests/cases/$${proof}_*.sed; do \
+	    ./mutant_proofs.py $(BUILD)/mutants $$proof --case $$case || exit 1; \
+	  done; \
+	done
 
 # Generate, compile and run one verifier, then print one line. A time-out,
 # an error or a violated property fails the target.

@@ -1,0 +1,1 @@
+s/ || add_update || add_drain;/ || add_update;/

@@ -1,0 +1,1 @@
+s/ || queue_active || bank_active || drain_read\[b\]/ || queue_active || drain_read[b]/
