@@ -1021,3 +1021,122 @@ What the models found:
 
 The bank model found no error at its size. The counterexamples above are
 directed cases of ``test=tags``.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+A sign-off run of the design, bench and mutants checks on commit ``2ab7ca0``
+left 4 of the 30 drawn mutants and 2 of the 20 control mutants alive. One of
+them showed a gap in the testbench, which now catches it. The others change
+nothing that the ports can show, and a proof or a model check below shows that
+for every main-draw survivor and for one of the control survivors. The
+sign-off command still counts them, because its own proofs look at the whole
+design and stop undecided after about a minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off run
+     - Drawn mutants caught
+     - Control mutants caught
+   * - Commit ``2ab7ca0``
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90%)
+   * - Commit ``78737b9``
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+
+``make -C model mutants`` runs the equivalence proofs, and
+``make -C model mutant_cases`` runs each of them on a mutation from
+``tests/cases`` that is not equivalent, which must give a counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Survivor
+     - Change
+     - Result
+   * - AXI request hold, ``axi_slave.sv`` in WAIT_CORE
+     - ``req`` falls one AXI cycle after it rises
+     - Caught by ``test=registers`` and ``test=resets``
+   * - Bank 4 clock gate, ``splitter.sv``
+     - Gate enable stuck at 1
+     - Equivalent, proof ``bank_gate``
+   * - Stale-tag select, ``accum_bank.sv``
+     - Base sum taken whatever its tag
+     - Redundant, bank model invariant
+   * - Bank code bit 2, ``lane_front.sv``
+     - Bit forced to 1 ahead of the compare with NUM_BANKS
+     - Equivalent, proof ``lane_code``
+   * - Bank 7 active output (control)
+     - OR of its first three terms inverted
+     - Equivalent, proof ``bank_active``
+   * - Lane 2 clock gate (control)
+     - Gate enable stuck at 1
+     - Not proved, still a survivor
+
+The AXI request hold. The AXI side raises ``req`` and holds it until it sees
+``ack``. The mutant drops it after one AXI cycle unless the access has
+already finished. The testbench ran ``axi_aclk`` 0.4 ns behind ``clk``, so in
+the simulation the AXI side saw ``ack`` on the edge just after the ``clk``
+edge that raised it, and the access always finished in time. In the layout
+hold repair makes every path from ``clk`` into an ``axi_aclk`` flop longer
+than the 0.7 ns window, so the AXI side sees ``ack`` one AXI cycle later. The
+mutant then drops ``req`` as ``ack`` rises, the core clears ``ack``, and the
+access never ends. ``test=registers`` now runs with both clocks rising in
+the same simulation step, where each side samples the other as before the
+edge, and ``test=resets`` repeats its reset trials at both phases. Both runs
+pass on the RTL and fail on the mutant with no response to an access.
+
+The bank clock gate. The mutant holds bank 4's gate open in every cycle.
+Proof ``bank_gate`` copies the bank section of the top twice for bank 4, once
+as written and once with the mutation, and proves by k-induction (SBY with
+smtbmc and Yices, depth 2) that both copies give the same credit returns,
+pending-slot masks, drain read data and SRAM port operations in every cycle,
+for any inputs and from any start state that the two copies share. Each flop
+behind the gate becomes a flop with the gate's enable, as the latch-based gate
+behaves with ``scan_en`` at 0. The bank SRAM is a model whose read register
+loads one free value in both copies, which stands for any content because the
+proof also shows both copies driving the same reads and writes. Registers that
+an edge with the gate shut changes in the free-running copy are compared only
+while they are read: queue entries while valid, a held merge total while an
+entry takes it, and pipeline stage registers while their stage is valid. The
+proof passes in 130 s. The case ``bank_gate_no_stage`` takes ``bank_active``
+out of the enable and gives a counterexample at the first step.
+
+The stale-tag select. The mutant adds the base word's sum whatever its tag.
+That changes a sum only if an update reads a word that holds another event's
+tag and a sum other than 0. An update writes its own event number as the tag.
+The reset clear writes sum 0 into every word, and a slot takes its next event
+only after the drain has written each of its words back with sum 0. A word
+with another event's tag was therefore last written by a clear, and the
+select never drops a sum. The bank model checks this. Each word carries a
+flag for being written by a clear, because the model keeps sums modulo 2. The
+invariant "stale words hold no sum" holds it for every word and both forward
+registers, and the add stage raises an error on reading a stale word that no
+clear wrote. The bank run keeps its 190,538 states (79 s). The bug switch
+BUG_STALE_SUMS, a reset clear that leaves sum 1 behind its stale tags, breaks
+the invariant in the start state while every older check of the model passes,
+since the select hides such sums.
+
+The bank code bit. The mutant forces bit 2 of one split's bank code to 1 in
+the compare with NUM_BANKS. With 8 banks the compare depends on bit 3 alone.
+Proof ``lane_code`` shows with EQY (SAT strategy) that ``lane_front`` with the
+bit forced is equivalent to the RTL, for each of the four splits in turn,
+with the table SRAM and the clock gate cell as black boxes. Each split takes
+about 10 s. The case ``lane_code_bit3`` forces bit 3 instead and fails on the
+split's enable.
+
+The control survivors. Mutant 108 makes bank 7's ``active`` output high in
+idle cycles and low in some busy ones, where the gate's other terms keep the
+gate open. Proof ``bank_active`` is proof ``bank_gate`` for bank 7 with the
+mutation in a copy of ``accum_bank``. It passes in 112 s, and the case
+``bank_active_no_clear_stage``, which leaves the clear stage out of
+``active``, gives a counterexample. Mutant 105 holds lane 2's gate open in
+every cycle. It has no proof and stays a survivor.
+
+The proof times are from ``make -C model mutants`` on commit ``aa96b5f``,
+which ran all proofs and cases in 5 minutes on 3 threads, and the bank model
+figure is from ``make -C model bank`` on commit ``f1396f4``.
