@@ -133,11 +133,31 @@ Metal3 at the east edge, supplies on TopMetal1) and the three Liberty views in 1
 ``make revb_equivalence`` proved its routed netlist equal to the RTL (EQUIVALENT, exit 0, the
 12 SRAMs compared at their pins).
 
+Whole sign-off run
+------------------
+
+The whole run ``revb_signoff_whole``, ``signoff run signoff/splitter_revb.toml`` on the same
+layout and checkout, took 34 minutes on 4 threads and ended in SIGNOFF FAIL on the record check
+alone::
+
+    PASS  lvs          11 of 11 items passed, 1313 s
+    PASS  drc          3 of 3 items passed, 1829 s
+    PASS  goals        4 of 4 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for splitter_revb: run once with --record, and commit it
+    SIGNOFF FAIL splitter_revb (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+Every other check passed: design, size, structure, placement, bench, crossings, antenna, grid,
+equiv, coverage, parasitics, electrical, slack, corners, exceptions, constrained, clocks, sdc,
+frozen, routing, lvs, macros, power, gatesim, rtl, ir, drc, mutants and goals. The goals read
+``cells_changed=362`` (at most 4,416), an event interval of 70.26 cycles and a latency of
+44 cycles. The lock check had nothing to compare in the scratch checkout, which has no locked
+files beside it.
+
 What was not run
 ----------------
 
-- The sign-off runs of rev B are partial: only frozen, slack, electrical and clocks. DRC, LVS,
-  antennas, the power grid, drop, equivalence, the bench and the goals were not run on rev B, so
-  rev B is not signed off.
+- Rev B has no rows in ``runs/signoff.csv``, so the record check fails. They are to be written
+  with ``--record`` on the rev B that is built from the final rev A.
 - Rev A is being rebuilt with a changed floorplan and scan chains. Both rounds ran on the layout
   of ``0cbd965``, and the ECO must run again on the new rev A before rev B is signed off.
