@@ -58,9 +58,38 @@ global_route -start_incremental
 # AXI CLOCK DELAY ON EXTRACTED WIRES
 # The extracted clk tree ends earlier than the placement estimate on which the tree stage sized
 # the delay buffers after the axi_aclk pin. Buffers are taken out of that chain while doing so
-# brings the mean latencies of both trees at the slow corner closer.
+# brings the mean latencies of both trees at the handshake registers closer, at the slow corner.
+# The means over all registers are not used, since the clk tree's far branches differ from its
+# branches in the west zone by more than the handshakes allow.
+set handshake {clk {} axi_aclk {}}
+foreach {from to} {clk axi_aclk axi_aclk clk} {
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -scenes func_slow \
+      -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    set start [get_full_name [get_property [get_property $path startpoint] instance]]
+    set end [get_full_name [get_property [get_property $path endpoint] instance]]
+    if {$start ne "" && $end ne ""} {
+      dict lappend handshake $from $start
+      dict lappend handshake $to $end
+    }
+  }
+}
+
+proc handshake_apart {handshake} {
+  foreach clock {clk axi_aclk} {
+    set names [lsort -unique [dict get $handshake $clock]]
+    set source [get_property [get_ports $clock] arrival_max_rise]
+    set total 0.0
+    foreach name $names {
+      set pin [get_pins -of_objects [get_cells $name] -filter is_clock]
+      set total [expr {$total + [get_property $pin arrival_max_rise] - $source}]
+    }
+    set mean($clock) [expr {$total / [llength $names]}]
+  }
+  return [expr {$mean(axi_aclk) - $mean(clk)}]
+}
+
 set chain [get_cells -quiet axi_aclk_delay*]
-set apart [expr {[network_latency axi_aclk func_slow] - [network_latency clk func_slow]}]
+set apart [handshake_apart $handshake]
 set step 0.0
 foreach cell $chain {
   set input [get_pins -of_objects $cell -filter "direction==input"]
@@ -72,7 +101,7 @@ if {[llength $chain] > 0} {
   set step [expr {$step / [llength $chain]}]
   set removed [expr {min([llength $chain] - 1, max(0, int(round($apart / $step))))}]
 }
-puts [format "clock tree: axi_aclk %+.3f ns from clk, %d delay buffers of %.3f ns, %d taken out" \
+puts [format "clock tree: axi_aclk %+.3f ns from clk at the handshakes, %d delay buffers of %.3f ns, %d taken out" \
   $apart [llength $chain] $step $removed]
 if {$removed > 0} {
   set names [lrange [lsort [lmap cell $chain {get_full_name $cell}]] 0 [expr {$removed - 1}]]
@@ -80,8 +109,7 @@ if {$removed > 0} {
     unset_dont_touch [get_cells $name]
   }
   remove_buffers {*}$names
-  puts [format "clock tree: axi_aclk now %+.3f ns from clk" \
-    [expr {[network_latency axi_aclk func_slow] - [network_latency clk func_slow]}]]
+  puts [format "clock tree: axi_aclk now %+.3f ns from clk" [handshake_apart $handshake]]
 }
 
 repair_with_test_nets -cap_margin 15 -slew_margin 15
