@@ -3,6 +3,7 @@ set utilization_max 0.55            ;# cells and macros over the core, before th
 set band_density_max 0.60           ;# every band and end zone, before the clock tree
 set west_zone 220.0
 set east_zone 250.0
+set sum_edge north                  ;# tower-sum bus: north in the east zone, or east
 set pin_halo 40.0
 set side_halo 10.0
 set chain_count 8
@@ -167,7 +168,8 @@ for {set band 0} {$band < $band_count} {incr band} {
 }
 
 # PINS
-# tc* south, each lane beside its own LUT, ts_* north in the east zone, the rest west, none east.
+# tc* south, each lane beside its own LUT, ts_* north in the east zone or on the east edge, the
+# rest west.
 set sorted_luts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $luts]
 set faults {}
 set supply_pins 0
@@ -201,7 +203,11 @@ foreach bterm [$block getBTerms] {
     set left [expr {$lane == 0 ? [$core xMin] : [[[lindex $sorted_luts [expr {$lane - 1}]] getBBox] xMax]}]
     set ok [expr {$side eq "south" && [$box xMin] >= $left && [$box xMax] <= [[$lut getBBox] xMin]}]
   } elseif {[string match ts_* $name]} {
-    set ok [expr {$side eq "north" && [$box xMin] >= $x_east}]
+    if {$sum_edge eq "north"} {
+      set ok [expr {$side eq "north" && [$box xMin] >= $x_east}]
+    } else {
+      set ok [expr {$side eq $sum_edge}]
+    }
   } elseif {[regexp {^(axi_|scan_|test_mode$|clk$|rst_n$)} $name]} {
     set ok [expr {$side eq "west"}]
   } else {

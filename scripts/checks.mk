@@ -24,7 +24,7 @@ scan_shift: $(SCAN_DIR).passed
 # check must then fail. XCHECK_NETLIST then runs on the same bench, and an empty value skips it.
 XCHECK_CASE ?=
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
-XCHECK_DIR := build/checks/xcheck
+XCHECK_DIR ?= build/checks/xcheck
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,\
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)

@@ -59,10 +59,51 @@ SRAM_LEFS := $(foreach master,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x
 current_density:
 	python3 scripts/current_density.py $(addprefix --macro-lef ,$(SRAM_LEFS)) $(TECH_LEF) $(ROUTED_DEF) $(CURRENT_FILES)
 
+# REV B CHECKS
+# The same own checks on the ECO's layout, with rev B's constraints and the tower sums on the east
+# edge. The floorplan check reads the routed database, since rev B has no placement of its own.
+REVB_REPORT = $(SIGNOFF)/$(TOP)_revb
+REVB_CHECKS := build/checks/revb
+
+revb_scan_shift: $(ECO_DIR)/splitter_final.v
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ECO_DIR)/splitter_final.v
+
+revb_xcheck: $(ECO_DIR)/splitter_final.v
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(ECO_DIR)/splitter_final.v XCHECK_DIR=$(REVB_CHECKS)/xcheck
+
+revb_check: $(ECO_DIR)/9_final.odb
+	@mkdir -p $(REVB_CHECKS)
+	@FLOW_ODB=$(ECO_DIR)/9_final.odb FLOW_CHECK_LIMITS=eco/check_floorplan.tcl \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(REVB_CHECKS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(REVB_CHECKS)/check_floorplan.log; \
+	  [ $$status -eq 0 ]
+
+revb_clock_trees: $(ECO_DIR)/9_final.odb
+	@mkdir -p $(REVB_CHECKS)
+	@FLOW_DIR=$(ECO_DIR) FLOW_SDC=$(ECO_SDC) FLOW_SHIFT_SDC=$(ECO_SHIFT_SDC) $(PNR_RUN) scripts/clock_trees.tcl \
+	  > $(REVB_CHECKS)/clock_trees.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|clock_trees)' $(REVB_CHECKS)/clock_trees.log || tail -n 20 $(REVB_CHECKS)/clock_trees.log; \
+	  [ $$status -eq 0 ] && grep -q '^clock_trees: PASS' $(REVB_CHECKS)/clock_trees.log
+
+revb_current_density:
+	python3 scripts/current_density.py $(addprefix --macro-lef ,$(SRAM_LEFS)) $(TECH_LEF) $(ECO_DIR)/$(TOP)_final.def \
+	  $(REVB_REPORT)/ir/VDD.current.csv $(REVB_REPORT)/ir/VSS.current.csv
+
+# Rev A's database, with its tower sums north, must fail rev B's floorplan check.
+revb_check_case: $(FLOW_DIR)/9_final.odb
+	@mkdir -p $(REVB_CHECKS)
+	@if FLOW_ODB=$(FLOW_DIR)/9_final.odb FLOW_CHECK_LIMITS=eco/check_floorplan.tcl \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(REVB_CHECKS)/check_floorplan_case.log 2>&1; then \
+	  echo "revb_check_case: rev A passed rev B's floorplan check, and must fail"; exit 1; fi
+	@grep -E '^FAIL' $(REVB_CHECKS)/check_floorplan_case.log
+
+.PHONY: revb_scan_shift revb_xcheck revb_check revb_check_case revb_clock_trees revb_current_density
+
 # SIGN-OFF
 # The layout is built first, and a failure there ends the target. Every later step runs even
 # when an earlier one fails, so that one run lists all that is open.
-SIGNOFF_STEPS := signoff_run signoff_revb_run scan_shift_routed xcheck check clock_trees current_density
+SIGNOFF_STEPS := signoff_run scan_shift_routed xcheck check clock_trees current_density \
+  signoff_revb_run revb_scan_shift revb_xcheck revb_check revb_clock_trees revb_current_density
 
 scan_shift_routed: $(ROUTED_NETLIST)
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ROUTED_NETLIST)
