@@ -96,10 +96,18 @@ $(ECO_VIEW_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The abstract's pins must sit on rev B's edges, and rev A's abstract must fail that check.
+$(ECO_VIEW_DIR)/edges.passed: scripts/check_abstract.py $(ECO_VIEW_DIR)/splitter.lef $(VIEW_DIR)/splitter.lef
+	python3 scripts/check_abstract.py --sum-edge east $(ECO_VIEW_DIR)/splitter.lef
+	@if python3 scripts/check_abstract.py --sum-edge east $(VIEW_DIR)/splitter.lef > $(ECO_VIEW_DIR)/edges_case.log; then \
+	  echo "rev A's abstract passed rev B's edges, and must fail"; exit 1; fi
+	@tail -n 1 $(ECO_VIEW_DIR)/edges_case.log
+	@touch $@
+
 .PHONY: eco_before eco_pins eco_repair revb revb_equivalence revb_cases revb_views
 eco_before: $(ECO_DIR)/1_before_missed.rpt
 eco_pins: $(ECO_DIR)/2_pins.odb
 eco_repair: $(ECO_DIR)/8_detail_route.odb
 revb: $(ECO_DIR)/1_before_missed.rpt $(ECO_DIR)/splitter.gds $(ECO_DIR)/compare_def.txt $(ECO_DIR)/equivalence.passed
 revb_equivalence: $(ECO_DIR)/equivalence.passed
-revb_views: $(ECO_VIEW_DIR)/splitter.lef $(ECO_VIEW_LIBERTY) $(ECO_VIEW_COPIES)
+revb_views: $(ECO_VIEW_DIR)/splitter.lef $(ECO_VIEW_LIBERTY) $(ECO_VIEW_COPIES) $(ECO_VIEW_DIR)/edges.passed

@@ -97,6 +97,11 @@ $(VIEW_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The abstract's pins must sit on the edges of rev A's floorplan.
+$(VIEW_DIR)/edges.passed: scripts/check_abstract.py $(VIEW_DIR)/splitter.lef
+	python3 scripts/check_abstract.py --sum-edge north $(VIEW_DIR)/splitter.lef
+	@touch $@
+
 # CHECKS AND PICTURE
 $(FLOW_DIR)/check_floorplan.passed: scripts/check_floorplan.tcl $(FLOW_DIR)/6_detail_place.odb $(FLOW_CHECK_LIMITS)
 	@rm -f $@
@@ -123,4 +128,4 @@ cts: $(FLOW_DIR)/7_clock_tree.odb
 route: $(FLOW_DIR)/8_detail_route.odb
 final: $(FLOW_DIR)/9_final.odb
 gds: $(FLOW_DIR)/splitter.gds
-views: $(VIEW_DIR)/splitter.lef $(VIEW_LIBERTY) $(VIEW_COPIES)
+views: $(VIEW_DIR)/splitter.lef $(VIEW_LIBERTY) $(VIEW_COPIES) $(VIEW_DIR)/edges.passed
