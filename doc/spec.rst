@@ -980,7 +980,8 @@ message model is ``model/events.m`` and the bank model ``model/bank.m``, and
   read with no read-during-write, the add with both forward registers and the
   stale-tag select, and the drain read and its clear two edges later. It runs
   at two rows, two slots and a queue of two, and checks sums, order, tag
-  aliasing and deadlock.
+  aliasing and deadlock, and that a word whose tag is not its slot's event
+  holds sum 0 unless a clear wrote it.
 
 Both models leave out the data widths, the lookup and its AXI access, the
 multipliers, saturation and the handshake between the clocks. The testbench
@@ -997,10 +998,11 @@ run                       states       time       result
 ========================= ============ ========== ==========================
 message, two-word events  1,089,473    76 s       no error
 message, one tag fault    1,024,314    100 s      no error
-bank                      190,538      71 s       no error
+bank                      190,538      79 s       no error
 ========================= ============ ========== ==========================
 
-The figures are from ``make model`` on the commit that added this table.
+The figures are from ``make model``, the bank run on commit ``f1396f4`` and
+the others on the commit that added this table.
 
 What the models found:
 
