@@ -26,7 +26,7 @@ RULES = [
     ("clock gates", r"\S+", CLOCK_GATE),
     ("port buffers", r"(input|output)\d+", f"{BUFFER}|{DELAY}"),
     ("timing repair buffers", r"rebuffer\d+", f"{BUFFER}|{INVERTER}|{DELAY}"),
-    ("slew, load and fanout buffers", r"(fanout|load_slew|max_cap)\d+", f"{BUFFER}|{INVERTER}|{DELAY}"),
+    ("slew, load, fanout and wire buffers", r"(fanout|load_slew|max_cap|wire)\d+", f"{BUFFER}|{INVERTER}|{DELAY}"),
     ("hold and delay cells", r"hold\d+", f"{BUFFER}|{DELAY}"),
     ("restructured gates", r"remap\d+", GATE),
     ("ties", r"\S+_\d+", TIE),
