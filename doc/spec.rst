@@ -940,6 +940,29 @@ output delay of ``ts_*`` to 4.35 ns. The AXI budget is unchanged.
 Because the output register already sits in the east zone, the long paths from
 the far banks do not change, and the ECO moves pins and port buffers only.
 
+The ECO runs in three steps on rev A's final database (``eco/``, ``make revb``):
+
+- Rev A is timed under rev B's constraints on its extracted wires, before any
+  edit, and the missing endpoints are listed.
+- The 138 ``ts_*`` pins are placed on the east edge on Metal3, at a pitch of
+  1.68 um, from the foot of the drain output region southwards, in the order
+  that the integration notes' table Rev B pin order gives. The script reads
+  that table and stops on a port that is missing or repeated. The buffers
+  between each output register and its pin move beside the new pin, every
+  other cell is locked during legalization, and the moved nets are routed
+  again. The design is timed again, since the east-edge nets exist only now.
+- Setup and hold are repaired only where an endpoint other than a scan output
+  is under 0.1 ns, with sizing, buffers and delay cells and the clock tree held.
+  The changed nets are routed, and the flow's finish stage writes the DEF,
+  netlist, SPEF and GDS.
+
+``scripts/compare_def.py`` compares rev B's DEF with rev A's. Every macro must
+keep its place and orientation, and standard cells added plus moved must stay
+within 4% of rev A's (a resized cell that legalization shifts counts as moved).
+The sign-off configuration keeps the clock tree, logic, outline, ports, pins and
+pin order frozen against rev A's DEF, with the 138 ``ts_*`` ports excepted
+from the pin kinds, because no frozen kind can be narrowed to one edge.
+
 RTL freeze
 ----------
 
