@@ -46,3 +46,7 @@ lane_band_b,f2406a4,detail_route,0.151,0.00,0.101,,0,1595835
 lane_band_b,f2406a4,final,0.151,0.00,0.101,,0,1595835
 lane_band_b,f2406a4,signoff_slack,0.250,0.00,0.141,,,1595835
 revb_signoff_whole,f654927,signoff,0.149,0.00,0.127,,0,1594900
+signoff_fifth,2c2bad0,clock_tree,0.063,0.00,0.100,,,
+signoff_fifth,2c2bad0,global_route,0.208,0.00,0.101,385,,
+signoff_fifth,2c2bad0,final,0.160,0.00,0.101,,0,1595696
+signoff_fifth,9164adc,signoff,0.250,0.00,0.143,,0,1595696
