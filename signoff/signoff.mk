@@ -15,11 +15,12 @@ $(POWER_SOURCES): scripts/power_sources.py $(ROUTED_DEF)
 power_sources: $(POWER_SOURCES)
 
 # WHOLE RUN
-# Only SIGNOFF PASS counts. An OPEN verdict still has items on signoff/pending, so it fails here.
+# Only SIGNOFF PASS counts. Both revisions run with the release bars, so nothing may stand open
+# in signoff/pending, and an OPEN verdict fails here as well.
 # $(call signoff_whole,CONFIG,NAME)
 define signoff_whole
 	@mkdir -p $(SIGNOFF)
-	signoff run $(1) -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF)/$(2).log
+	signoff run $(1) --release -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF)/$(2).log
 	@verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF)/$(2).log | tail -n 1); \
 	  case "$$verdict" in \
 	    "SIGNOFF PASS"*) ;; \
