@@ -14,7 +14,8 @@ use. A minor one needs an unusual input or only costs margin. A checked row
 is a budget that the reviewer recomputed and found to hold. The last two
 columns name the testbench run (``test=``), the layout run or the Murphi model
 that covers each case, and its result. The testbench runs and the layout
-figures are those of sign-off run ``signoff_third`` on commit 0cbd965. The
+figures are those of sign-off run ``signoff_fifth`` (rev A, layout of commit 2c2bad0) and
+``signoff_revb`` (rev B, its ECO). The
 findings of the models are listed in the Models section of the splitter
 specification.
 
@@ -76,15 +77,15 @@ specification.
      - Source latency window of 0.2 ns early to 0.7 ns late on ``axi_aclk``,
        hold fixed against it, and the window stated for the clock unit
      - sign-off timing in func and shift at every corner, after routing
-     - passed in ``signoff_third`` (hold +0.127 ns)
+     - passed in ``signoff_fifth`` (hold +0.143 ns) and ``signoff_revb``
    * - DR6
      - The strip between a 500 um west and a 700 um east zone was 3,200 um,
        and the four LUTs alone take 3,138 um, which left 62 um for four lane
        gaps and the halos
      - serious
      - End zones of 200 and 250 um. The lane gaps share the rest of the
-       strip, 203 um each in the plan's outline and 341.1 um in the outline
-       from the synthesized area
+       strip, 203 um each in the plan's outline and 336.8 um in the frozen
+       outline with its 220 um west zone
      - placement_first, placement_outline
      - passed in placement_first and placement_outline
    * - DR7
@@ -98,7 +99,7 @@ specification.
      - placement_first, placement_outline (band densities)
      - failed in placement_first (63.5% and 66.2%), passed in
        placement_outline (50.7% and 53.8%) and in the frozen outline of
-       ``signoff_third`` (51.9% and 48.6%)
+       ``signoff_fifth`` (51.4% and 49.3%)
    * - DR8
      - An update of event 5 writes at the edge at which event 4's beat 0
        reads, and the drain's clear had been given the write slot of that
@@ -166,7 +167,8 @@ specification.
      - About one delay cell per driven SRAM input, 700 to 1,200 cells, and
        hold repair for those inputs, with 100 ps kept in hand
      - sign-off hold at every corner, after routing
-     - passed in ``signoff_third`` (hold +0.127 ns overall)
+     - passed in ``signoff_fifth`` (hold +0.143 ns overall) and
+       ``signoff_revb``
    * - DR16
      - A LUT access was to reserve its cycle by dropping ready a cycle ahead.
        With lane 0 stalled on credits, ready is already low and the pin
@@ -219,7 +221,8 @@ specification.
        cells added, moved, resized and removed against the 4% limit
      - frozen check of the rev B sign-off run, ``scripts/compare_def.py``
        (seen to fail on its cases in ``tests/cases/``)
-     - open
+     - passed in ``signoff_revb`` (frozen 7 of 7, 0 added, 301 moved, 12
+       macros unchanged)
    * - DR20
      - Timing rev A's database under rev B's constraints still times the
        nets to the north pins, so the paths to the east edge are not seen
@@ -228,7 +231,8 @@ specification.
        move and an incremental global route, and the repair is designed
        from it
      - ``runs/revb_eco.rst``
-     - open
+     - passed (no endpoint missed before the move, after it or after
+       repair)
    * - DR21
      - Rev B budgets recomputed at the slow corner with 260 ps of
        uncertainty and 5% OCV leave about 3.79 ns inside the block for the
@@ -238,4 +242,5 @@ specification.
      - None needed. Every ``ts_*`` port comes from the drain output register
        in the east zone, so the length of the strip is not on a port path
      - setup and hold slack of the rev B sign-off run
-     - open
+     - passed in ``signoff_revb`` (``tc*`` inputs +1.481 ns, ``ts_*``
+       +2.842 ns of setup at the slow corner)
