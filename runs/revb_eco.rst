@@ -154,10 +154,71 @@ frozen, routing, lvs, macros, power, gatesim, rtl, ir, drc, mutants and goals. T
 44 cycles. The lock check had nothing to compare in the scratch checkout, which has no locked
 files beside it.
 
+Final round: signoff_revb
+-------------------------
+
+The rounds above ran on the layout of ``0cbd965``. Rev A was then closed with a wider west zone,
+new chain ends, a lower placement routing target and the handshake balance (``runs/signoff_fifth.rst``),
+and ``make revb`` ran again, unchanged, on that final database (layout of commit ``2c2bad0``,
+111,014 standard cells), in 3.6 minutes on 8 threads.
+
+Rev A under rev B's constraints again missed no endpoint, nor did the pin move or the repair,
+which found no end under its 0.1 ns margin and changed no cell. Port slacks from the flow's
+timing, slow corner setup and fast corner hold, in ns:
+
+============================ ============== ============== ==============
+port class                   before         pin move       final
+============================ ============== ============== ==============
+``tcN_data``, ``tcN_valid``  +1.486 / +0.173 +1.486 / +0.173 +1.486 / +0.173
+``tcN_ready``                +3.363 / +0.165 +3.363 / +0.165 +3.363 / +0.165
+``ts_*``                     +2.804 / +0.175 +2.743 / +0.164 +2.606 / +0.166
+============================ ============== ============== ==============
+
+The worst setup and hold of the whole design stay at rev A's (+0.160 and +0.101 ns in the flow),
+since the ECO touches none of those paths. ``compare_def.py`` finds the 12 macros unchanged and
+301 cells moved (the port buffers and the hold buffers behind them), none added, resized or
+removed: 301 of 111,014 cells, 0.27% against the 4% limit of 4,440. 439 nets lost their wires
+and were routed again, with 0 router markers and 0 antenna violations. The equivalence check
+proved the routed netlist equal to the RTL (EQUIVALENT, exit 0).
+
+The whole run ``signoff_revb``, ``signoff run signoff/splitter_revb.toml --record`` on commit
+``2c1641b`` with this layout, ended in SIGNOFF PASS with 30 checks passed::
+
+    PASS  lock         1 of 1 items passed, 0 s
+            note: this configuration includes no locked *.limits.toml, so its limits are its own
+    PASS  frozen       7 of 7 items passed, 506 s
+    PASS  slack        42 of 42 items passed, 356 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS splitter_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+================= ============ ============ ============ ============ ============ ============
+slack (ns)        func slow    func typ     func fast    shift slow   shift typ    shift fast
+================= ============ ============ ============ ============ ============ ============
+setup             +0.250       +2.189       +2.942       +14.281      +17.531      +19.307
+hold              +0.392       +0.250       +0.143       +0.392       +0.250       +0.143
+================= ============ ============ ============ ============ ============ ============
+
+Port slacks at sign-off, the worst path to or from each port class:
+
+============================ ================ ================
+port class                   setup, slow (ns) hold, fast (ns)
+============================ ================ ================
+``tcN_data``, ``tcN_valid``  +1.481           +0.200
+``tcN_ready``                +3.649           +0.230
+``ts_*`` (east pins)         +2.842           +0.210
+============================ ================ ================
+
+The frozen figures are ``cells_added=0 cells_removed=0 cells_resized=0 cells_moved=301
+nets_rerouted=439``, and the goals read 301 changed cells (at most 4,440), an event interval of
+70.26 cycles and a latency of 44 cycles. The sign-off checks ``equiv`` and ``rtl`` proved the
+netlist against rev A's synthesized netlist and the RTL. The project's own checks passed on the
+rev B layout: the floorplan check with the tower sums on the east edge (``make revb_check``, and
+``make revb_check_case`` fails rev A's database on all 138 pins), the clock tree check (handshake
+registers +0.004 ns apart, as in rev A), scan shift through all 8 chains of the routed netlist
+and the four-state check. The current density check reads the drop analysis of the whole run and
+runs in ``make signoff``.
+
 What was not run
 ----------------
 
-- Rev B has no rows in ``runs/signoff.csv``, so the record check fails. They are to be written
-  with ``--record`` on the rev B that is built from the final rev A.
-- Rev A is being rebuilt with a changed floorplan and scan chains. Both rounds ran on the layout
-  of ``0cbd965``, and the ECO must run again on the new rev A before rev B is signed off.
+- The rounds on ``0cbd965`` were superseded by the final round and are kept for their findings.

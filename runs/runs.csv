@@ -50,3 +50,7 @@ signoff_fifth,2c2bad0,clock_tree,0.063,0.00,0.100,,,
 signoff_fifth,2c2bad0,global_route,0.208,0.00,0.101,385,,
 signoff_fifth,2c2bad0,final,0.160,0.00,0.101,,0,1595696
 signoff_fifth,9164adc,signoff,0.250,0.00,0.143,,0,1595696
+signoff_revb,2c2bad0,eco_before,0.160,0.00,0.101,,,1595696
+signoff_revb,2c2bad0,pins,0.160,0.00,0.101,,,1595696
+signoff_revb,2c2bad0,final,0.160,0.00,0.101,,0,1595696
+signoff_revb,2c1641b,signoff,0.250,0.00,0.143,,0,1595696
