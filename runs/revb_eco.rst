@@ -215,8 +215,8 @@ netlist against rev A's synthesized netlist and the RTL. The project's own check
 rev B layout: the floorplan check with the tower sums on the east edge (``make revb_check``, and
 ``make revb_check_case`` fails rev A's database on all 138 pins), the clock tree check (handshake
 registers +0.004 ns apart, as in rev A), scan shift through all 8 chains of the routed netlist
-and the four-state check. The current density check reads the drop analysis of the whole run and
-runs in ``make signoff``.
+and the four-state check, and the current density check on the whole run's drop analysis (at
+most 11.3% of a technology-LEF limit, as in rev A).
 
 What was not run
 ----------------
