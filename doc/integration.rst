@@ -76,7 +76,7 @@ Pins and budgets
 - Minimum external delays are 0.
 - Inputs are assumed driven by ``sg13g2_buf_4`` and clocks by
   ``sg13g2_buf_8``. Outputs are assumed to see 15 fF.
-- Lane N's 34 pins sit on the south edge in the 341.8 um gap west of its
+- Lane N's 34 pins sit on the south edge in the 336.8 um gap west of its
   LUT. The tower-sum pins sit in the east zone of 250 um, on the north edge in
   rev A. In rev B they are on the east edge in the sorter's pin order.
 - The lane and tower-sum ports connect straight to registers, so the rev B
@@ -90,9 +90,10 @@ Pin order
 The floorplan places each group of pins in a row at a fixed pitch, in the
 dictionary order of the port names, so each bus starts with bit 0 at the west
 or south end. The
-positions are the pin centres in the layout of sign-off run
-``signoff_fourth`` (commit 0cbd965), measured along the edge from the die's
-south-west corner. The south and west pins are frozen for rev B.
+positions are the pin centres in the final layouts of sign-off runs
+``signoff_fifth`` (rev A, layout of commit 2c2bad0) and ``signoff_revb``
+(rev B), measured along the edge from the die's south-west corner. The south
+and west pins are frozen for rev B and sit at the same places in both.
 
 .. list-table::
    :header-rows: 1
@@ -106,17 +107,17 @@ south-west corner. The south and west pins are frozen for rev B.
      - Metal2, 1.92 um
      - West to east, per lane: ``tcN_data[0:31]``, ``tcN_ready``,
        ``tcN_valid``, lanes 0 to 3
-     - lane 0 344.16 to 407.52, lane 1 1,470.24 to 1,533.60, lane 2
-       2,596.32 to 2,659.68, lane 3 3,722.88 to 3,786.24
+     - lane 0 361.44 to 424.80, lane 1 1,482.72 to 1,546.08, lane 2
+       2,604.00 to 2,667.36, lane 3 3,725.28 to 3,788.64
    * - north, rev A
      - Metal2, 1.44 um
      - West to east: ``ts_error``, ``ts_first``, ``ts_last``,
        ``ts_sum[0:127]``, ``ts_tag[0:5]``, ``ts_valid``
      - 4,736.16 to 4,933.44
    * - east, rev B
-     - rev B: from run revb_signoff
+     - Metal3, 1.68 um
      - South to north, as in section Rev B pin order
-     - rev B: from run revb_signoff
+     - 802.62 to 1,032.78, ending at the foot of the drain output region
    * - west
      - Metal3, 2.52 um
      - South to north: ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``,
@@ -188,12 +189,12 @@ the earliest launch edge to the latest capture edge that the window allows.
 In shift both clocks run at 25 MHz (40.0 ns). Scan shift runs on eight chains,
 and the ``axi_aclk`` flops are on a separate chain.
 
-The clock trees of rev A give these arrivals at the port registers' clock
-pins, in func, as the clock check of sign-off run ``signoff_fourth`` reports
-them (layout of commit 0cbd965). The spread is the largest distance of one
-register's arrival from the mean. In shift the means are the same, over 1,041
+The clock trees give these arrivals at the port registers' clock pins, in
+func, as the clock check of sign-off run ``signoff_fifth`` reports them (rev A,
+layout of commit 2c2bad0). The spread is the largest distance of one
+register's arrival from the mean. In shift the means are the same, over 1,043
 ``clk`` and 127 ``axi_aclk`` port registers, and the ``clk`` spread is at most
-0.215 ns.
+0.181 ns.
 
 .. list-table::
    :header-rows: 1
@@ -206,18 +207,17 @@ register's arrival from the mean. In shift the means are the same, over 1,041
      - fast_1p32V_m40C (ns)
    * - ``clk``
      - 423
-     - 2.177, spread 0.213
-     - 1.472, spread 0.154
-     - 1.050, spread 0.116
+     - 2.270, spread 0.120
+     - 1.530, spread 0.054
+     - 1.089, spread 0.044
    * - ``axi_aclk``
      - 93
-     - 2.256, spread 0.015
-     - 1.506, spread 0.012
-     - 1.091, spread 0.010
+     - 2.330, spread 0.015
+     - 1.557, spread 0.009
+     - 1.135, spread 0.006
 
-Rev B keeps the clock trees, so these figures should not change.
-
-rev B: from run revb_signoff
+Rev B keeps the clock trees. Its sign-off run ``signoff_revb`` reports the
+same means at every corner, and spreads within 1 ps of these.
 
 Resets
 ------
@@ -312,18 +312,18 @@ share.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, ``signoff_fourth``
-     - Rev A
-     - Rev B
+   * - Figure
+     - Rev A, ``signoff_fifth``
+     - Rev B, ``signoff_revb``
    * - Power at the workload, typical corner (estimate)
-     - 38.2 mW
-     - rev B: from run revb_signoff
+     - 38.3 mW
+     - 38.3 mW
    * - Worst static drop, ``VDD`` (estimate)
-     - 0.055% (0.665 mV)
-     - rev B: from run revb_signoff
+     - 0.104% (1.25 mV)
+     - 0.104% (1.25 mV)
    * - Worst static drop, ``VSS`` (estimate)
-     - 0.059% (0.706 mV)
-     - rev B: from run revb_signoff
+     - 0.059% (0.713 mV)
+     - 0.059% (0.713 mV)
 
 The power and drop figures are estimates. They are taken at the typical
 corner only, and the SRAMs enter them through their Liberty power tables and
@@ -376,7 +376,8 @@ checkout.
    * - SDC
      - Constraints for func and shift, with the ``axi_aclk`` window
 
-``make views`` writes the set into ``build/flow/views``: ``splitter.gds``,
+``make views`` writes rev A's set into ``build/flow/views`` and ``make
+revb_views`` rev B's into ``build/revb/views``: ``splitter.gds``,
 ``splitter.lef``, ``splitter.v``, ``splitter.spef``, ``splitter_func.sdc``,
 ``splitter_shift.sdc`` and one Liberty file per corner. The corners are
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the
@@ -389,11 +390,14 @@ ideally, since a driving cell would be counted into every arc. The top level
 times its own drivers of the block's inputs and clocks.
 
 The LEF is an abstract of the routed block. In rev A the pins on the south
-and north edges are on Metal2 and those on the west edge on Metal3. ``VDD``
+and north edges are on Metal2 and those on the west edge on Metal3. In rev B
+the tower-sum pins are on Metal3 on the east edge. ``scripts/check_abstract.py``
+holds each abstract's pins to its revision's edges when the views are
+written, and rev A's abstract fails rev B's edges. ``VDD``
 and ``VSS`` are pins on the TopMetal1 straps. Metal1 to TopMetal1 are
 obstructed over the whole outline, so the top level routes across the block on
 TopMetal2 only and reaches the supply straps with TopVia2. The timing model
 carries no derates, and the top level applies its own.
 
-Rev A and rev B are signed off separately, rev B under its budgets. Until
-both are signed off, the README of the block says which checks are still open.
+Rev A and rev B are signed off separately, rev B under its budgets, and both
+pass (README, section Status).
