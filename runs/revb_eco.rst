@@ -166,13 +166,13 @@ Rev A under rev B's constraints again missed no endpoint, nor did the pin move o
 which found no end under its 0.1 ns margin and changed no cell. Port slacks from the flow's
 timing, slow corner setup and fast corner hold, in ns:
 
-============================ ============== ============== ==============
-port class                   before         pin move       final
-============================ ============== ============== ==============
-``tcN_data``, ``tcN_valid``  +1.486 / +0.173 +1.486 / +0.173 +1.486 / +0.173
-``tcN_ready``                +3.363 / +0.165 +3.363 / +0.165 +3.363 / +0.165
-``ts_*``                     +2.804 / +0.175 +2.743 / +0.164 +2.606 / +0.166
-============================ ============== ============== ==============
+============================ ================ ================ ================
+port class                   before           pin move         final
+============================ ================ ================ ================
+``tcN_data``, ``tcN_valid``  +1.486 / +0.173  +1.486 / +0.173  +1.486 / +0.173
+``tcN_ready``                +3.363 / +0.165  +3.363 / +0.165  +3.363 / +0.165
+``ts_*``                     +2.804 / +0.175  +2.743 / +0.164  +2.606 / +0.166
+============================ ================ ================ ================
 
 The worst setup and hold of the whole design stay at rev A's (+0.160 and +0.101 ns in the flow),
 since the ECO touches none of those paths. ``compare_def.py`` finds the 12 macros unchanged and
