@@ -17,6 +17,70 @@ global_placement -timing_driven -routability_driven -density 0.55 -routability_t
 estimate_parasitics -placement
 repair_design
 
+# TIES
+# Placement repair gives every constant SRAM pin a tie cell of its own. Neighbouring pins of one
+# SRAM share a tie, up to the fanout that Liberty allows, and the shared nets are kept from the
+# repairs that would split them again.
+set tie_fanout 8
+set block [ord::get_db_block]
+array unset tie_groups
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_tie* $master]} {
+    continue
+  }
+  set net {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq {} || $net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set load_inst [[lindex $loads 0] getInst]
+  if {![[$load_inst getMaster] isBlock]} {
+    continue
+  }
+  lappend tie_groups([$load_inst getName],$master) [list [lindex [$inst getLocation] 0] $inst $net [lindex $loads 0]]
+}
+
+set ties_before 0
+set ties_after 0
+foreach key [lsort [array names tie_groups]] {
+  set members [lsort -integer -index 0 $tie_groups($key)]
+  incr ties_before [llength $members]
+  for {set first 0} {$first < [llength $members]} {incr first $tie_fanout} {
+    set chunk [lrange $members $first [expr {$first + $tie_fanout - 1}]]
+    lassign [lindex $chunk 0] keep_x keep_inst keep_net
+    set sum_x 0
+    foreach member $chunk {
+      incr sum_x [lindex $member 0]
+    }
+    foreach member [lrange $chunk 1 end] {
+      lassign $member x inst net load
+      $load disconnect
+      $load connect $keep_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    set keep_y [lindex [$keep_inst getLocation] 1]
+    $keep_inst setLocation [expr {$sum_x / [llength $chunk]}] $keep_y
+    $keep_net setDoNotTouch 1
+    incr ties_after
+  }
+}
+puts "ties: $ties_before SRAM ties shared as $ties_after, at most $tie_fanout pins each"
+
 report_stage_timing "after global placement"
 report_design_area
 
