@@ -46,6 +46,7 @@ synth: $(SYNTH_NETLIST)
 include flow/flow.mk
 include eco/eco.mk
 include scripts/checks.mk
+include scripts/queue_sizes.mk
 include signoff/signoff.mk
 
 # EQUIVALENCE
