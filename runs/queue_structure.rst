@@ -1,0 +1,123 @@
+Merge queue structure
+=====================
+
+Release 1.1 has to free about 160,000 um2 of standard cells, and the eight merge queues hold most
+of the logic. We sized one queue of depth 16 alone with the project's synthesis, as released and
+with four other structures, to choose the one to build. ``make queue_sizes`` applies each patch
+``tests/cases/queue_*.patch`` to the queue of release 1.0 (commit ``21a4159``), synthesizes it
+with ``scripts/queue_sizes.sdc``, and splits the netlist's area by kind with
+``scripts/queue_kinds.py``. The figures below are from that target on the commit that added this
+record.
+
+Constraints
+-----------
+
+The queue is timed at the slow corner at 8.70 ns with the block's uncertainty and derates. Its
+port delays are taken from the paths that the ports have in the full design, with 0.45 ns from
+clock to output and 0.5 ns/mm of repeated wire:
+
+================================ ========= =================================================
+port                             delay     path outside the queue
+================================ ========= =================================================
+``in_*`` (input)                 0.60 ns   crossbar register beside the queue
+``issue_block`` (input)          2.30 ns   sequencer's drain decision, 2.5 mm to the far bank
+``issue_row``, ``issue_event``   0.60 ns   read address select into the read address register
+``issue_valid``                  0.80 ns   read enable OR into the SRAM enable setup
+``issue_value``                  0.30 ns   straight into the bank's read stage register
+``credit_return``                1.45 ns   2.5 mm to the sequencer's return register
+``pending_slots``                2.05 ns   as above, through the OR of every unit's mask
+``active``                       0.80 ns   bank gate enable, whose clock leads the queue's
+================================ ========= =================================================
+
+Structures
+----------
+
+* ``release``: the queue of release 1.0. Inserts and merges land in ``held_total``,
+  ``entry_take`` and ``entry_fresh`` (152 flops), and each entry adds them one cycle later. The
+  value that issues passes the head select after the 16 entry adders.
+* ``merge_at_insert``: the group totals are added into ``entry_value`` at the edge of the compare
+  and allocation, so the held registers go and ``entry_value[head]`` issues with no adder behind
+  the head select.
+* ``merge_at_insert_gated``: the same with a clock gate per entry for the value (open when the
+  entry takes a total) and one for event and row (open when the entry is allocated). The hold
+  paths go, and an open gate with no write clears what it covers.
+* ``lane_adders``: four shared adders, one per lane leader, each reading its entry through a
+  16:1 select and writing the sum back.
+* ``merge_late_select``: the gated structure with the issue decision and allocation moved after
+  the adder, which adds the merge from the key compare alone and lets a load select pick the
+  new total.
+
+Results
+-------
+
+Area in um2 by kind, from the synthesized netlist. A cell is sorted by the registers and ports
+in its fan-in and fan-out: logic that feeds only ``entry_event`` and ``entry_row`` counts as
+enable muxes (lane select and hold), logic into the value that reads ``entry_value`` as entry
+adders, and logic into the value that reads no queue state as group adders.
+
+====================== ======== ======== ======== ======== ======== ======== ======== ======== ========
+structure              regs     gates    entry    take     group    compares enable   other    total
+                                         adders   AND-OR   adders            muxes
+====================== ======== ======== ======== ======== ======== ======== ======== ======== ========
+release                37,698   0        18,098   10,556   5,142    11,221   9,403    10,822   102,940
+merge_at_insert        30,181   0        22,110   9,924    6,492    11,602   9,870    10,909   101,087
+merge_at_insert_gated  30,181   987      22,036   9,605    6,374    11,903   7,359    11,769   100,213
+lane_adders            30,177   0        33,625   3,928    4,451    11,245   9,720    10,383   103,528
+merge_late_select      30,177   987      23,484   16,580   7,937    12,689   7,194    11,395   110,442
+====================== ======== ======== ======== ======== ======== ======== ======== ======== ========
+
+In the layout every register becomes a scan flop (``sg13g2_sdfrbpq_1``, 63.504 um2), so the
+last column adds that difference to the synthesized area.
+
+====================== ======== ========== ============ ============ =============== ============
+structure              cells    registers  slack,       slack,       area (um2)      with scan
+                                           estimate     fan-out                      flops
+====================== ======== ========== ============ ============ =============== ============
+release                7,660    768        +0.011 ns    -0.277 ns    102,940         114,013
+merge_at_insert        8,276    616        +0.021 ns    -0.537 ns    101,087         110,025
+merge_at_insert_gated  8,077    616        +0.005 ns    -1.009 ns    100,213         109,151
+lane_adders            8,505    616        +0.038 ns    -0.180 ns    103,528         112,469
+merge_late_select      9,072    616        +0.087 ns    -0.670 ns    110,442         119,384
+====================== ======== ========== ============ ============ =============== ============
+
+The estimate slack is synthesis' own, with its layout estimate of wires, clock tree and port
+buffers, and every structure meets it. Synthesis trades spare time for area, so each lands close
+to zero, and by its own guess a build for speed would leave 2.1 to 2.5 ns in every structure. The
+fan-out slack is the worst path with ideal clocks and wires by fan-out, before any repair.
+
+Cause
+-----
+
+Merging at insert removes the 152 held flops, but it puts the entry adder behind the key
+compare and the allocation. The worst path then runs from ``issue_block`` through the issue
+decision, the match, the allocation and the take select into the 24-bit add, and synthesis
+spends about 4,000 um2 of larger and faster adder cells on it. With ``issue_block`` at 0.60 ns
+instead of 2.30 ns (by hand, in a copy of the constraints) the gated structure gives 99,656 um2,
+so the late drain decision costs only about 560 um2 of that. The chain of group add, take select and entry add is the main cost.
+
+Gating removes the hold path of event and row, about 2,500 um2 against ``merge_at_insert``,
+for 987 um2 of 32 gates.
+
+The shared lane adders save adders but need four 24-bit 16:1 reads, which cost more than the 12
+adders they replace. Moving allocation behind the adder needs a second take select and a load
+select on 24 bits per entry, which cost far more than the time they save.
+
+Decision
+--------
+
+We build ``merge_at_insert_gated``. It frees 2,726 um2 per queue in synthesis and 4,862 um2 with
+scan flops, about 38,900 um2 for eight queues, a quarter of the release's area goal. The
+function at the queue's ports does not change: an entry allocated or merged at edge t issues its
+updated sum from edge t+1 on, as the deferred add gave it. The insert and issue edges stay, and
+the issue path loses its adder.
+
+Not tried or not checked
+------------------------
+
+* The fan-out slack of the chosen structure is 0.73 ns worse than the release's, so the layout
+  may add repair buffers on the insert path that this count does not see. The layout was not
+  run here.
+* The port delays are planning figures from the specification's wire rate, not read from the
+  release's layout.
+* A queue that keeps the slot instead of the whole event number in each entry (5 flops fewer per
+  entry) changes the queue's ports and the bank, and was not tried.
