@@ -20,6 +20,8 @@ const
   BUG_CLEAR_NEXT_EDGE: 5;     -- clear write one edge after the beat
   BUG_BLOCK_ON_CLOSE: 6;      -- drain holds the read port from the close
   BUG_STALE_SUMS: 7;          -- reset clear leaves sums behind its stale tags
+  BUG_MERGE_NEXT_EDGE: 8;     -- merged total written one edge after its insert
+  BUG_GROUP_FIRST_ONLY: 9;    -- a group of equal updates keeps only its leader's value
 
 type
   slot_t: 0..SLOTS-1;
@@ -39,6 +41,7 @@ type
     event: event_t;
     row: row_t;
     value: sum_t;
+    late: sum_t;              -- only under BUG_MERGE_NEXT_EDGE
   end;
 
   stage_r: record             -- issued update and the word read for it
@@ -170,6 +173,7 @@ begin
   undefine update.event;
   undefine update.row;
   undefine update.value;
+  undefine update.late;
 end;
 
 procedure clear_stage(var stage: stage_r);
@@ -230,29 +234,64 @@ begin
   end;
 end;
 
--- Merge into a waiting entry, or add at the tail. The head is left out
--- when it issues on this edge.
-procedure insert(update: update_r; issuing: boolean);
+-- Updates of one edge with equal {slot, row} form a group, led by the
+-- first. A group whose key matches a waiting entry adds its total into
+-- that entry, and any other group takes a new entry at the tail, in lane
+-- order. Every entry that takes a total is written at this edge, from its
+-- own value only when it merges, so the head issues on the next edge
+-- with every update inserted so far. The head that issues on this edge
+-- takes no merge.
+procedure insert_groups(issuing: boolean);
+var leader: boolean;
+var total: sum_t;
 var merged: boolean;
 begin
-  merged := false;
-  for i := 0 to DEPTH-1 do
-    if queue[i].valid & !merged & (i > 0 | !issuing | BUG = BUG_MERGE_ISSUING)
-       & slot_of(queue[i].event) = slot_of(update.event) & queue[i].row = update.row then
-      if queue[i].event != update.event then
-        error "queue holds two events in one slot";
+  for i := 0 to ARRIVALS-1 do
+    leader := xbar[i].valid;
+    for k := 0 to ARRIVALS-1 do
+      if leader & k < i & xbar[k].valid & slot_of(xbar[k].event) = slot_of(xbar[i].event)
+         & xbar[k].row = xbar[i].row then
+        leader := false;
       end;
-      queue[i].value := (queue[i].value + update.value) % MODULUS;
-      merged := true;
     end;
-  end;
 
-  if !merged then
-    if count = DEPTH then
-      error "insert into a full queue";
+    if leader then
+      total := xbar[i].value;
+      for k := 0 to ARRIVALS-1 do
+        if k > i & xbar[k].valid & slot_of(xbar[k].event) = slot_of(xbar[i].event)
+           & xbar[k].row = xbar[i].row & BUG != BUG_GROUP_FIRST_ONLY then
+          if xbar[k].event != xbar[i].event then
+            error "one group holds two events";
+          end;
+          total := (total + xbar[k].value) % MODULUS;
+        end;
+      end;
+
+      merged := false;
+      for e := 0 to DEPTH-1 do
+        if queue[e].valid & !merged & (e > 0 | !issuing | BUG = BUG_MERGE_ISSUING)
+           & slot_of(queue[e].event) = slot_of(xbar[i].event) & queue[e].row = xbar[i].row then
+          if queue[e].event != xbar[i].event then
+            error "queue holds two events in one slot";
+          end;
+          if BUG = BUG_MERGE_NEXT_EDGE then
+            queue[e].late := total;
+          else
+            queue[e].value := (queue[e].value + total) % MODULUS;
+          end;
+          merged := true;
+        end;
+      end;
+
+      if !merged then
+        if count = DEPTH then
+          error "insert into a full queue";
+        end;
+        queue[count] := xbar[i];
+        queue[count].value := total;
+        count := count + 1;
+      end;
     end;
-    queue[count] := update;
-    count := count + 1;
   end;
 end;
 
@@ -395,9 +434,13 @@ begin
   -- MERGE QUEUE
   -- the issued entry leaves with the value it had before this edge
   if issuing then head := queue[0]; end;
-  for i := 0 to ARRIVALS-1 do
-    if xbar[i].valid then insert(xbar[i], issuing); end;
+  for e := 0 to DEPTH-1 do
+    if queue[e].valid & !isundefined(queue[e].late) then
+      queue[e].value := (queue[e].value + queue[e].late) % MODULUS;
+      undefine queue[e].late;
+    end;
   end;
+  insert_groups(issuing);
 
   -- PIPELINE
   add := issue;
