@@ -4,6 +4,7 @@ module merge_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [3:0]  in_valid,
   input  logic [19:0] in_row,
   input  logic [31:0] in_event,
@@ -39,26 +40,6 @@ module merge_queue #(
   index_t                 head;
   index_t                 tail;
 
-  // Merges and new entries are added into entry_value one cycle late, from these registers, to
-  // keep the entry adders out of the compare and allocation paths. entry_total is the value
-  // with that addition done, and is what issues.
-  logic [17:0]            held_total  [4];
-  logic [3:0]             entry_take  [QUEUE_DEPTH];  // lanes whose held total goes into the entry
-  logic [QUEUE_DEPTH-1:0] entry_fresh;                // allocated at the last edge
-  logic [23:0]            entry_total [QUEUE_DEPTH];
-
-  always_comb begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      logic [17:0] addend;
-      addend = '0;
-      for (int j = 0; j < 4; j++) begin
-        if (entry_take[e][j])
-          addend = addend | held_total[j];
-      end
-      entry_total[e] = (entry_fresh[e] ? 24'd0 : entry_value[e]) + 24'(addend);
-    end
-  end
-
   // ISSUE
   logic                   issue_go;
   logic [QUEUE_DEPTH-1:0] issue_entry;
@@ -73,7 +54,7 @@ module merge_queue #(
   assign issue_valid = issue_go;
   assign issue_row = entry_row[head];
   assign issue_event = entry_event[head];
-  assign issue_value = entry_total[head];
+  assign issue_value = entry_value[head];
 
   // INCOMING GROUPS
   logic [7:0]  lane_key    [4];
@@ -153,21 +134,34 @@ module merge_queue #(
   end
 
   // ENTRY UPDATE
-  logic [3:0] take_next  [QUEUE_DEPTH];
-  logic [7:0] load_event [QUEUE_DEPTH];
-  logic [4:0] load_row   [QUEUE_DEPTH];
+  // An entry takes at most one group total per edge: one leader per key, and an allocated entry
+  // matches no lane.
+  logic [3:0]             take_next   [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_merge;
+  logic [QUEUE_DEPTH-1:0] entry_write;
+  logic [17:0]            entry_added [QUEUE_DEPTH];
+  logic [23:0]            entry_sum   [QUEUE_DEPTH];
+  logic [7:0]             load_event  [QUEUE_DEPTH];
+  logic [4:0]             load_row    [QUEUE_DEPTH];
 
   always_comb begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      entry_merge[e] = 1'b0;
+      entry_added[e] = '0;
       load_event[e] = '0;
       load_row[e] = '0;
       for (int j = 0; j < 4; j++) begin
         take_next[e][j] = (entry_match[j][e] && leader[j]) || allocate_entry[j][e];
+        entry_merge[e] = entry_merge[e] | (entry_match[j][e] && leader[j]);
+        if (take_next[e][j])
+          entry_added[e] = entry_added[e] | group_total[j];
         if (allocate_entry[j][e]) begin
           load_event[e] = load_event[e] | in_event[8*j +: 8];
           load_row[e] = load_row[e] | in_row[5*j +: 5];
         end
       end
+      entry_write[e] = |take_next[e];
+      entry_sum[e] = (entry_merge[e] ? entry_value[e] : 24'd0) + 24'(entry_added[e]);
     end
   end
 
@@ -195,16 +189,34 @@ module merge_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    held_total <= group_total;
-    entry_fresh <= entry_load;
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      entry_take[e] <= take_next[e];
-      entry_value[e] <= entry_total[e];
-      if (entry_load[e]) begin
-        entry_event[e] <= load_event[e];
-        entry_row[e] <= load_row[e];
-      end
+  // ENTRY REGISTERS
+  // Each entry's value and key sit behind their own clock gates with no hold path, so a gate
+  // that opens without a write clears what it covers.
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : entry
+    logic value_clk;
+    logic key_clk;
+
+    clock_gate u_value_gate (
+      .clk         (clk),
+      .enable      (entry_write[e]),
+      .test_enable (test_enable),
+      .gclk        (value_clk)
+    );
+
+    clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (entry_load[e]),
+      .test_enable (test_enable),
+      .gclk        (key_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+      entry_value[e] <= entry_sum[e];
+    end
+
+    always_ff @(posedge key_clk) begin
+      entry_event[e] <= load_event[e];
+      entry_row[e] <= load_row[e];
     end
   end
 
