@@ -33,12 +33,13 @@ module merge_queue #(
   endfunction
 
   // QUEUE STATE
-  logic [QUEUE_DEPTH-1:0] entry_valid;
-  logic [7:0]             entry_event [QUEUE_DEPTH];
-  logic [4:0]             entry_row   [QUEUE_DEPTH];
-  logic [23:0]            entry_value [QUEUE_DEPTH];
-  index_t                 head;
-  index_t                 tail;
+  // Packed, so that no tool takes them for memories with a write clock per entry.
+  logic [QUEUE_DEPTH-1:0]       entry_valid;
+  logic [QUEUE_DEPTH-1:0][7:0]  entry_event;
+  logic [QUEUE_DEPTH-1:0][4:0]  entry_row;
+  logic [QUEUE_DEPTH-1:0][23:0] entry_value;
+  index_t                       head;
+  index_t                       tail;
 
   // ISSUE
   logic                   issue_go;
@@ -135,7 +136,7 @@ module merge_queue #(
 
   // ENTRY UPDATE
   // An entry takes at most one group total per edge: one leader per key, and an allocated entry
-  // matches no lane.
+  // matches no lane. Every lane of a group matches the same entries as its leader.
   logic [3:0]             take_next   [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] entry_merge;
   logic [QUEUE_DEPTH-1:0] entry_write;
@@ -152,7 +153,7 @@ module merge_queue #(
       load_row[e] = '0;
       for (int j = 0; j < 4; j++) begin
         take_next[e][j] = (entry_match[j][e] && leader[j]) || allocate_entry[j][e];
-        entry_merge[e] = entry_merge[e] | (entry_match[j][e] && leader[j]);
+        entry_merge[e] = entry_merge[e] | entry_match[j][e];
         if (take_next[e][j])
           entry_added[e] = entry_added[e] | group_total[j];
         if (allocate_entry[j][e]) begin
@@ -160,7 +161,7 @@ module merge_queue #(
           load_row[e] = load_row[e] | in_row[5*j +: 5];
         end
       end
-      entry_write[e] = |take_next[e];
+      entry_write[e] = entry_merge[e] || entry_load[e];
       entry_sum[e] = (entry_merge[e] ? entry_value[e] : 24'd0) + 24'(entry_added[e]);
     end
   end
