@@ -133,18 +133,14 @@ endmodule
 """
 
 # Registers that an edge with the gate shut changes in the free copy are compared only where
-# they are read: queue entries while valid, a merge's held total while an entry takes it, the
-# pipeline stages while their valid bit is set.
+# they are read: queue entries while valid and the pipeline stages while their valid bit is set.
 STATE = [
     "`O.u_queue.entry_valid == `M.u_queue.entry_valid",
     "`O.u_queue.head == `M.u_queue.head",
     "`O.u_queue.tail == `M.u_queue.tail",
-    "!`O.u_queue.entry_valid[e] || (`O.u_queue.entry_fresh[e] == `M.u_queue.entry_fresh[e]"
-    " && `O.u_queue.entry_take[e] == `M.u_queue.entry_take[e])",
-    "!`O.u_queue.entry_valid[e] || `O.u_queue.entry_fresh[e] || `O.u_queue.entry_value[e] == `M.u_queue.entry_value[e]",
+    "!`O.u_queue.entry_valid[e] || `O.u_queue.entry_value[e] == `M.u_queue.entry_value[e]",
     "!`O.u_queue.entry_valid[e] || `O.u_queue.entry_event[e] == `M.u_queue.entry_event[e]",
     "!`O.u_queue.entry_valid[e] || `O.u_queue.entry_row[e] == `M.u_queue.entry_row[e]",
-    "!taken[j] || `O.u_queue.held_total[j] == `M.u_queue.held_total[j]",
     "`O.u_bank.read_update == `M.u_bank.read_update",
     "`O.u_bank.read_drain == `M.u_bank.read_drain",
     "`O.u_bank.add_update == `M.u_bank.add_update",
@@ -226,15 +222,6 @@ module bank_gate_proof (
   bank_slice_mutant mutant (.clk, .core_rst_n, .xb_valid, .xb_row, .xb_value, .xb_event,
     .drain_read_in(drain_read), .drain_row_in(drain_row), .drain_slot_in(drain_slot), .drain_event_in(drain_event),
     .clear_valid_in(clear_valid), .clear_addr_in(clear_addr), .clear_tag_in(clear_tag));
-
-  logic [3:0] taken;
-
-  always_comb begin
-    taken = '0;
-    for (int j = 0; j < 4; j++)
-      for (int e = 0; e < 16; e++)
-        taken[j] |= `O.u_queue.entry_valid[e] && `O.u_queue.entry_take[e][j];
-  end
 
   // STATE RELATION
   // Assumed in the first step, so that both copies start from one arbitrary state, and asserted
@@ -358,10 +345,23 @@ def bank_gate(work, script, bank, target):
     text = (work / "design.il").read_text()
     for copy in ("original", "mutant"):
         gclk = f"\\{copy}.bank[{bank}].u_bank.clk"
+        # The queue's entry gates sit behind the bank gate. Their flops move to the bank's clock
+        # first, so that the bank gate's enable is then added to their own.
+        # The gated clock net keeps the name of either end of its wire.
+        inner = re.escape(f"\\{copy}.bank[{bank}].u_queue.entry[") \
+            + r"\d+\]\.(?:(?:value|key)_clk|u_(?:value|key)_gate\.gclk)"
+        entry_clocks = sorted(set(re.findall(rf"    connect \\CLK ({inner})\n", text)))
+        if copy == "original" and len(entry_clocks) != 32:
+            raise SystemExit(f"found {len(entry_clocks)} entry clocks in the queue, not 32")
+        for entry_clock in entry_clocks:
+            entry_enable = re.sub(r"\.(?:(value|key)_clk|u_(value|key)_gate\.gclk)$",
+                                  lambda match: f".u_{match[1] or match[2]}_gate.enable", entry_clock)
+            text, _ = gate_to_enable(text, entry_clock, entry_enable, gclk, copy + "_entry")
         text, count = gate_to_enable(text, gclk, f"\\{copy}.bank[{bank}].bank_enable", "\\clk", copy)
         if copy == "original" and count == 0:
             raise SystemExit(f"no flop found behind {gclk}")
-        leftover = [line for line in text.split("\n") if line.strip() == f"connect \\CLK {gclk}"]
+        leftover = [line for line in text.split("\n")
+                    if line.strip() == f"connect \\CLK {gclk}" or re.fullmatch(rf"connect \\CLK {inner}", line.strip())]
         if leftover:
             raise SystemExit(f"flops left on {gclk}")
     (work / "design_enable.il").write_text(text)
