@@ -497,6 +497,54 @@ Merge queues and banks
   as {tag = (s - 8) mod 256, sum = 0}, so that no event number from 0 to 7
   matches it.
 
+Queue structure
+~~~~~~~~~~~~~~~
+
+A merge is written into its entry at the edge of its insert. At that edge
+the entry's value register loads the group's total plus a kept value, which
+is the entry's own value when a lane merges into it and 0 when the entry is
+allocated. The head's value register drives ``issue_value`` through the head
+select alone. An entry allocated or merged at edge t therefore issues its
+updated sum from edge t+1 on, as it did in release 1.0, which held the group
+totals in registers and added them one edge later behind the head select.
+The insert and issue edges and the function at the queue's ports are
+unchanged, and each queue has 152 registers fewer (run queue_structure).
+
+Each entry has two clock gates of its own, behind the bank's gate, so a queue
+has 32 and eight banks 256. The gates take ``test_enable``, which the top
+drives from ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 36
+
+   * - Registers
+     - Bits
+     - Clock
+     - Loaded at an edge where
+   * - ``entry_valid``, ``head``, ``tail``
+     - 24
+     - bank gate
+     - every edge
+   * - ``entry_value[e]``
+     - 24
+     - value gate of entry e
+     - entry e is allocated, or a lane merges into it while it does not
+       issue
+   * - ``entry_event[e]``, ``entry_row[e]``
+     - 13
+     - key gate of entry e
+     - entry e is allocated
+
+The gated registers have no hold path. With its gate open and no write, an
+entry's value loads 0, because the kept value is ANDed with the merge, and
+its event and row load 0, because they are the OR of the allocating lanes'
+fields. A gate held open therefore changes the entry. The cases
+``queue_value_gate_open`` and ``queue_key_gate_open`` in ``tests/cases`` hold
+one gate of entry 3 open in every queue, and with either of them 11 of the 12
+testbench runs fail on the drained sums (sign-off bench check on commit
+``342afaf``).
+
 Drain and output
 ----------------
 
@@ -1001,7 +1049,10 @@ message model is ``model/events.m`` and the bank model ``model/bank.m``, and
   a fault.
 - The bank model follows one bank cycle by cycle, with the queue, issue, the
   read with no read-during-write, the add with both forward registers and the
-  stale-tag select, and the drain read and its clear two edges later. It runs
+  stale-tag select, and the drain read and its clear two edges later. Updates
+  of one edge with equal {slot, row} form a group, and the group's total is
+  written into its entry at the insert edge, so that the head issues it at
+  the next edge (section Queue structure). It runs
   at two rows, two slots and a queue of two, and checks sums, order, tag
   aliasing and deadlock, and that a word whose tag is not its slot's event
   holds sum 0 unless a clear wrote it.
@@ -1021,11 +1072,14 @@ run                       states       time       result
 ========================= ============ ========== ==========================
 message, two-word events  1,089,473    76 s       no error
 message, one tag fault    1,024,314    100 s      no error
-bank                      190,538      79 s       no error
+bank                      190,538      70 s       no error
 ========================= ============ ========== ==========================
 
-The figures are from ``make model``, the bank run on commit ``f1396f4`` and
-the others on the commit that added this table.
+The figures are from ``make model``, the bank run on commit ``20db5dd`` and
+the others on the commit that added this table. The bank model's bug switches
+include a merge that is written one edge after its insert and a group that
+keeps only its leader's update. Each gives a drained sum that differs from
+the updates.
 
 What the models found:
 
@@ -1071,6 +1125,13 @@ design and stop undecided after about a minute.
    * - Commit ``78737b9``
      - 27 of 30 (90%)
      - 18 of 20 (90%)
+   * - Commit ``342afaf``, gated queue entries
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+
+The run of commit ``342afaf`` left the stale-tag select of bank 1, bank code
+bit 2 of lane 3 and the lane 2 clock gate (control), all of kinds in the
+table below.
 
 ``make -C model mutants`` runs the equivalence proofs, and
 ``make -C model mutant_cases`` runs each of them on a mutation from
@@ -1122,14 +1183,15 @@ smtbmc and Yices, depth 2) that both copies give the same credit returns,
 pending-slot masks, drain read data and SRAM port operations in every cycle,
 for any inputs and from any start state that the two copies share. Each flop
 behind the gate becomes a flop with the gate's enable, as the latch-based gate
-behaves with ``scan_en`` at 0. The bank SRAM is a model whose read register
-loads one free value in both copies, which stands for any content because the
-proof also shows both copies driving the same reads and writes. Registers that
-an edge with the gate shut changes in the free-running copy are compared only
-while they are read: queue entries while valid, a held merge total while an
-entry takes it, and pipeline stage registers while their stage is valid. The
-proof passes in 130 s. The case ``bank_gate_no_stage`` takes ``bank_active``
-out of the enable and gives a counterexample at the first step.
+behaves with ``scan_en`` at 0. The queue's entry gates sit behind the bank's
+gate, so an entry's flops get the AND of both enables. The bank SRAM is a
+model whose read register loads one free value in both copies, which stands
+for any content because the proof also shows both copies driving the same
+reads and writes. Registers that an edge with the gate shut changes in the
+free-running copy are compared only while they are read: queue entries while
+valid and pipeline stage registers while their stage is valid. The proof
+passes in 129 s. The case ``bank_gate_no_stage`` takes ``bank_active`` out of
+the enable and gives a counterexample at the first step.
 
 The stale-tag select. The mutant adds the base word's sum whatever its tag.
 That changes a sum only if an update reads a word that holds another event's
@@ -1141,7 +1203,7 @@ select never drops a sum. The bank model checks this. Each word carries a
 flag for being written by a clear, because the model keeps sums modulo 2. The
 invariant "stale words hold no sum" holds it for every word and both forward
 registers, and the add stage raises an error on reading a stale word that no
-clear wrote. The bank run keeps its 190,538 states (79 s). The bug switch
+clear wrote. The bank run keeps its 190,538 states (70 s). The bug switch
 BUG_STALE_SUMS, a reset clear that leaves sum 1 behind its stale tags, breaks
 the invariant in the start state while every older check of the model passes,
 since the select hides such sums.
@@ -1157,11 +1219,11 @@ split's enable.
 The control survivors. Mutant 108 makes bank 7's ``active`` output high in
 idle cycles and low in some busy ones, where the gate's other terms keep the
 gate open. Proof ``bank_active`` is proof ``bank_gate`` for bank 7 with the
-mutation in a copy of ``accum_bank``. It passes in 112 s, and the case
+mutation in a copy of ``accum_bank``. It passes in 141 s, and the case
 ``bank_active_no_clear_stage``, which leaves the clear stage out of
 ``active``, gives a counterexample. Mutant 105 holds lane 2's gate open in
 every cycle. It has no proof and stays a survivor.
 
-The proof times are from ``make -C model mutants`` on commit ``aa96b5f``,
-which ran all proofs and cases in 5 minutes on 3 threads, and the bank model
-figure is from ``make -C model bank`` on commit ``f1396f4``.
+The proof times are from ``make -C model mutants`` on commit ``8cdfa82``,
+which ran all proofs in under 5 minutes on 3 threads, and the bank model
+figure is from ``make -C model bank`` on commit ``20db5dd``.
