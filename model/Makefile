@@ -5,7 +5,7 @@ CC := cc
 CFLAGS := -O2 -mcx16
 TIME_LIMIT := 300
 
-.PHONY: all events bank bugs mutants mutant_cases
+.PHONY: all events bank bugs mutants mutant_cases queue
 
 all: events bank
 
@@ -76,6 +76,13 @@ mutant_cases: | $(BUILD)
 	    ./mutant_proofs.py $(BUILD)/mutants $$proof --case $$case || exit 1; \
 	  done; \
 	done
+
+# QUEUE STRUCTURE
+# The queue is proved to act at its ports as the queue of release 1.0, and a case that keeps an
+# entry's old value on allocation must give a counterexample.
+queue: | $(BUILD)
+	@./queue_proof.py $(BUILD)/queue
+	@./queue_proof.py $(BUILD)/queue --case ../tests/cases/queue_structure_keep_on_allocate.sed
 
 # Generate, compile and run one verifier, then print one line. A time-out,
 # an error or a violated property fails the target.
