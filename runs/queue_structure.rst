@@ -46,6 +46,10 @@ Structures
 * ``merge_late_select``: the gated structure with the issue decision and allocation moved after
   the adder, which adds the merge from the key compare alone and lets a load select pick the
   new total.
+* ``release_gated``: the release structure with the same entry gates. The value gate opens when
+  the entry takes a held total, and the issued head takes its pending total through a select.
+* ``current``: the queue of the working tree, here ``merge_at_insert_gated`` as built, with
+  packed entry arrays and the merge taken from any matching lane.
 
 Results
 -------
@@ -64,6 +68,8 @@ merge_at_insert        30,181   0        22,110   9,924    6,492    11,602   9,8
 merge_at_insert_gated  30,181   987      22,036   9,605    6,374    11,903   7,359    11,769   100,213
 lane_adders            30,177   0        33,625   3,928    4,451    11,245   9,720    10,383   103,528
 merge_late_select      30,177   987      23,484   16,580   7,937    12,689   7,194    11,395   110,442
+release_gated          37,705   987      18,568   11,162   5,180    11,293   7,276    15,357   107,529
+current (``342afaf``)  30,177   987      22,119   10,418   6,420    11,754   7,332    10,669   99,876
 ====================== ======== ======== ======== ======== ======== ======== ======== ======== ========
 
 In the layout every register becomes a scan flop (``sg13g2_sdfrbpq_1``, 63.504 um2), so the
@@ -78,6 +84,8 @@ merge_at_insert        8,276    616        +0.021 ns    -0.537 ns    101,087    
 merge_at_insert_gated  8,077    616        +0.005 ns    -1.009 ns    100,213         109,151
 lane_adders            8,505    616        +0.038 ns    -0.180 ns    103,528         112,469
 merge_late_select      9,072    616        +0.087 ns    -0.670 ns    110,442         119,384
+release_gated          7,934    768        +0.066 ns    -0.439 ns    107,529         118,595
+current (``342afaf``)  7,982    616        +0.068 ns    -0.828 ns    99,876          108,818
 ====================== ======== ========== ============ ============ =============== ============
 
 The estimate slack is synthesis' own, with its layout estimate of wires, clock tree and port
@@ -102,22 +110,76 @@ The shared lane adders save adders but need four 24-bit 16:1 reads, which cost m
 adders they replace. Moving allocation behind the adder needs a second take select and a load
 select on 24 bits per entry, which cost far more than the time they save.
 
+Full design
+-----------
+
+We built the gated structure (commit ``342afaf``) and release 1.0's RTL on the same flow, the
+latter from an export of commit ``f8e85c2``, whose RTL and scripts are those of release 1.0.
+Both ran ``make synth`` and ``make final`` on 4 threads, about 4 minutes each. The release
+rebuilds exactly: 111,014 routed cells and 1,595,695 um2, as signed off.
+
+============================== ================ ================ ============
+figure                         release 1.0      gated queue      change
+============================== ================ ================ ============
+synthesized standard cells     88,064           89,906           +1,842
+registers                      10,568           9,352            -1,216
+synthesized cell area          1,247,755 um2    1,220,284 um2    -27,471
+synthesis slack, estimate      +0.17 ns         +0.05 ns
+placed cell area               1,515,368 um2    1,505,928 um2    -9,440
+placed setup slack             +0.58 ns         +0.51 ns
+routed standard cells          111,014          116,639          +5,625
+routed cell area               1,595,695 um2    1,602,628 um2    +6,933
+final setup slack (slow)       +0.160 ns        +0.100 ns
+final hold slack (fast)        +0.101 ns        +0.129 ns
+============================== ================ ================ ============
+
+The routed cells by kind (``scripts/cell_kinds.py`` on both final DEFs, areas from the slow
+Liberty):
+
+============================== ============ ============ ============
+kind                           release 1.0  gated queue  change (um2)
+============================== ============ ============ ============
+registers (scan flops)         673,587      597,917      -75,670
+clock gates                    432          8,328        +7,896
+clock buffers                  23,564       34,027       +10,463
+hold and delay cells           39,195       43,912       +4,717
+gates restructured by repair   8,149        64,224       +56,075
+timing repair buffers          127,010      125,214      -1,796
+synthesized logic and buffers  669,117      675,542      +6,425
+other (ties, port and slew     55,984       56,210       +226
+buffers, diodes)
+total                          1,597,037    1,605,375    +8,338
+============================== ============ ============ ============
+
+The Liberty areas sum to 8,338 um2 more, and the layout's own count, which the table above
+uses, to 6,933 um2 more.
+
+The gated queue is 6,933 um2 larger in the layout, although it has 1,216 registers fewer. The
+standalone sizing put the crossbar registers beside the queue (0.60 ns). In the layout they
+are not: in release 1.0 the crossbar's path into the far queues was the worst after global
+placement (run placement_outline, ``u_xbar.xb_row[143]`` to ``bank[7].u_queue.held_total``,
+-2.42 ns). Merging at insert appends the take select and the 24-bit entry add to that path,
+and the placer's repair rebuilds those cones, 6,793 restructured gates against 873. The 256
+entry gates add their own area, 387 clock buffers and 501 hold cells.
+
 Decision
 --------
 
-We build ``merge_at_insert_gated``. It frees 2,726 um2 per queue in synthesis and 4,862 um2 with
-scan flops, about 38,900 um2 for eight queues, a quarter of the release's area goal. The
-function at the queue's ports does not change: an entry allocated or merged at edge t issues its
-updated sum from edge t+1 on, as the deferred add gave it. The insert and issue edges stay, and
-the issue path loses its adder.
+We built ``merge_at_insert_gated``, the smallest structure in the standalone sizing, with
+timing met at every stage. It keeps the function at the queue's ports (proof
+``make -C model queue``), the insert and issue edges, depth 16 and latency 44. It does not
+free area in the layout: the routed standard cells grow by 6,933 um2 (0.4%), so the queue
+structure is not the area lever that the sizing promised. Its gain is in registers and clock
+activity, which is the power goal's lever.
 
 Not tried or not checked
 ------------------------
 
-* The fan-out slack of the chosen structure is 0.73 ns worse than the release's, so the layout
-  may add repair buffers on the insert path that this count does not see. The layout was not
-  run here.
-* The port delays are planning figures from the specification's wire rate, not read from the
-  release's layout.
+* The port delays of the standalone runs are planning figures. The crossbar's real path into
+  the far queues was not in them, and that is what the layout charged for.
+* ``release_gated`` gave 4,589 um2 over the release in the standalone sizing and was not laid
+  out.
 * A queue that keeps the slot instead of the whole event number in each entry (5 flops fewer per
   entry) changes the queue's ports and the bank, and was not tried.
+* A structure that keeps the crossbar's long wire off the add, without adding a stage, was not
+  found.

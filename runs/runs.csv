@@ -54,3 +54,9 @@ signoff_revb,2c2bad0,eco_before,0.160,0.00,0.101,,,1595696
 signoff_revb,2c2bad0,pins,0.160,0.00,0.101,,,1595696
 signoff_revb,2c2bad0,final,0.160,0.00,0.101,,0,1595696
 signoff_revb,2c1641b,signoff,0.250,0.00,0.143,,0,1595696
+queue_structure_base,f8e85c2,synthesis,,,,,,1247755
+queue_structure_base,f8e85c2,detail_place,0.58,0.00,-0.66,248,,1515368
+queue_structure_base,f8e85c2,final,0.160,0.00,0.101,,0,1595695
+queue_structure,342afaf,synthesis,,,,,,1220284
+queue_structure,342afaf,detail_place,0.51,0.00,-0.65,208,,1505928
+queue_structure,342afaf,final,0.100,0.00,0.129,,0,1602628
