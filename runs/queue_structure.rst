@@ -6,8 +6,8 @@ of the logic. We sized one queue of depth 16 alone with the project's synthesis,
 with four other structures, to choose the one to build. ``make queue_sizes`` applies each patch
 ``tests/cases/queue_*.patch`` to the queue of release 1.0 (commit ``21a4159``), synthesizes it
 with ``scripts/queue_sizes.sdc``, and splits the netlist's area by kind with
-``scripts/queue_kinds.py``. The figures below are from that target on the commit that added this
-record.
+``scripts/queue_kinds.py``. The figures below are from that target, the first five rows on
+commit ``e13c95d`` and the last two on commit ``c0945ce``.
 
 Constraints
 -----------
@@ -162,6 +162,30 @@ placement (run placement_outline, ``u_xbar.xb_row[143]`` to ``bank[7].u_queue.he
 and the placer's repair rebuilds those cones, 6,793 restructured gates against 873. The 256
 entry gates add their own area, 387 clock buffers and 501 hold cells.
 
+Power
+-----
+
+The sign-off power check (``signoff run --only power``, the workload run at the typical corner)
+on both final layouts gave 38.297 mW for release 1.0, as signed off, and 26.463 mW for the gated
+queue. Split by instance name from the check's ``instances.tsv``:
+
+============================== ============ ============
+group                          release 1.0  gated queue
+============================== ============ ============
+queue registers                9.87 mW      0.73 mW
+bank registers                 2.96 mW      2.95 mW
+other registers                10.43 mW     10.36 mW
+clock buffers                  8.85 mW      5.95 mW
+clock gates                    0.05 mW      0.23 mW
+other logic                    4.07 mW      4.17 mW
+SRAMs                          2.07 mW      2.07 mW
+total                          38.30 mW     26.46 mW
+============================== ============ ============
+
+An entry's registers are clocked only at the edges where it takes an update, and the tree below
+the bank gate drives 32 entry gates in place of about 750 flops, so the queues' clock power
+falls from about 13 mW to about 1 mW.
+
 Decision
 --------
 
@@ -169,8 +193,9 @@ We built ``merge_at_insert_gated``, the smallest structure in the standalone siz
 timing met at every stage. It keeps the function at the queue's ports (proof
 ``make -C model queue``), the insert and issue edges, depth 16 and latency 44. It does not
 free area in the layout: the routed standard cells grow by 6,933 um2 (0.4%), so the queue
-structure is not the area lever that the sizing promised. Its gain is in registers and clock
-activity, which is the power goal's lever.
+structure is not the area lever that the sizing promised. It meets the power goal on its own,
+26.46 mW against at most 32.0 mW, and the area goal must come from elsewhere, with these
+6,933 um2 added to what is to be freed.
 
 Not tried or not checked
 ------------------------
