@@ -183,8 +183,8 @@ total                          38.30 mW     26.46 mW
 ============================== ============ ============
 
 An entry's registers are clocked only at the edges where it takes an update, and the tree below
-the bank gate drives 32 entry gates in place of about 750 flops, so the queues' clock power
-falls from about 13 mW to about 1 mW.
+the bank gate drives 32 entry gates in place of about 750 flops. The queue registers take
+9.14 mW less and the clock buffers 2.90 mW less.
 
 Decision
 --------
