@@ -255,6 +255,7 @@ module splitter #(
   ) u_xbar (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .cell_valid  (cell_valid),
     .split_valid (split_valid),
     .split_bank  (split_bank),

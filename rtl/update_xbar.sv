@@ -4,6 +4,7 @@ module update_xbar #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic [3:0]                cell_valid,
   input  logic [15:0]               split_valid,
@@ -24,7 +25,6 @@ module update_xbar #(
   logic [NUM_BANKS*4-1:0]    match;
   logic [NUM_BANKS*4*5-1:0]  row_next;
   logic [NUM_BANKS*4*16-1:0] value_next;
-  logic [NUM_BANKS*4*8-1:0]  event_next;
   logic [NUM_BANKS*4-1:0]    refunded;
   logic [NUM_BANKS*3-1:0]    refund_next;
 
@@ -48,7 +48,6 @@ module update_xbar #(
             value_next[16 * entry +: 16] = value_next[16 * entry +: 16] | split_value[16 * split +: 16];
           end
         end
-        event_next[8 * entry +: 8] = match[entry] ? split_event[8 * l +: 8] : 8'd0;
         refunded[entry] = cell_valid[l] & ~match[entry];
         refund_next[3 * b +: 3] = refund_next[3 * b +: 3] + 3'(refunded[entry]);
       end
@@ -66,23 +65,71 @@ module update_xbar #(
     end
   end
 
-  // CROSSBAR REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ENTRY REGISTERS
+  // One gate for each bank and lane, open for a matching split and for the cycle that clears it.
+  for (genvar e = 0; e < NUM_BANKS * 4; e++) begin : entry
+    logic        entry_enable;
+    logic        entry_clk;
+    logic        valid;
+    logic [4:0]  row;
+    logic [15:0] value;
+    logic [7:0]  event_number;
+
+    assign entry_enable = match[e] | valid;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    // The valid bit would load 1 on an edge that the gate shuts out, so a gate that fails open
+    // shows as false updates at the bank.
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n)
+        valid <= 1'b0;
+      else
+        valid <= match[e] | ~valid;
+    end
+
+    always_ff @(posedge entry_clk) begin
+      row <= row_next[5 * e +: 5];
+      value <= value_next[16 * e +: 16];
+      event_number <= split_event[8 * (e % 4) +: 8];
+    end
+
+    assign xb_valid[e] = valid;
+    assign xb_row[5 * e +: 5] = row;
+    assign xb_value[16 * e +: 16] = value;
+    assign xb_event[8 * e +: 8] = event_number;
+  end
+
+  // REFUND AND SLOT REGISTERS
+  // Both are zero unless a cell was in the product stage, and the gate opens in reset because a
+  // random start can hold the reset low with no falling edge.
+  logic control_enable;
+  logic control_clk;
+
+  assign control_enable = cell_valid != 4'd0 || xb_refund != '0 || !rst_n;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  // Slots load all ones on an edge that the gate shuts out, so a gate that fails open holds
+  // every drain back.
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      xb_valid <= '0;
       xb_refund <= '0;
       xb_slots <= 8'd0;
     end else begin
-      xb_valid <= match;
       xb_refund <= refund_next;
-      xb_slots <= slots_next;
+      xb_slots <= slots_next | {8{!control_enable}};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    xb_row <= row_next;
-    xb_value <= value_next;
-    xb_event <= event_next;
   end
 
 endmodule
