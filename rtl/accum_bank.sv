@@ -2,6 +2,7 @@
 module accum_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        issue_valid,
   input  logic [4:0]  issue_row,
   input  logic [7:0]  issue_event,
@@ -40,9 +41,76 @@ module accum_bank (
   assign ram_rd_enable = issue_valid || drain_read;
   assign ram_rd_addr = drain_read ? {drain_slot, drain_row} : {issue_event[2:0], issue_row};
 
+  // READ STAGE
+  // Open for a read and for the cycle that clears it. The update bit would load 1 on an edge
+  // that the gate shuts out, so a gate that fails open writes a false sum.
+  logic        read_enable;
+  logic        read_clk;
+  logic        read_update;   // address taken by the SRAM
+  logic        read_drain;
+  logic [7:0]  read_addr;
+  logic [7:0]  read_event;
+  logic [23:0] read_value;
+
+  assign read_enable = ram_rd_enable || read_update || read_drain;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_update <= 1'b0;
+      read_drain <= 1'b0;
+    end else begin
+      read_update <= issue_valid || !(drain_read || read_update || read_drain);
+      read_drain <= drain_read;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_addr <= ram_rd_addr;
+    read_event <= drain_read ? drain_event : issue_event;
+    read_value <= issue_value;
+  end
+
+  // ADD STAGE
   // Read data arrives some 5.3 ns after the edge, so it is registered at the SRAM pins before any logic.
-  always_ff @(posedge clk) begin
+  logic        add_enable;
+  logic        add_clk;
+  logic        add_update;    // read data in rd_word
+  logic        add_drain;
+  logic [7:0]  add_addr;
+  logic [7:0]  add_event;
+  logic [23:0] add_value;
+
+  assign add_enable = read_update || read_drain || add_update || add_drain;
+
+  clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (add_enable),
+    .test_enable (scan_en),
+    .gclk        (add_clk)
+  );
+
+  always_ff @(posedge add_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_update <= 1'b0;
+      add_drain <= 1'b0;
+    end else begin
+      add_update <= read_update || !(read_drain || add_update || add_drain);
+      add_drain <= read_drain;
+    end
+  end
+
+  always_ff @(posedge add_clk) begin
     rd_word <= ram_rd_data;
+    add_addr <= read_addr;
+    add_event <= read_event;
+    add_value <= read_value;
   end
 
   // ASSERTIONS
@@ -54,59 +122,34 @@ module accum_bank (
     if (!rst_n)
       reset_seen <= 1'b1;
 
-  // PIPELINE STAGES
-  logic        read_update;   // address taken by the SRAM
-  logic        read_drain;
-  logic [7:0]  read_addr;
-  logic [7:0]  read_event;
-  logic [23:0] read_value;
-  logic        add_update;    // read data in rd_word
-  logic        add_drain;
-  logic [7:0]  add_addr;
-  logic [7:0]  add_event;
-  logic [23:0] add_value;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_update <= 1'b0;
-      read_drain <= 1'b0;
-      add_update <= 1'b0;
-      add_drain <= 1'b0;
-    end else begin
-      read_update <= issue_valid;
-      read_drain <= drain_read;
-      add_update <= read_update;
-      add_drain <= read_drain;
+  always_ff @(posedge clk)
+    if (rst_n) begin
       // one user per port and edge
       assert (!reset_seen || !(issue_valid && drain_read));
       assert (!reset_seen || !(clear_valid && (add_update || add_drain)));
     end
-  end
-
-  always_ff @(posedge clk) begin
-    read_addr <= ram_rd_addr;
-    read_event <= drain_read ? drain_event : issue_event;
-    read_value <= issue_value;
-    add_addr <= read_addr;
-    add_event <= read_event;
-    add_value <= read_value;
-  end
 
   // FORWARD REGISTERS
   // They hold the last two port A writes and carry no valid bit, because the reset clear fills
-  // both before the first update can arrive.
+  // both before the first update can arrive. The gate opens on a write alone.
+  logic        forward_clk;
   logic [7:0]  forward1_addr;
   logic [31:0] forward1_word;
   logic [7:0]  forward2_addr;
   logic [31:0] forward2_word;
 
-  always_ff @(posedge clk) begin
-    if (ram_wr_enable) begin
-      forward1_addr <= ram_wr_addr;
-      forward1_word <= ram_wr_data;
-      forward2_addr <= forward1_addr;
-      forward2_word <= forward1_word;
-    end
+  clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (ram_wr_enable),
+    .test_enable (scan_en),
+    .gclk        (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward1_addr <= ram_wr_addr;
+    forward1_word <= ram_wr_data;
+    forward2_addr <= forward1_addr;
+    forward2_word <= forward1_word;
   end
 
   // SELECT AND ADD

@@ -324,6 +324,7 @@ module splitter #(
     accum_bank u_bank (
       .clk           (bank_clk),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .issue_valid   (issue_valid),
       .issue_row     (issue_row),
       .issue_event   (issue_event),
