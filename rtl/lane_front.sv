@@ -83,11 +83,35 @@ module lane_front #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume | ~head_full)
-      head_word <= tail_full ? tail_word : tc_data;
-    if (consume | ~tail_full)
-      tail_word <= tc_data;
+  // Word gates
+  // The tail can only take a word while ready is high, and the head only when it empties or
+  // moves on and a word can follow.
+  logic head_enable;
+  logic head_clk;
+  logic tail_clk;
+
+  assign head_enable = (consume | ~head_full) & (tail_full | tc_ready);
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tc_ready),
+    .test_enable (scan_en),
+    .gclk        (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_word <= tail_full ? tail_word : tc_data;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_word <= tc_data;
   end
 
   // HEAD TO SEQUENCER
@@ -104,8 +128,8 @@ module lane_front #(
   logic lookup_valid;
   logic word_valid;
 
-  // The pin register stays on the free clock, so that the lane inputs reach registers alone
-  // and no gate enable. The gate also opens in reset, so that the flops behind it are cleared
+  // The pin register's gates sit on the free clock and take no lane input in their enables, so
+  // that the lane inputs reach registers alone. The lane gate also opens in reset, so that the flops behind it are cleared
   // on a clock edge too, since a simulation from a random start can hold the reset low with no
   // falling edge to act on.
   assign gate_enable = head_full | lut_req | read_pending | word_valid | cell_valid | ~rst_n;
@@ -136,6 +160,43 @@ module lane_front #(
     .rdata  (sram_rdata)
   );
 
+  // STAGE GATES
+  // Each stage opens for a new entry and for the cycle that clears its valid bit. A valid bit
+  // would load 1 on an edge that its gate shuts out, so a gate that fails open makes a false cell.
+  logic        lookup_enable;
+  logic        lookup_clk;
+  logic        word_enable;
+  logic        word_clk;
+  logic        product_enable;
+  logic        product_clk;
+
+  // The word stage also opens for a table read over AXI, which leaves its data in lut_word. The
+  // product stage opens in reset for the same reason as the lane gate.
+  assign lookup_enable = admit | lookup_valid;
+  assign word_enable = read_pending | word_valid;
+  assign product_enable = word_valid | cell_valid | ~rst_n;
+
+  clock_gate u_lookup_gate (
+    .clk         (lane_clk),
+    .enable      (lookup_enable),
+    .test_enable (scan_en),
+    .gclk        (lookup_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk         (lane_clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (lane_clk),
+    .enable      (product_enable),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
   // LOOKUP AND WORD STAGES
   logic [7:0]  lookup_event;
   logic [15:0] lookup_energy;
@@ -144,22 +205,33 @@ module lane_front #(
   logic [63:0] lut_word;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       read_pending <= 1'b0;
-      lookup_valid <= 1'b0;
-      word_valid <= 1'b0;
-    end else begin
+    else
       read_pending <= sram_enable & ~sram_write;
-      lookup_valid <= admit;
-      word_valid <= lookup_valid;
-    end
   end
 
-  // The SRAM output only changes after a read, so the word register can load on every clock
-  // the gate lets through and still hold a table read until the next lookup.
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge lookup_clk or negedge rst_n) begin
+    if (!rst_n)
+      lookup_valid <= 1'b0;
+    else
+      lookup_valid <= admit | ~lookup_enable;
+  end
+
+  always_ff @(posedge lookup_clk) begin
     lookup_event <= admit_event;
     lookup_energy <= head_word[24:9];
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n)
+      word_valid <= 1'b0;
+    else
+      word_valid <= lookup_valid | ~word_enable;
+  end
+
+  // The SRAM output only changes after a read, and the gate opens in the cycle after each one.
+  always_ff @(posedge word_clk) begin
     word_event <= lookup_event;
     word_energy <= lookup_energy;
     lut_word <= sram_rdata;
@@ -221,21 +293,21 @@ module lane_front #(
   end
 
   // PRODUCT STAGE
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_valid <= 1'b0;
       split_valid <= 4'd0;
       split_conflict <= 1'b0;
       row_range <= 1'b0;
     end else begin
-      cell_valid <= word_valid;
+      cell_valid <= word_valid | ~product_enable;
       split_valid <= keep;
       split_conflict <= word_valid & (conflict != 4'd0);
       row_range <= word_valid & (beyond != 4'd0);
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge product_clk) begin
     split_event <= word_event;
     for (int k = 0; k < 4; k++) begin
       split_bank[4 * k +: 4] <= code[k];
