@@ -5,6 +5,7 @@ module sequencer #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [3:0]             head_valid,
   input  logic [3:0]             head_first,
@@ -83,16 +84,25 @@ module sequencer #(
       reset_seen <= 1'b1;
 
   // BANK CLEAR AFTER RESET
+  // The gates that hold a reset value open in reset too, because a random start can hold the
+  // reset low with no falling edge. A gate stuck open here starts the clear again once it ends.
   logic clearing;
+  logic clear_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clearing || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_addr <= '0;
-    end else if (clearing) begin
+    end else begin
       clear_addr <= clear_addr + 8'd1;
-      if (clear_addr == 8'hff)
-        clearing <= 1'b0;
+      clearing <= clear_addr != 8'hff;
     end
   end
 
@@ -195,12 +205,10 @@ module sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_number <= '0;
       active <= '0;
       discard <= '0;
       sat_out <= '0;
       aligned <= 1'b0;
-      last_tag <= '0;
       error_pending <= 1'b0;
       tag_error <= 1'b0;
     end else begin
@@ -220,17 +228,46 @@ module sequencer #(
 
       if (start) begin
         sat_out <= sits_out;
-        last_tag <= event_tag;
         error_pending <= 1'b0;
         if (sits_out == 4'd0)
           aligned <= 1'b1;
       end
 
-      if (closing)
-        event_number <= event_number + 8'd1;
-
       assert (!reset_seen || admit == 4'd0 || !clearing);
     end
+  end
+
+  // EVENT NUMBER AND LAST
+  // LAST means nothing before the first start, so its gate need not open in reset.
+  logic event_clk;
+  logic last_clk;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (closing || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (event_clk)
+  );
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (last_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n)
+      event_number <= '0;
+    else
+      event_number <= event_number + 8'd1;
+  end
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n)
+      last_tag <= '0;
+    else
+      last_tag <= event_tag;
   end
 
   // CREDITS
@@ -325,21 +362,15 @@ module sequencer #(
       slot_busy <= '0;
       slot_closed <= '0;
       closed_seen <= '0;
-      slot_error <= '0;
       pending_seen <= '0;
       event_sent <= 1'b0;
-      for (int s = 0; s < 8; s++)
-        slot_tag[s] <= '0;
     end else begin
       closed_seen <= slot_closed;
       pending_seen <= pending_any;
       event_sent <= last_beat_out;
 
-      if (start) begin
+      if (start)
         slot_busy[event_number[2:0]] <= 1'b1;
-        slot_tag[event_number[2:0]] <= event_tag;
-        slot_error[event_number[2:0]] <= error_pending || sits_out != 4'd0;
-      end
 
       if (closing)
         slot_closed[event_number[2:0]] <= 1'b1;
@@ -352,6 +383,38 @@ module sequencer #(
         slot_closed[beat_event[2:0]] <= 1'b0;
       end
     end
+  end
+
+  // SLOT TAG AND ERROR
+  // A slot's tag and error are read only for a drained event, which started in that slot, so
+  // their gates need not open in reset.
+  for (genvar s = 0; s < 8; s++) begin : slot
+    logic       slot_enable;
+    logic       slot_clk;
+    logic [5:0] tag;
+    logic       error;
+
+    assign slot_enable = start && event_number[2:0] == 3'(s);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag <= '0;
+        error <= 1'b0;
+      end else begin
+        tag <= event_tag;
+        error <= error_pending || sits_out != 4'd0;
+      end
+    end
+
+    assign slot_tag[s] = tag;
+    assign slot_error[s] = error;
   end
 
   // DRAIN
@@ -377,32 +440,76 @@ module sequencer #(
     assign drain_row[5 * j +: 5] = ROWS[5 * beat +: 5];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A gate stuck open here starts a drain of its own.
+  logic drain_clk;
+
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_on || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_number <= '0;
       draining <= 1'b0;
       beat <= '0;
+    end else begin
+      beat <= beat + 5'd1;
+      draining <= beat != 5'd31;
+      drain_number <= drain_number + 8'(beat == 5'd31);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!reset_seen || !drain_go || slot_busy[drain_number[2:0]]);
+
+  // BEAT PIPELINE
+  // Each stage opens for a beat and for the cycle that clears it. A valid bit would load 1 on an
+  // edge that its gate shuts out, so a gate that fails open sends a false beat.
+  logic read_enable;
+  logic read_clk;
+  logic beat_enable;
+  logic beat_clk;
+
+  assign read_enable = drain_on || read_valid;
+  assign beat_enable = read_valid || beat_valid;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_enable),
+    .test_enable (scan_en),
+    .gclk        (beat_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_valid <= 1'b0;
       read_beat <= '0;
       read_event <= '0;
+    end else begin
+      read_valid <= drain_on || !read_enable;
+      read_beat <= beat;
+      read_event <= drain_number;
+    end
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_index <= '0;
       beat_event <= '0;
     end else begin
-      assert (!reset_seen || !drain_go || slot_busy[drain_number[2:0]]);
-
-      if (drain_on) begin
-        beat <= beat + 5'd1;
-        draining <= beat != 5'd31;
-        if (beat == 5'd31)
-          drain_number <= drain_number + 8'd1;
-      end
-
-      // Beat pipeline
-      read_valid <= drain_on;
-      read_beat <= beat;
-      read_event <= drain_number;
-      beat_valid <= read_valid;
+      beat_valid <= read_valid || !beat_enable;
       beat_index <= read_beat;
       beat_event <= read_event;
     end

@@ -359,6 +359,7 @@ module splitter #(
   ) u_sequencer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .head_valid    (head_valid),
     .head_first    (head_first),
     .head_last     (head_last),
