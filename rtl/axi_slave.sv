@@ -135,10 +135,7 @@ module axi_slave #(
       axi_bvalid <= 1'b0;
       axi_bresp <= OKAY;
       axi_rvalid <= 1'b0;
-      axi_rresp <= OKAY;
-      axi_rdata <= 32'd0;
       request <= 1'b0;
-      staged_low <= 32'd0;
     end else begin
       case (state)
         IDLE: begin
@@ -200,30 +197,82 @@ module axi_slave #(
         axi_bresp <= finish_response;
       end
 
-      if (finish && !write) begin
+      if (finish && !write)
         axi_rvalid <= 1'b1;
-        axi_rresp <= finish_response;
-        axi_rdata <= finish_data;
-      end
-
-      if (state == DECODE && !refused && !core_busy && stage_only)
-        staged_low <= write_word;
     end
   end
 
-  always_ff @(posedge axi_gclk) begin
-    if (state == READ_ADDRESS && axi_arvalid)
-      address <= axi_araddr;
-    if (state == WRITE_COLLECT && axi_awvalid && axi_awready)
-      address <= axi_awaddr;
-    if (state == READ_ADDRESS)
-      write <= 1'b0;
-    if (state == WRITE_COLLECT)
-      write <= 1'b1;
-    if (state == WRITE_COLLECT && axi_wvalid && axi_wready)
-      write_word <= axi_wdata;
-    if (state == WRITE_COLLECT && axi_wvalid && axi_wready)
-      full_strobe <= axi_wstrb == 4'hf;
+  // AXI SIDE GATES
+  // Each register below loads through a gate of its own inside the AXI gate, with no hold mux.
+  // The response and staged half keep their reset values, so their gates open in reset too.
+  logic address_enable;
+  logic data_enable;
+  logic stage_enable;
+  logic response_enable;
+  logic address_clk;
+  logic data_clk;
+  logic stage_clk;
+  logic response_clk;
+
+  assign address_enable = (state == READ_ADDRESS && axi_arvalid) || (state == WRITE_COLLECT && axi_awvalid && axi_awready);
+  assign data_enable = state == WRITE_COLLECT && axi_wvalid && axi_wready;
+  assign stage_enable = (state == DECODE && !refused && !core_busy && stage_only) || !axi_rst_n;
+  assign response_enable = (finish && !write) || !axi_rst_n;
+
+  clock_gate u_address_gate (
+    .clk         (axi_gclk),
+    .enable      (address_enable),
+    .test_enable (scan_en),
+    .gclk        (address_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk         (axi_gclk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  clock_gate u_stage_gate (
+    .clk         (axi_gclk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
+
+  clock_gate u_response_gate (
+    .clk         (axi_gclk),
+    .enable      (response_enable),
+    .test_enable (scan_en),
+    .gclk        (response_clk)
+  );
+
+  // The address is taken once per access, in its first state, which also tells a write.
+  always_ff @(posedge address_clk) begin
+    address <= state == READ_ADDRESS ? axi_araddr : axi_awaddr;
+    write <= state != READ_ADDRESS;
+  end
+
+  always_ff @(posedge data_clk) begin
+    write_word <= axi_wdata;
+    full_strobe <= axi_wstrb == 4'hf;
+  end
+
+  always_ff @(posedge stage_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n)
+      staged_low <= 32'd0;
+    else
+      staged_low <= write_word;
+  end
+
+  always_ff @(posedge response_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      axi_rresp <= OKAY;
+      axi_rdata <= 32'd0;
+    end else begin
+      axi_rresp <= finish_response;
+      axi_rdata <= finish_data;
+    end
   end
 
   // CORE SIDE
@@ -252,9 +301,7 @@ module axi_slave #(
       pending <= 1'b0;
       acknowledge <= 1'b0;
       wait_count <= 2'd0;
-      lut_req <= 4'd0;
     end else begin
-      lut_req <= {4{capture && address[15]}} & (4'b0001 << address[13:12]);
       if (capture) begin
         pending <= 1'b1;
         wait_count <= {address[15] && !write, 1'b0};
@@ -269,17 +316,37 @@ module axi_slave #(
     end
   end
 
-  // The captured access is held here, so an AXI reset during a table write can't change it
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      access_table <= address[15];
-      access_high <= address[2];
-      access_lane <= address[13:12];
-      access_register <= address[3:2];
-      lut_we <= write;
-      lut_addr <= address[11:3];
-      lut_wdata <= {write_word, staged_low};
-    end
+  // CAPTURE GATE
+  // Open for the capture and for the cycle that clears the table request. The request would load
+  // all ones on an edge that the gate shuts out, so a gate that fails open takes every table port.
+  // The captured access is held here, so an AXI reset during a table write can't change it.
+  logic capture_enable;
+  logic capture_clk;
+
+  assign capture_enable = capture || lut_req != 4'd0;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n)
+      lut_req <= 4'd0;
+    else
+      lut_req <= ({4{capture && address[15]}} & (4'b0001 << address[13:12])) | {4{!capture_enable}};
+  end
+
+  always_ff @(posedge capture_clk) begin
+    access_table <= address[15];
+    access_high <= address[2];
+    access_lane <= address[13:12];
+    access_register <= address[3:2];
+    lut_we <= write;
+    lut_addr <= address[11:3];
+    lut_wdata <= {write_word, staged_low};
   end
 
   // CORE REGISTERS
@@ -298,16 +365,30 @@ module axi_slave #(
       tag_error_seen <= 1'b0;
       conflict_seen <= 1'b0;
       range_seen <= 1'b0;
-      event_count <= 32'd0;
     end else begin
       if (register_write && access_register == 2'd1)
         ctrl_enable <= written_bits[0];
       tag_error_seen <= tag_error || (tag_error_seen && !(status_write && written_bits[1]));
       conflict_seen <= split_conflict != 4'd0 || (conflict_seen && !(status_write && written_bits[2]));
       range_seen <= row_range != 4'd0 || (range_seen && !(status_write && written_bits[3]));
-      if (event_sent)
-        event_count <= event_count + 32'd1;
     end
+  end
+
+  // A gate stuck open here counts every cycle.
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (event_sent || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      event_count <= 32'd0;
+    else
+      event_count <= event_count + 32'd1;
   end
 
   // READ DATA
@@ -325,9 +406,17 @@ module axi_slave #(
   end
 
   // A table read completes two cycles after its lookup, as the lane's word register takes it
-  always_ff @(posedge clk) begin
-    if (complete)
-      core_rdata <= access_table ? (access_high ? table_word[63:32] : table_word[31:0]) : register_word;
+  logic rdata_clk;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (complete),
+    .test_enable (scan_en),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    core_rdata <= access_table ? (access_high ? table_word[63:32] : table_word[31:0]) : register_word;
   end
 
 endmodule
