@@ -134,7 +134,6 @@ module axi_slave #(
       axi_wready <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_bresp <= OKAY;
-      axi_rvalid <= 1'b0;
       request <= 1'b0;
     end else begin
       case (state)
@@ -186,7 +185,6 @@ module axi_slave #(
         default: begin
           if ((axi_bvalid && axi_bready) || (axi_rvalid && axi_rready)) begin
             axi_bvalid <= 1'b0;
-            axi_rvalid <= 1'b0;
             state <= IDLE;
           end
         end
@@ -196,15 +194,12 @@ module axi_slave #(
         axi_bvalid <= 1'b1;
         axi_bresp <= finish_response;
       end
-
-      if (finish && !write)
-        axi_rvalid <= 1'b1;
     end
   end
 
   // AXI SIDE GATES
   // Each register below loads through a gate of its own inside the AXI gate, with no hold mux.
-  // The response and staged half keep their reset values, so their gates open in reset too.
+  // The read response and staged half keep their reset values, so their gates open in reset too.
   logic address_enable;
   logic data_enable;
   logic stage_enable;
@@ -217,7 +212,7 @@ module axi_slave #(
   assign address_enable = (state == READ_ADDRESS && axi_arvalid) || (state == WRITE_COLLECT && axi_awvalid && axi_awready);
   assign data_enable = state == WRITE_COLLECT && axi_wvalid && axi_wready;
   assign stage_enable = (state == DECODE && !refused && !core_busy && stage_only) || !axi_rst_n;
-  assign response_enable = (finish && !write) || !axi_rst_n;
+  assign response_enable = (finish && !write) || (axi_rvalid && axi_rready) || !axi_rst_n;
 
   clock_gate u_address_gate (
     .clk         (axi_gclk),
@@ -265,11 +260,15 @@ module axi_slave #(
       staged_low <= write_word;
   end
 
+  // The read response opens for its data and for the handshake that ends it. Its valid bit would
+  // load 1 on an edge that the gate shuts out, so a gate that fails open raises a false response.
   always_ff @(posedge response_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
+      axi_rvalid <= 1'b0;
       axi_rresp <= OKAY;
       axi_rdata <= 32'd0;
     end else begin
+      axi_rvalid <= (finish && !write) || !response_enable;
       axi_rresp <= finish_response;
       axi_rdata <= finish_data;
     end
