@@ -330,6 +330,39 @@ def gate_to_enable(text, gclk, enable, clk, prefix):
     return text, count
 
 
+def gates_to_enables(text):
+    # Every clock gate cell is found by its AND of the clock and the latched enable. Flops on a gate's
+    # output move to the gate's input clock with the enable added, and the passes repeat until no
+    # flop is left behind a gate, which also resolves gates that sit behind another gate.
+    ands = re.findall(r'  attribute \\src "[^"]*sg13g2_slgcp_1\.v:15[^"]*"\n  cell \$and [^\n]*\n((?:    [^\n]*\n)*?)  end\n', text)
+    latches = {}
+    for body in re.findall(r'  cell \$dlatch [^\n]*\n((?:    [^\n]*\n)*?)  end\n', text):
+        q = re.search(r"    connect \\Q (.*)\n", body).group(1)
+        latches[q] = re.search(r"    connect \\D (.*)\n", body).group(1)
+    gates = {}
+    for body in ands:
+        pins = dict(re.findall(r"    connect \\([ABY]) (.*)\n", body))
+        if pins["B"] not in latches:
+            raise SystemExit(f"clock gate {pins['Y']} has no latch")
+        gates[pins["Y"]] = (pins["A"], latches[pins["B"]])
+    if not gates:
+        raise SystemExit("no clock gate found")
+    total = 0
+    for _ in range(len(gates) + 1):
+        moved = 0
+        for number, (gclk, (clk, enable)) in enumerate(sorted(gates.items())):
+            text, count = gate_to_enable(text, gclk, enable, clk, f"gate{number}_{total}")
+            moved += count
+        total += moved
+        if moved == 0:
+            break
+    leftover = [line for line in text.split("\n") if line.strip().startswith("connect \\CLK ")
+                and line.strip()[len("connect \\CLK "):] in gates]
+    if leftover:
+        raise SystemExit(f"flops left behind a clock gate: {leftover[0].strip()}")
+    return text, total
+
+
 def bank_gate(work, script, bank, target):
     extract_banks(None, work / "slice_original.sv", "original", bank)
     bank_module = RTL / "accum_bank.sv"
@@ -355,15 +388,7 @@ def bank_gate(work, script, bank, target):
     status, _ = run(["yosys", "-q", "-l", "read.log", "read.ys"], work, work / "read.out")
     if status != 0:
         return "ERROR", 0, work / "read.log"
-    text = (work / "design.il").read_text()
-    for copy in ("original", "mutant"):
-        gclk = f"\\{copy}.bank[{bank}].u_bank.clk"
-        text, count = gate_to_enable(text, gclk, f"\\{copy}.bank[{bank}].bank_enable", "\\clk", copy)
-        if copy == "original" and count == 0:
-            raise SystemExit(f"no flop found behind {gclk}")
-        leftover = [line for line in text.split("\n") if line.strip() == f"connect \\CLK {gclk}"]
-        if leftover:
-            raise SystemExit(f"flops left on {gclk}")
+    text, _ = gates_to_enables((work / "design.il").read_text())
     (work / "design_enable.il").write_text(text)
     (work / "bank_gate.sby").write_text(
         "[options]\nmode prove\ndepth 2\n\n[engines]\nsmtbmc yices\n\n"
