@@ -65,7 +65,7 @@ run:
 # MUTANT PROOFS
 # Equivalence proofs of the sign-off mutants that no port sequence can expose. Each case in
 # tests/cases named after a proof replaces its mutation and must give a counterexample.
-MUTANT_PROOFS := lane_code bank_gate bank_active
+MUTANT_PROOFS := lane_code bank_gate bank_active lane_gate
 
 mutants: | $(BUILD)
 	@for proof in $(MUTANT_PROOFS); do ./mutant_proofs.py $(BUILD)/mutants $$proof || exit 1; done

@@ -18,6 +18,8 @@ TIME_LIMIT = 900
 LANE_CODE = r"s/enabled\[k\] = 32'(code\[k\]) < NUM_BANKS;/enabled[k] = 32'(k == {split} ? code[k] | 4'b0100 : code[k]) < NUM_BANKS;/"
 BANK_GATE = r"s/ || drain_read\[b\] || clear_valid || !core_rst_n;/ || 1'b1 || clear_valid || !core_rst_n;/"
 BANK_ACTIVE = r"s/assign active = issue_valid || drain_read || clear_valid || read_update/assign active = !(issue_valid || drain_read || clear_valid) || read_update/"
+# The lane gate proof looks at the RTL as written, so its mutant needs no copy.
+LANE_GATE = ""
 
 
 def mutate(source, script, target):
@@ -401,12 +403,109 @@ def bank_gate(work, script, bank, target):
     return verdict, seconds, work / "sby.log"
 
 
+# LANE CLOCK GATE
+# A gate held open changes nothing when, in every cycle that the gate shuts out, no flop behind
+# it would change on the edge and the SRAM takes no operation. That is proved on the lane as
+# written: whenever the lane gate's enable is low, the lookup, word and product stages' own gates
+# are shut, the SRAM is not enabled and read_pending is clear, which is the value it would load.
+# Two copies then step alike from any shared state, so the gate held open is equivalent.
+# The table's contents play no part, so the SRAM model reads zero.
+LANE_SRAM_MODEL = """module RM_IHPSG13_1P_512x64_c2_bm_bist (
+  input  logic        A_CLK, A_MEN, A_WEN, A_REN, A_DLY, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
+  input  logic [8:0]  A_ADDR, A_BIST_ADDR,
+  input  logic [63:0] A_DIN, A_BM, A_BIST_DIN, A_BIST_BM,
+  output logic [63:0] A_DOUT
+);
+
+  assign A_DOUT = '0;
+
+endmodule
+"""
+
+LANE_INPUTS = [("tc_data", 32), ("tc_valid", 1), ("lane_open", 1), ("admit", 1), ("drop", 1), ("admit_event", 8),
+               ("lut_req", 1), ("lut_we", 1), ("lut_addr", 9), ("lut_wdata", 64)]
+
+# Reachable-state facts that the property needs: an offered head is full, and a lookup in flight
+# has its SRAM read pending. They are assumed in the first step and proved after it, and hold
+# after reset, when all four flops are clear. The sequencer admits only an offered head.
+LANE_FACTS = ["!lane.offered || lane.head_full", "!lane.lookup_valid || lane.read_pending"]
+LANE_SHUT = "lane.gate_enable || !(lane.lookup_enable || lane.word_enable || lane.product_enable || lane.sram_enable || lane.read_pending)"
+
+
+def lane_harness():
+    def width(bits):
+        return f"[{bits - 1}:0] " if bits > 1 else ""
+
+    ports = ",\n".join(["  input  logic clk", "  input  logic rst_n"]
+                       + [f"  input  logic {width(bits)}{name}" for name, bits in LANE_INPUTS])
+    pins = ",\n    ".join([".clk", ".rst_n", ".scan_en(1'b0)"] + [f".{name}" for name, _ in LANE_INPUTS]
+                          + [".tc_ready()", ".head_valid(head_valid)", ".head_first()", ".head_last()", ".head_tag()",
+                             ".lut_rdata()", ".cell_valid()", ".split_valid()", ".split_bank()", ".split_row()",
+                             ".split_value()", ".split_event()", ".stage_slots()", ".split_conflict()", ".row_range()"])
+    facts = " && ".join(f"({fact})" for fact in LANE_FACTS)
+    return f"""module lane_gate_proof (
+{ports}
+);
+
+  logic first;
+  logic head_valid;
+
+  first_step u_first (.first(first));
+
+  lane_front lane (
+    {pins}
+  );
+
+  always_comb begin
+    assume (!admit || head_valid);
+    if (first)
+      assume ({facts});
+    else
+      assert ({facts});
+    assert ({LANE_SHUT});
+  end
+
+endmodule
+"""
+
+
+def lane_gate(work, script):
+    lane = work / "lane_front.sv"
+    if script:
+        mutate(RTL / "lane_front.sv", script, lane)
+    else:
+        shutil.copy(RTL / "lane_front.sv", lane)
+    (work / "first_step.v").write_text(FIRST_STEP)
+    (work / "harness.sv").write_text(lane_harness())
+    (work / "sram_model.sv").write_text(LANE_SRAM_MODEL)
+    sources = ["sram_model.sv", str(RTL / "clock_gate.sv"), str(RTL / "lut_ram.sv"), "lane_front.sv", "harness.sv"]
+    read = (f"read_verilog -formal first_step.v\nread_verilog {CELL_MODEL}\n"
+            f"read_slang --top lane_gate_proof {' '.join(sources)}\n"
+            "prep -top lane_gate_proof\nflatten\nopt -fast\nopt_clean\nwrite_rtlil design.il\n")
+    (work / "read.ys").write_text(read)
+    status, _ = run(["yosys", "-q", "-l", "read.log", "read.ys"], work, work / "read.out")
+    if status != 0:
+        return "ERROR", 0, work / "read.log"
+    text, _ = gates_to_enables((work / "design.il").read_text())
+    (work / "design_enable.il").write_text(text)
+    (work / "lane_gate.sby").write_text(
+        "[options]\nmode prove\ndepth 2\n\n[engines]\nsmtbmc yices\n\n"
+        "[script]\nread_rtlil design_enable.il\n\n[files]\ndesign_enable.il\n")
+    status, seconds = run(["sby", "-f", "lane_gate.sby"], work, work / "sby.log")
+    verdict = "TIMEOUT" if status is None else (work / "lane_gate" / "status").read_text().split()[0] \
+        if (work / "lane_gate" / "status").exists() else "ERROR"
+    if verdict == "FAIL" and not list((work / "lane_gate").glob("engine_*/trace.vcd")):
+        verdict = "UNKNOWN"
+    return verdict, seconds, work / "sby.log"
+
+
 PROOFS = {
     "lane_code": [(f"split {k}", lambda work, script, k=k: lane_code(work, script, k)) for k in range(4)],
     "bank_gate": [("bank 4", lambda work, script: bank_gate(work, script, 4, "splitter.sv"))],
     "bank_active": [("bank 7", lambda work, script: bank_gate(work, script, 7, "accum_bank.sv"))],
+    "lane_gate": [("lane", lane_gate)],
 }
-SCRIPTS = {"lane_code": LANE_CODE, "bank_gate": BANK_GATE, "bank_active": BANK_ACTIVE}
+SCRIPTS = {"lane_code": LANE_CODE, "bank_gate": BANK_GATE, "bank_active": BANK_ACTIVE, "lane_gate": LANE_GATE}
 
 
 def main():
