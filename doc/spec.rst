@@ -668,8 +668,8 @@ Minimum lengths:
 Both resets are tested at these lengths, alone and together, from a random
 state and in each cycle of a transfer between the clocks.
 
-Modes, scan and clock gating
-----------------------------
+Modes and scan
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -702,13 +702,190 @@ Each mode has a separate constraint set, and the pins are held by case analysis.
 - A chain's last flop drives its ``scan_out`` pin in both modes, so each chain
   ends on the flop of its domain nearest to that pin, at the south end of the
   west edge. In run west_zone the last flops lie 289 to 355 um from their pins.
-- Clock gates are instantiated in the RTL through ``clock_gate``
-  (``sg13g2_slgcp_1``, test enable from ``scan_en``). There is one per lane,
-  one per bank covering its queue and bank, one for the drain and one for the
-  AXI slave, 14 with 8 banks. A gate's enable must be high in each cycle in
-  which a flop or SRAM behind it can change, and may be conservative.
-- The lane's LUT and the bank's SRAM take their clocks from their unit's
-  gate, and the tree is balanced to the SRAM clock pins as well.
+
+Clock gating
+------------
+
+Clock gates are instantiated in the RTL through ``clock_gate``
+(``sg13g2_slgcp_1``), with the test enable on ``scan_en``, so every gate is
+open in shift and the chains see a free clock. Each lane, bank, the drain and
+the AXI slave have a unit gate, and the lane's LUT and the bank's SRAM take
+their clocks from it. The tree is balanced to the SRAM clock pins as well.
+Inside and beside the unit gates, the registers outside the queues are gated
+by their write enables. With 8 banks there are 112 gates.
+
+We keep to these rules.
+
+- A gate's enable is high in every cycle in which a flop or SRAM behind it
+  must take a new value. A register behind a gate has no hold mux and loads
+  on every edge that the gate lets through.
+- A gate behind a unit gate takes its clock from it and opens only while the
+  unit gate is open.
+- A stage gate opens for a new entry and for the cycle after the last one,
+  which clears the stage's valid bit. The valid bit loads 1 on an edge that
+  its gate should shut out, so a gate that fails open makes a false entry,
+  which the testbench sees. The crossbar's slot mask and the table request
+  load all ones in the same way. The bank clear, the drain counters, the
+  event number and EVENTS change on such an edge anyway.
+- A gate whose flops keep a reset value also opens while the core or AXI
+  reset is asserted. The flops are reset asynchronously, but a simulation
+  from a random start can hold the reset low with no falling edge, and then
+  only a clock edge clears them. A gate that its own valid bits open needs
+  no reset term.
+- The pin register's gates take no lane input in their enables, so that the
+  lane inputs reach registers alone.
+- Each added gate serves at least six register bits, since a gate takes about
+  31 um2 of area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Gate
+     - Count
+     - Registers
+     - Opens when
+   * - Lane, ``u_gate``
+     - 4
+     - Table SRAM clock, ``read_pending``, the stage gates below
+     - Head full, table access, read pending, word or product stage valid,
+       reset
+   * - Lane head word
+     - 4
+     - ``head_word`` (32)
+     - Head empty or consumed, and tail full or ``tcN_ready`` high
+   * - Lane tail word
+     - 4
+     - ``tail_word`` (32)
+     - ``tcN_ready`` high
+   * - Lane lookup stage
+     - 4
+     - ``lookup_valid``, ``lookup_event``, ``lookup_energy`` (25)
+     - Admit, or lookup stage valid
+   * - Lane word stage
+     - 4
+     - ``word_valid``, ``word_event``, ``word_energy``, ``lut_word`` (89)
+     - SRAM read pending (a lookup or a table read), or word stage valid
+   * - Lane product stage
+     - 4
+     - ``cell_valid``, ``split_*``, ``split_conflict``, ``row_range`` (115)
+     - Word or product stage valid, reset
+   * - Crossbar entry
+     - 32
+     - Valid, row, value and event of one bank and lane (30)
+     - A split of the lane names the bank, or the entry is valid
+   * - Crossbar refunds
+     - 1
+     - ``xb_refund``, ``xb_slots`` (32)
+     - A cell in any product stage, a refund held, reset
+   * - Bank, ``u_gate``
+     - 8
+     - The queue, bank SRAM clock, the bank's stage gates below
+     - Crossbar entry valid, queue or bank active, drain read, bank clear,
+       reset
+   * - Bank read stage
+     - 8
+     - ``read_update``, ``read_drain``, ``read_addr``, ``read_event``,
+       ``read_value`` (42)
+     - Read port enabled, or read stage valid
+   * - Bank add stage
+     - 8
+     - ``add_update``, ``add_drain``, ``add_addr``, ``add_event``,
+       ``add_value``, ``rd_word`` (74)
+     - Read or add stage valid
+   * - Bank forward registers
+     - 8
+     - ``forward1_*``, ``forward2_*`` (80)
+     - Port A write
+   * - Sequencer bank clear
+     - 1
+     - ``clearing``, ``clear_addr`` (9)
+     - Clearing, reset
+   * - Sequencer event number
+     - 1
+     - ``event_number`` (8)
+     - Event closes, reset
+   * - Sequencer LAST
+     - 1
+     - ``last_tag`` (6)
+     - Event starts
+   * - Sequencer slot
+     - 8
+     - Tag and error of one slot (7)
+     - Event starts in the slot
+   * - Sequencer drain
+     - 1
+     - ``beat``, ``draining``, ``drain_number`` (14)
+     - Drain beat, reset
+   * - Sequencer beat read
+     - 1
+     - ``read_valid``, ``read_beat``, ``read_event`` (14)
+     - Drain beat, or read stage valid
+   * - Sequencer beat output
+     - 1
+     - ``beat_valid``, ``beat_index``, ``beat_event`` (14)
+     - Read or beat stage valid
+   * - Drain
+     - 1
+     - Tower-sum output register (138)
+     - Beat valid, ``ts_valid``, reset
+   * - AXI, ``u_gate``
+     - 1
+     - AXI side, the AXI gates below
+     - Not idle, address valid, AXI reset
+   * - AXI address
+     - 1
+     - ``address``, ``write`` (17)
+     - Read or write address taken
+   * - AXI write data
+     - 1
+     - ``write_word``, ``full_strobe`` (33)
+     - Write data taken
+   * - AXI staged half
+     - 1
+     - ``staged_low`` (32)
+     - Low half staged, AXI reset
+   * - AXI read response
+     - 1
+     - ``axi_rvalid``, ``axi_rresp``, ``axi_rdata`` (35)
+     - Read ends, read handshake, AXI reset
+   * - Core capture
+     - 1
+     - ``lut_req``, captured access, ``lut_we``, ``lut_addr``, ``lut_wdata``
+       (84)
+     - Capture, or a table request held
+   * - Core read data
+     - 1
+     - ``core_rdata`` (32)
+     - Access completes
+   * - EVENTS
+     - 1
+     - ``event_count`` (32)
+     - Event sent, reset
+
+The lane gates of the table were the unit gates before, and with the stage
+gates in they cover only the table SRAM's clock and ``read_pending``. A lane
+gate held open then changes nothing. Proof ``lane_gate`` (``make -C model
+mutants``) shows by k-induction that whenever the lane gate's enable is low,
+the stage gates are shut, the SRAM is idle and ``read_pending`` is clear. It
+assumes that the sequencer admits only an offered head, and uses two facts
+that hold from reset: an offered head is full, and a lookup in flight has its
+read pending. The case ``lane_gate_no_word_stage`` drops the word stage from
+the enable and gives a counterexample.
+
+Each gate added to the unit gates was held open in a copy of the RTL (in
+every lane or bank at once for the lane and bank stage gates), and each copy
+fails the testbench but one. The core read data gate, held open, reloads the
+read data while the AXI side waits to see ``ack``. The data changes then only
+if its register or the lane's word register changes in those one or two
+cycles, which the testbench does not provoke.
+
+The gates replace 1,249 hold-mux bits (640 in the banks' forward registers,
+256 in the lane pin registers, 260 in the AXI slave and 93 in the sequencer)
+and the 256 zeroing bits of the crossbar's event select. Synthesis of commit
+``080ad3b`` gives 83,928 standard cells and 1,218,103 um2 of cell area,
+against 88,064 cells and 1,247,755 um2 for release 1.0 with the same script.
+No register is added (10,568 in both).
 
 Timing budgets
 --------------
