@@ -42,8 +42,8 @@ module accum_bank (
   assign ram_rd_addr = drain_read ? {drain_slot, drain_row} : {issue_event[2:0], issue_row};
 
   // READ STAGE
-  // Open for a read and for the cycle that clears it. The update bit would load 1 on an edge
-  // that the gate shuts out, so a gate that fails open writes a false sum.
+  // The update bit loads 1 on an edge that the gate should shut out, so a gate that fails open
+  // writes a false sum.
   logic        read_enable;
   logic        read_clk;
   logic        read_update;   // address taken by the SRAM
@@ -78,7 +78,6 @@ module accum_bank (
   end
 
   // ADD STAGE
-  // Read data arrives some 5.3 ns after the edge, so it is registered at the SRAM pins before any logic.
   logic        add_enable;
   logic        add_clk;
   logic        add_update;    // read data in rd_word
@@ -106,6 +105,7 @@ module accum_bank (
     end
   end
 
+  // Read data arrives some 5.3 ns after the edge, so it is registered at the SRAM pins before any logic.
   always_ff @(posedge add_clk) begin
     rd_word <= ram_rd_data;
     add_addr <= read_addr;

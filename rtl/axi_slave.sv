@@ -198,7 +198,6 @@ module axi_slave #(
   end
 
   // AXI SIDE GATES
-  // Each register below loads through a gate of its own inside the AXI gate, with no hold mux.
   // The read response and staged half keep their reset values, so their gates open in reset too.
   logic address_enable;
   logic data_enable;
@@ -209,7 +208,8 @@ module axi_slave #(
   logic stage_clk;
   logic response_clk;
 
-  assign address_enable = (state == READ_ADDRESS && axi_arvalid) || (state == WRITE_COLLECT && axi_awvalid && axi_awready);
+  assign address_enable = (state == READ_ADDRESS && axi_arvalid)
+                       || (state == WRITE_COLLECT && axi_awvalid && axi_awready);
   assign data_enable = state == WRITE_COLLECT && axi_wvalid && axi_wready;
   assign stage_enable = (state == DECODE && !refused && !core_busy && stage_only) || !axi_rst_n;
   assign response_enable = (finish && !write) || (axi_rvalid && axi_rready) || !axi_rst_n;
@@ -242,7 +242,7 @@ module axi_slave #(
     .gclk        (response_clk)
   );
 
-  // The address is taken once per access, in its first state, which also tells a write.
+  // Address and direction
   always_ff @(posedge address_clk) begin
     address <= state == READ_ADDRESS ? axi_araddr : axi_awaddr;
     write <= state != READ_ADDRESS;
@@ -260,8 +260,8 @@ module axi_slave #(
       staged_low <= write_word;
   end
 
-  // The read response opens for its data and for the handshake that ends it. Its valid bit would
-  // load 1 on an edge that the gate shuts out, so a gate that fails open raises a false response.
+  // The valid bit loads 1 on an edge that the gate should shut out, so a gate that fails open
+  // raises a false response.
   always_ff @(posedge response_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       axi_rvalid <= 1'b0;
@@ -315,10 +315,10 @@ module axi_slave #(
     end
   end
 
-  // CAPTURE GATE
-  // Open for the capture and for the cycle that clears the table request. The request would load
-  // all ones on an edge that the gate shuts out, so a gate that fails open takes every table port.
-  // The captured access is held here, so an AXI reset during a table write can't change it.
+  // CAPTURED ACCESS
+  // The table request loads all ones on an edge that the gate should shut out, so a gate that
+  // fails open takes every table port. The access is held here, so an AXI reset during a table
+  // write can't change it.
   logic capture_enable;
   logic capture_clk;
 
@@ -373,7 +373,7 @@ module axi_slave #(
     end
   end
 
-  // A gate stuck open here counts every cycle.
+  // Event counter
   logic count_clk;
 
   clock_gate u_count_gate (

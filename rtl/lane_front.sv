@@ -128,8 +128,8 @@ module lane_front #(
   logic lookup_valid;
   logic word_valid;
 
-  // The pin register's gates sit on the free clock and take no lane input in their enables, so
-  // that the lane inputs reach registers alone. The lane gate also opens in reset, so that the flops behind it are cleared
+  // The pin register's gates take no lane input in their enables, so that the lane inputs reach
+  // registers alone. The lane gate also opens in reset, so that the flops behind it are cleared
   // on a clock edge too, since a simulation from a random start can hold the reset low with no
   // falling edge to act on.
   assign gate_enable = head_full | lut_req | read_pending | word_valid | cell_valid | ~rst_n;
@@ -161,8 +161,8 @@ module lane_front #(
   );
 
   // STAGE GATES
-  // Each stage opens for a new entry and for the cycle that clears its valid bit. A valid bit
-  // would load 1 on an edge that its gate shuts out, so a gate that fails open makes a false cell.
+  // A valid bit loads 1 on an edge that its gate should shut out, so a gate that fails open
+  // makes a false cell.
   logic        lookup_enable;
   logic        lookup_clk;
   logic        word_enable;

@@ -84,8 +84,8 @@ module sequencer #(
       reset_seen <= 1'b1;
 
   // BANK CLEAR AFTER RESET
-  // The gates that hold a reset value open in reset too, because a random start can hold the
-  // reset low with no falling edge. A gate stuck open here starts the clear again once it ends.
+  // Gates over reset values open in reset too, because a random start can hold the reset low
+  // with no falling edge.
   logic clearing;
   logic clear_clk;
 
@@ -440,7 +440,7 @@ module sequencer #(
     assign drain_row[5 * j +: 5] = ROWS[5 * beat +: 5];
   end
 
-  // A gate stuck open here starts a drain of its own.
+  // Drain counters
   logic drain_clk;
 
   clock_gate u_drain_gate (
@@ -467,8 +467,8 @@ module sequencer #(
       assert (!reset_seen || !drain_go || slot_busy[drain_number[2:0]]);
 
   // BEAT PIPELINE
-  // Each stage opens for a beat and for the cycle that clears it. A valid bit would load 1 on an
-  // edge that its gate shuts out, so a gate that fails open sends a false beat.
+  // A valid bit loads 1 on an edge that its gate should shut out, so a gate that fails open
+  // sends a false beat.
   logic read_enable;
   logic read_clk;
   logic beat_enable;

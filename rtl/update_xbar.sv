@@ -66,7 +66,6 @@ module update_xbar #(
   end
 
   // ENTRY REGISTERS
-  // One gate for each bank and lane, open for a matching split and for the cycle that clears it.
   for (genvar e = 0; e < NUM_BANKS * 4; e++) begin : entry
     logic        entry_enable;
     logic        entry_clk;
@@ -84,7 +83,7 @@ module update_xbar #(
       .gclk        (entry_clk)
     );
 
-    // The valid bit would load 1 on an edge that the gate shuts out, so a gate that fails open
+    // The valid bit loads 1 on an edge that the gate should shut out, so a gate that fails open
     // shows as false updates at the bank.
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n)
@@ -106,8 +105,7 @@ module update_xbar #(
   end
 
   // REFUND AND SLOT REGISTERS
-  // Both are zero unless a cell was in the product stage, and the gate opens in reset because a
-  // random start can hold the reset low with no falling edge.
+  // The gate opens in reset because a random start can hold the reset low with no falling edge.
   logic control_enable;
   logic control_clk;
 
@@ -120,7 +118,7 @@ module update_xbar #(
     .gclk        (control_clk)
   );
 
-  // Slots load all ones on an edge that the gate shuts out, so a gate that fails open holds
+  // Slots load all ones on an edge that the gate should shut out, so a gate that fails open holds
   // every drain back.
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
