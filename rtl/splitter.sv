@@ -307,6 +307,7 @@ module splitter #(
     ) u_queue (
       .clk           (bank_clk),
       .rst_n         (core_rst_n),
+      .test_enable   (scan_en),
       .in_valid      (xb_valid[4 * b +: 4]),
       .in_row        (xb_row[20 * b +: 20]),
       .in_event      (xb_event[32 * b +: 32]),
