@@ -255,6 +255,7 @@ module splitter #(
   ) u_xbar (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .cell_valid  (cell_valid),
     .split_valid (split_valid),
     .split_bank  (split_bank),
@@ -324,6 +325,7 @@ module splitter #(
     accum_bank u_bank (
       .clk           (bank_clk),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .issue_valid   (issue_valid),
       .issue_row     (issue_row),
       .issue_event   (issue_event),
@@ -358,6 +360,7 @@ module splitter #(
   ) u_sequencer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .head_valid    (head_valid),
     .head_first    (head_first),
     .head_last     (head_last),
