@@ -119,4 +119,13 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL,$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
 
-.PHONY: power_sources signoff_run signoff_revb_run clock_trees current_density scan_shift_routed signoff
+# EXTRA DRC RULES
+# The kit's extra rules run on one core for over an hour, and a release of this size leaves them
+# out, so they run here on each revision's GDS, outside make signoff.
+extra_drc:
+	signoff run signoff/$(TOP)_extra_rules.toml --only drc 2>&1 | tee $(SIGNOFF)/$(TOP)_extra_rules.log
+
+revb_extra_drc:
+	signoff run signoff/$(TOP)_revb_extra_rules.toml --only drc 2>&1 | tee $(SIGNOFF)/$(TOP)_revb_extra_rules.log
+
+.PHONY: extra_drc revb_extra_drc power_sources signoff_run signoff_revb_run clock_trees current_density scan_shift_routed signoff

@@ -82,3 +82,13 @@ max = 44
 [[goal]]
 figure = "die_area_um2"
 max = 5500000
+
+# Release 1.1, area and power recovery, as for rev A: 10% below release 1.0's 1,595,700 um2 of
+# standard cells, and 16% below its 38.3 mW over the whole workload run at the typical corner.
+[[goal]]
+figure = "cell_area_um2"
+max = 1436000
+
+[[goal]]
+figure = "power_mw"
+max = 32.0
