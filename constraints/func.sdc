@@ -54,8 +54,13 @@ set_output_delay {*}$axi -min 0.0 $axi_outputs
 # SCAN AND TEST
 set_input_delay {*}$core -max 3.5 [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$core -max 3.5 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# The first chain holds the axi_aclk flops, since chains are given to the clocks in name order,
+# so its output is a port of the divided clock and takes the AXI4-Lite budget.
+set clk_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -max 3.5 $clk_scan_outputs
+set_output_delay {*}$core -min 0.0 $clk_scan_outputs
+set_output_delay {*}$axi -max 7.8 [get_ports scan_out[0]]
+set_output_delay {*}$axi -min 0.0 [get_ports scan_out[0]]
 
 # RESETS
 # rst_n and axi_aresetn are asynchronous at the pins and reach only the first stage of their

@@ -73,6 +73,10 @@ Pins and budgets
   the block in rev A and 4.09 ns in rev B, before the 5% derate. With the
   derate, rev B leaves about 3.79 ns for the ``tc*`` inputs and 3.83 ns for
   the ``ts_*`` outputs at the slow corner (design review, row DR21).
+- In functional mode the scan outputs carry the last flop of each chain.
+  ``scan_out[0]`` ends the chain of the ``axi_aclk`` flops, so it is timed
+  on ``axi_aclk`` with the AXI4-Lite budget of 7.8 ns, and the other seven
+  on ``clk`` with 3.5 ns.
 - Minimum external delays are 0.
 - Inputs are assumed driven by ``sg13g2_buf_4`` and clocks by
   ``sg13g2_buf_8``. Outputs are assumed to see 15 fF.

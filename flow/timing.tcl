@@ -60,27 +60,24 @@ proc read_mode_constraints {} {
 # Sign-off credits no common clock path between a port's register and the reference pin of its
 # budget, so the source latency window of axi_aclk (0.9 ns) and the derate on the shared tree
 # count against hold at the outputs timed on axi_aclk, where the timer here removes them. The
-# flow asks those outputs for that much more hold. In shift mode the scan outputs are timed on
-# both clocks, and the same applies to the one chain that axi_aclk launches. A chain of clk
-# shares no tree with an axi_aclk reference pin, so neither timer credits it, and its scan
-# output keeps the hold that the constraints give.
+# flow asks those outputs for that much more hold, and the scan output of the one chain that
+# axi_aclk launches in both modes. A chain of clk shares no tree with an axi_aclk reference pin,
+# so neither timer credits it, and its scan output keeps the hold that the constraints give.
 set output_hold_window 1.2
 
 proc tighten_output_hold {mode} {
   global output_hold_window
   set outputs [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid}]
   set_output_delay {*}[at_mean_arrival axi_aclk] -min [expr {-$output_hold_window}] $outputs
-  if {$mode eq "shift"} {
-    set scan_outputs {}
-    foreach port [get_ports scan_out*] {
-      set paths [find_timing_paths -to $port -path_delay min]
-      if {[llength $paths] && [get_full_name [get_property [lindex $paths 0] startpoint_clock]] eq "axi_aclk"} {
-        lappend scan_outputs $port
-      }
+  set scan_outputs {}
+  foreach port [get_ports scan_out*] {
+    set paths [find_timing_paths -to $port -path_delay min]
+    if {[llength $paths] && [get_full_name [get_property [lindex $paths 0] startpoint_clock]] eq "axi_aclk"} {
+      lappend scan_outputs $port
     }
-    if {[llength $scan_outputs]} {
-      set_output_delay {*}[at_mean_arrival axi_aclk] -min [expr {-$output_hold_window}] $scan_outputs -add_delay
-    }
+  }
+  if {[llength $scan_outputs]} {
+    set_output_delay {*}[at_mean_arrival axi_aclk] -min [expr {-$output_hold_window}] $scan_outputs -add_delay
   }
 }
 
