@@ -760,7 +760,8 @@ open in shift and the chains see a free clock. Each lane, bank, the drain and
 the AXI slave have a unit gate, and the lane's LUT and the bank's SRAM take
 their clocks from it. The tree is balanced to the SRAM clock pins as well.
 Inside and beside the unit gates, the registers outside the queues are gated
-by their write enables. With 8 banks there are 112 gates.
+by their write enables, 112 gates with 8 banks. Each queue entry has two gates
+of its own (section Queue structure), 256 in all, so the design holds 368.
 
 We keep to these rules.
 
@@ -1156,7 +1157,9 @@ output delay of ``ts_*`` to 4.35 ns. The AXI budget is unchanged.
 - The clock tree (no clock cell added, moved or resized), macros, outline,
   south and west pins, function and latency are frozen, and no flop is added.
 - At most 4% of the standard cells of the routed rev A database are added or
-  moved.
+  moved. The limit is taken from the rev A database that the ECO starts from.
+  Release 1.1's rev A routes 112,816 standard cells without fill, so the
+  limit is 4,512 (release 1.0: 4% of 111,014, or 4,440).
 - The ECO is a script on the routed rev A database. It has a separate sign-off
   configuration, ``splitter_revb``, whose limits equal rev A's but for those
   budgets, with a table of the frozen items and separate targets.
@@ -1196,6 +1199,10 @@ rules one at a time. From then on an RTL change needs a reason from a report,
 a review or a failing test, and it is listed here with that reason. The
 outline was fixed at the freeze (section Floorplan).
 
+Release 1.1 reopened the freeze for area and power, and the RTL is frozen
+again as of commit ``8a8a8fa``. Its netlist is proved equal to the RTL in CI,
+as before.
+
 Changes since the freeze:
 
 - Commit ``2ab7ca0``: the assertions of ``sequencer``, ``merge_queue`` and
@@ -1204,6 +1211,18 @@ Changes since the freeze:
   the reset does, and ``test=resets`` failed with seeds 4 and 6 on the
   power-up state of the credit counters (``runs/random_starts.rst``). The logic
   and the synthesized netlist are unchanged.
+- Commits ``de48c9c``, ``8d6ca14``, ``8ee8dfd``, ``8cd62cf``, ``643fe5d``
+  and ``c963756``: clock gates on the crossbar, bank, lane, sequencer and AXI
+  registers by their write enables, in place of 1,249 hold-mux bits
+  (section Clock gating). The reason is the power of release 1.0, whose
+  ungated crossbar alone took 5.0 mW of 38.3 (``runs/recovery_baseline.rst``).
+- Commits ``427c34f`` and ``342afaf``: merges are written into the queue
+  entries at the insert edge, behind two gates per entry, and the 152 held
+  flops of each queue go (section Queue structure). The reasons are the
+  queue's area in the standalone sizing of ``runs/queue_structure.rst`` and
+  the queue registers' 9.9 mW. The second commit also removed a redundant
+  term that a mutant run showed.
+- Commit ``deedf77``: the queue's gates take ``scan_en`` as test enable.
 
 Models
 ------
