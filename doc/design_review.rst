@@ -6,8 +6,10 @@ had only the requirements and the plan. They worked concrete cases through it
 and recomputed its budgets, and rows DR1 to DR15 are the faults they showed. A
 second review of the revised plan found the cases in rows DR16 to DR18. The
 plan for rev B, the ECO that moves the tower-sum bus, had its own review,
-which gave rows DR19 to DR21. The fixes below are part of the splitter
-specification.
+which gave rows DR19 to DR21. The plan of release 1.1, which recovers area and
+power, gave rows DR22 to DR26, and the new merge queue and clock gates had a
+review of their own, by a reviewer who wrote none of them, which gave rows DR27
+to DR32. The fixes below are part of the splitter specification.
 
 A serious fault gives wrong results, a stall or a missed target in ordinary
 use. A minor one needs an unusual input or only costs margin. A checked row
@@ -244,3 +246,107 @@ specification.
      - setup and hold slack of the rev B sign-off run
      - passed in ``signoff_revb`` (``tc*`` inputs +1.481 ns, ``ts_*``
        +2.842 ns of setup at the slow corner)
+   * - DR22
+     - The area goal needs 159,700 um2 freed. Gating frees area only where an
+       enable mux goes (about 2,800 bits, at most 51,000 um2), shared ties
+       give about 20,600 um2 and hold cells at most 20,000, so these levers
+       reach at most about 85,000 um2
+     - serious
+     - The queue's add and take structure and the timing repair cells are
+       named as the main levers, sized by a standalone synthesis of one queue
+       before the RTL changed, with depth 16 and the insert and issue edges
+       held
+     - ``runs/queue_structure.rst``, ``runs/release_1_1.rst``
+     - open: no lever freed the area. The new queue freed 1,216 registers in
+       synthesis but its layout grew, and release 1.1 routes 1,617,400 um2
+       against 1,436,000 (``signoff/pending``)
+   * - DR23
+     - The power goal averages the whole workload run, about 9,100 cycles of
+       which only about 2,900 carry events, so gating queue entries saves
+       less than the registers' share suggests
+     - serious
+     - The goal is read as the whole-run figure that sign-off measures, and
+       the steady event stream's power is reported beside it from a windowed
+       run, before and after
+     - power check of the release run, ``runs/release_1_1.rst``
+     - passed (18.07 mW against at most 32.0; release 1.0 38.30 mW)
+   * - DR24
+     - A gate added in front of registers that still hold through an enable
+       mux hides a stuck-open enable from the ports, and the testbench is
+       locked for this release
+     - serious
+     - Where a gate replaces an enable mux, the mux goes, and a gated
+       register loads a value on an edge that its gate should shut out that
+       shows a gate held open (specification, section Clock gating)
+     - mutants check of the release run, stuck-open cases in ``tests/cases``
+     - passed (28 of 30 and 20 of 20; release 1.0 27 of 30 and 18 of 20)
+   * - DR25
+     - About 855 of release 1.0's 3,723 hold and delay cells hold the AXI
+       ports and handshakes, and cutting them brings back the AXI hold miss
+     - serious
+     - The hold cells are split by endpoint before any of them is named a
+       lever, and the AXI hold window is kept
+     - ``runs/recovery_baseline.rst``, hold of the release run
+     - passed (hold +0.129 ns at the fast corner, window kept)
+   * - DR26
+     - Rev B's change limit stays at 4% of release 1.0's 111,014 cells, so an
+       ECO on a smaller rev A could pass while changing over 4%
+     - minor
+     - The limit is derived from the new rev A's routed count in the
+       specification's Rev B section
+     - goals check of the rev B run
+     - passed (limit 4,512, under 4% of 115,528; 329 cells moved)
+   * - DR27
+     - The merge-at-insert path runs from a crossbar register through the
+       group add, the take select and the 24-bit entry add, and the crossbar
+       entry's gated clock arrives 0.49 ns after the queue entry's. The
+       flow's own timing of the routed database reads -0.04 ns on
+       ``bank[6].u_queue.entry_value[43]``
+     - serious
+     - None in this release. Sign-off's extraction gives the path positive
+       slack, and its worst setup path is a table read at +0.089 ns. A tree
+       that balances the crossbar leaves against the queue entry leaves, or
+       the group add moved ahead of the crossbar register, is the next step
+     - slack check of the release run
+     - passed in sign-off (+0.089 ns); the flow's reading stays listed
+   * - DR28
+     - The figures of an earlier layout of the same RTL (112,816 cells) were
+       quoted before the release layout existed, and it routes 115,528
+     - minor
+     - The release record and the specification take their figures from the
+       release run. Rev B's limit of 4,512 stays, since it is tighter than 4%
+       of 115,528 (4,621)
+     - ``runs/release_1_1.rst``
+     - passed
+   * - DR29
+     - The specification called lane 2's gate held open unproved in one place
+       and proved in another
+     - minor
+     - Proof ``lane_gate`` is named in the section Mutant survivors
+     - ``make -C model mutants``
+     - passed
+   * - DR30
+     - The core read-data gate held open passes the testbench: the word read
+       over AXI changes only if the lane's table word changes during the one
+       or two cycles of the handshake
+     - minor
+     - Listed under Mutant survivors. A bench patch with a table read on a
+       lane that keeps admitting cells would catch it, and is not written
+     - none
+     - open
+   * - DR31
+     - The timing budget notes still named the deferred entry add among the
+       worst paths, and the integration notes gave release 1.0's clock
+       arrivals at the port registers
+     - minor
+     - Both are restated from the release run
+     - slack and clocks checks of the release run
+     - passed
+   * - DR32
+     - The LAST gate and the eight slot gates have flops with a reset value
+       and no reset term, against the gating rule
+     - minor
+     - The rule now excepts registers that are written before any read, as
+       these are
+     - four-state check
+     - passed

@@ -780,7 +780,8 @@ We keep to these rules.
   reset is asserted. The flops are reset asynchronously, but a simulation
   from a random start can hold the reset low with no falling edge, and then
   only a clock edge clears them. A gate that its own valid bits open needs
-  no reset term.
+  no reset term, and neither do registers that are written before any read
+  (LAST and the slot tags and errors).
 - The pin register's gates take no lane input in their enables, so that the
   lane inputs reach registers alone.
 - Each added gate serves at least six register bits, since a gate takes about
@@ -1002,11 +1003,16 @@ per LUT (address, data and three enables) and 50 per bank, 704 nets with
 8 banks. One ``sg13g2_dlygate4sd3_1`` of about 0.6 ns covers most of them,
 which gives about 700 to 1,200 delay cells and 0.012 to 0.020 mm2.
 
-Placed timing with ideal clocks (run placement_outline) leaves +0.68 ns of
-setup slack in func at the slow corner. The ten worst paths stay inside one
-unit. Six are the merge queue's deferred entry add into the bank's read-add
-register, two are the LUT reads, one is a crossbar update into a queue entry
-and one a split multiply. Paths that cross the strip keep at least 0.88 ns
+Placed timing with ideal clocks (run placement_outline, release 1.0) left
++0.68 ns of setup slack in func at the slow corner, with the merge queue's
+deferred entry add among the worst paths. In release 1.1 the add is written at
+the insert edge. Sign-off of the release 1.1 layout gives +0.089 ns, and its
+five worst paths at the slow corner are three LUT reads into the lane's word
+register, the core reset into bank 5's gate and the drain count into the
+credit return register (``runs/release_1_1.rst``). The flow's own timing of
+the routed database reads the crossbar-to-entry add of bank 6 at -0.04 ns,
+where the crossbar entry's gated clock arrives 0.49 ns after the queue entry's
+(design review, row DR27). Paths that cross the strip keep at least 0.88 ns
 (the crossbar refunds into the credit counters).
 
 Floorplan
@@ -1357,7 +1363,10 @@ table below.
      - Equivalent, proof ``bank_active``
    * - Lane 2 clock gate (control)
      - Gate enable stuck at 1
-     - Not proved, still a survivor
+     - Equivalent, proof ``lane_gate``
+   * - Core read data gate, ``axi_slave.sv``
+     - Gate enable stuck at 1
+     - Not caught and not proved, listed below
 
 The AXI request hold. The AXI side raises ``req`` and holds it until it sees
 ``ack``. The mutant drops it after one AXI cycle unless the access has
@@ -1418,7 +1427,18 @@ gate open. Proof ``bank_active`` is proof ``bank_gate`` for bank 7 with the
 mutation in a copy of ``accum_bank``. It passes in 141 s, and the case
 ``bank_active_no_clear_stage``, which leaves the clear stage out of
 ``active``, gives a counterexample. Mutant 105 holds lane 2's gate open in
-every cycle. It has no proof and stays a survivor.
+every cycle. With the stage gates of release 1.1 the lane gate covers only the
+table SRAM's clock and ``read_pending``, and proof ``lane_gate`` shows that
+whenever its enable is low the stage gates are shut, the SRAM is idle and
+``read_pending`` is clear. The case ``lane_gate_no_word_stage`` gives a
+counterexample.
+
+The core read data gate of the AXI slave, held open, passes the testbench.
+The word that a table or EVENTS read returns changes only if its source
+changes in the one or two cycles of the handshake, which no run does. A
+table read on a lane that keeps admitting cells, or an EVENTS read while an
+event is sent, would catch it. That test is not written, since the testbench
+is locked for release 1.1, and the gate stays a known weakness.
 
 The proof times are from ``make -C model mutants`` on commit ``8cdfa82``,
 which ran all proofs in under 5 minutes on 3 threads, and the bank model
