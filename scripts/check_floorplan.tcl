@@ -284,7 +284,20 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-# A chain must not end on a synchronizer's first stage, a register that samples a port.
+# A chain must not end on a synchronizer's first stage, a register that samples a port and
+# feeds only the next stage's D pin. A port register that feeds logic may end a chain.
+proc first_stage {flop} {
+  if {[llength [[[$flop findITerm D] getNet] getBTerms]] == 0} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $flop} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"}]
+}
 set chains 0
 set chained 0
 set index 0
@@ -305,7 +318,7 @@ while {[set port [$block findBTerm "scan_in\[$index\]"]] ni {NULL {}}} {
     incr chains
     incr chained $length
   }
-  if {$last ne "" && [llength [[[$last findITerm D] getNet] getBTerms]] > 0} {
+  if {$last ne "" && [first_stage $last]} {
     incr synchronizer_ends
   }
   puts "  chain $index: $length flops"
