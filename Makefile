@@ -84,6 +84,8 @@ $(SIGNOFF)/early.passed: $(STAMPS)/early.md5
 
 early: $(SIGNOFF)/early.passed
 
+include scripts/recovery.mk
+
 # LAYOUT
 place: detail_place
 

@@ -1,0 +1,38 @@
+# RECOVERY FIGURES
+# Area and power of a routed layout by unit and kind. RECOVERY_BUILD names the build that is read,
+# so that the same targets give the figures of another release's build.
+RECOVERY_BUILD ?= build
+RECOVERY_NETLIST ?= $(RECOVERY_BUILD)/synth/$(TOP).v
+RECOVERY_DEF ?= $(RECOVERY_BUILD)/flow/$(TOP)_final.def
+RECOVERY_ROUTED ?= $(RECOVERY_BUILD)/flow/$(TOP)_final.v
+RECOVERY_SPEF ?= $(RECOVERY_BUILD)/flow/$(TOP)_final.spef
+RECOVERY_SIGNOFF ?= $(RECOVERY_BUILD)/signoff/$(TOP)
+RECOVERY_DIR ?= build/recovery
+RECOVERY_LAYOUT = $(RECOVERY_NETLIST) $(RECOVERY_DEF)
+RECOVERY_SCRIPTS = scripts/cell_kinds.py scripts/layout_units.py
+
+# AREA
+$(RECOVERY_DIR)/unit_areas.rst: scripts/unit_areas.py $(RECOVERY_SCRIPTS) $(RECOVERY_LAYOUT)
+	@mkdir -p $(@D)
+	python3 scripts/unit_areas.py $(RECOVERY_LAYOUT) --out $@
+
+recovery_areas: $(RECOVERY_DIR)/unit_areas.rst
+
+recovery: recovery_areas
+
+# BAD INPUTS
+# Every script of the recovery figures must stop on the case in tests/cases that it can't read
+# or class.
+RECOVERY_CASE = tests/cases/recovery
+RECOVERY_CASES = \
+  "unit_areas.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_no_unit.def"
+
+recovery_cases:
+	@mkdir -p $(RECOVERY_DIR)
+	@for case in $(RECOVERY_CASES); do \
+	  if python3 scripts/$$case > /dev/null 2> $(RECOVERY_DIR)/cases.log; then \
+	    echo "recovery_cases: $${case%% *} passed a bad input"; exit 1; \
+	  else echo "recovery_cases: $${case%% *} stopped: $$(tail -n 1 $(RECOVERY_DIR)/cases.log)"; fi; \
+	done
+
+.PHONY: recovery recovery_areas recovery_cases
