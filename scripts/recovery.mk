@@ -16,7 +16,11 @@ $(RECOVERY_DIR)/unit_areas.rst: scripts/unit_areas.py $(RECOVERY_SCRIPTS) $(RECO
 	@mkdir -p $(@D)
 	python3 scripts/unit_areas.py $(RECOVERY_LAYOUT) --out $@
 
-recovery_areas: $(RECOVERY_DIR)/unit_areas.rst
+$(RECOVERY_DIR)/repair_paths.rst: scripts/repair_paths.py $(RECOVERY_SCRIPTS) $(RECOVERY_LAYOUT)
+	@mkdir -p $(@D)
+	python3 scripts/repair_paths.py $(RECOVERY_LAYOUT) --out $@
+
+recovery_areas: $(RECOVERY_DIR)/unit_areas.rst $(RECOVERY_DIR)/repair_paths.rst
 
 recovery: recovery_areas
 
@@ -25,7 +29,8 @@ recovery: recovery_areas
 # or class.
 RECOVERY_CASE = tests/cases/recovery
 RECOVERY_CASES = \
-  "unit_areas.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_no_unit.def"
+  "unit_areas.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_no_unit.def" \
+  "repair_paths.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_repair_undriven.def"
 
 recovery_cases:
 	@mkdir -p $(RECOVERY_DIR)
