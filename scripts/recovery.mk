@@ -20,7 +20,11 @@ $(RECOVERY_DIR)/repair_paths.rst: scripts/repair_paths.py $(RECOVERY_SCRIPTS) $(
 	@mkdir -p $(@D)
 	python3 scripts/repair_paths.py $(RECOVERY_LAYOUT) --out $@
 
-recovery_areas: $(RECOVERY_DIR)/unit_areas.rst $(RECOVERY_DIR)/repair_paths.rst
+$(RECOVERY_DIR)/hold_endpoints.rst: scripts/hold_endpoints.py $(RECOVERY_SCRIPTS) $(RECOVERY_LAYOUT)
+	@mkdir -p $(@D)
+	python3 scripts/hold_endpoints.py $(RECOVERY_LAYOUT) --out $@
+
+recovery_areas: $(RECOVERY_DIR)/unit_areas.rst $(RECOVERY_DIR)/repair_paths.rst $(RECOVERY_DIR)/hold_endpoints.rst
 
 recovery: recovery_areas
 
@@ -30,7 +34,8 @@ recovery: recovery_areas
 RECOVERY_CASE = tests/cases/recovery
 RECOVERY_CASES = \
   "unit_areas.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_no_unit.def" \
-  "repair_paths.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_repair_undriven.def"
+  "repair_paths.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_repair_undriven.def" \
+  "hold_endpoints.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_hold_unclocked.def"
 
 recovery_cases:
 	@mkdir -p $(RECOVERY_DIR)

@@ -1,0 +1,26 @@
+VERSION 5.8 ;
+DESIGN splitter ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 20000 ) ;
+COMPONENTS 5 ;
+    - u_drain.ts_last$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 1920 3780 ) N ;
+    - _000001_ sg13g2_inv_1 + PLACED ( 960 3780 ) N ;
+    - rebuffer1 sg13g2_buf_1 + PLACED ( 480 3780 ) N ;
+    - hold1 sg13g2_dlygate4sd3_1 + PLACED ( 5760 3780 ) N ;
+    - clkbuf_0_clk sg13g2_buf_8 + PLACED ( 8640 3780 ) N ;
+END COMPONENTS
+PINS 3 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL ;
+    - d + NET d + DIRECTION INPUT + USE SIGNAL ;
+    - q + NET q + DIRECTION OUTPUT + USE SIGNAL ;
+END PINS
+NETS 7 ;
+    - clk ( PIN clk ) + USE CLOCK ;
+    - clknet ( clkbuf_0_clk X ) ( u_drain.ts_last$_DFF_PP0_ CLK ) + USE CLOCK ;
+    - d ( PIN d ) ( rebuffer1 A ) + USE SIGNAL ;
+    - net1 ( rebuffer1 X ) ( _000001_ A ) + USE SIGNAL ;
+    - n1 ( _000001_ Y ) ( hold1 A ) + USE SIGNAL ;
+    - net2 ( hold1 X ) ( u_drain.ts_last$_DFF_PP0_ D ) + USE SIGNAL ;
+    - q ( u_drain.ts_last$_DFF_PP0_ Q ) ( PIN q ) + USE SIGNAL ;
+END NETS
+END DESIGN
