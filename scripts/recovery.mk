@@ -26,7 +26,16 @@ $(RECOVERY_DIR)/hold_endpoints.rst: scripts/hold_endpoints.py $(RECOVERY_SCRIPTS
 
 recovery_areas: $(RECOVERY_DIR)/unit_areas.rst $(RECOVERY_DIR)/repair_paths.rst $(RECOVERY_DIR)/hold_endpoints.rst
 
-recovery: recovery_areas
+# SIGN-OFF POWER BY UNIT
+$(RECOVERY_DIR)/power_units.rst: scripts/power_units.py $(RECOVERY_SCRIPTS) $(RECOVERY_LAYOUT) \
+    $(RECOVERY_SIGNOFF)/power/instances.tsv $(RECOVERY_SIGNOFF)/report.json
+	@mkdir -p $(@D)
+	python3 scripts/power_units.py $(RECOVERY_LAYOUT) $(RECOVERY_SIGNOFF)/power/instances.tsv \
+	  --report $(RECOVERY_SIGNOFF)/report.json --out $@
+
+recovery_power_units: $(RECOVERY_DIR)/power_units.rst
+
+recovery: recovery_areas recovery_power_units
 
 # BAD INPUTS
 # Every script of the recovery figures must stop on the case in tests/cases that it can't read
@@ -35,7 +44,8 @@ RECOVERY_CASE = tests/cases/recovery
 RECOVERY_CASES = \
   "unit_areas.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_no_unit.def" \
   "repair_paths.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_repair_undriven.def" \
-  "hold_endpoints.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_hold_unclocked.def"
+  "hold_endpoints.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_hold_unclocked.def" \
+  "power_units.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_small.def $(RECOVERY_CASE)_power_unparsed.tsv"
 
 recovery_cases:
 	@mkdir -p $(RECOVERY_DIR)
@@ -45,4 +55,4 @@ recovery_cases:
 	  else echo "recovery_cases: $${case%% *} stopped: $$(tail -n 1 $(RECOVERY_DIR)/cases.log)"; fi; \
 	done
 
-.PHONY: recovery recovery_areas recovery_cases
+.PHONY: recovery recovery_areas recovery_power_units recovery_cases
