@@ -2,3 +2,8 @@
 # $(SIM_RUN) TOP FILES...
 SIM_RUN = THREADS=$(THREADS) tools/sim.sh
 SIM_TOOL_FILES = tools/sim.mk tools/sim.sh
+
+# SWITCHING ACTIVITY
+# $(SIM_ACTIVITY_RUN) SAIF FROM_PS SCOPE TOP FILES...
+SIM_ACTIVITY_RUN = THREADS=$(THREADS) tools/activity.sh
+SIM_ACTIVITY_FILES = tools/sim.mk tools/activity.sh
