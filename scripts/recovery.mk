@@ -35,7 +35,52 @@ $(RECOVERY_DIR)/power_units.rst: scripts/power_units.py $(RECOVERY_SCRIPTS) $(RE
 
 recovery_power_units: $(RECOVERY_DIR)/power_units.rst
 
-recovery: recovery_areas recovery_power_units
+# WINDOWED POWER
+# The workload runs three times on the routed netlist: once whole, which also finds the window at
+# the ports, and once from each end of the window, whose difference is the window's activity.
+POWER_DIR := $(RECOVERY_DIR)/power
+POWER_SIM_FILES = $(BENCH_FILES) scripts/event_window.sv $(RECOVERY_ROUTED) $(SRAM_MODELS) $(CELL_MODELS)
+POWER_SIM = $(SIM_ACTIVITY_RUN) $(1) $(2) splitter_tb.dut splitter_tb $(POWER_SIM_FILES) +test=workload \
+  > $(basename $(1)).log 2>&1 || { tail -n 20 $(basename $(1)).log; exit 1; }
+
+$(POWER_DIR)/whole.saif: $(POWER_SIM_FILES) $(SIM_ACTIVITY_FILES)
+	@mkdir -p $(@D)
+	$(call POWER_SIM,$@,0)
+
+$(POWER_DIR)/window.txt: $(POWER_DIR)/whole.saif scripts/saif_window.py
+	python3 scripts/saif_window.py window $(POWER_DIR)/whole.log --out $@
+
+$(POWER_DIR)/from.saif: $(POWER_DIR)/window.txt
+	$(call POWER_SIM,$@,$$(awk '$$1 == "from_ps" {print $$2}' $<))
+
+$(POWER_DIR)/to.saif: $(POWER_DIR)/window.txt
+	$(call POWER_SIM,$@,$$(awk '$$1 == "to_ps" {print $$2}' $<))
+
+# Until the tables are first read, the SRAM read data and the logic behind it are unknown, about
+# 7% of the whole run's net time, so the whole run is let through at 10%. The window keeps the
+# default of 0.1%.
+$(POWER_DIR)/whole.tcl: $(POWER_DIR)/whole.saif scripts/saif_window.py
+	python3 scripts/saif_window.py activity $< --label whole --unknown-limit 0.1 --out $@
+
+$(POWER_DIR)/window.tcl: $(POWER_DIR)/from.saif $(POWER_DIR)/to.saif scripts/saif_window.py
+	python3 scripts/saif_window.py window $(POWER_DIR)/whole.log $(POWER_DIR)/from.log $(POWER_DIR)/to.log
+	python3 scripts/saif_window.py activity $< --minus $(POWER_DIR)/to.saif --label window --out $@
+
+$(POWER_DIR)/window.json: $(POWER_DIR)/window.tcl $(POWER_DIR)/whole.tcl scripts/power_window.tcl \
+    $(RECOVERY_ROUTED) $(RECOVERY_SPEF) constraints/func.sdc
+	POWER_NETLIST=$(RECOVERY_ROUTED) POWER_SDC=constraints/func.sdc POWER_SPEF=$(RECOVERY_SPEF) \
+	  POWER_ACTIVITIES="whole $(POWER_DIR)/whole.tcl window $(POWER_DIR)/window.tcl" POWER_OUT=$(POWER_DIR) \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/power_window.tcl > $(POWER_DIR)/power.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/power.log; exit 1; }
+	@grep -q '^power_window: done' $(POWER_DIR)/power.log
+
+$(RECOVERY_DIR)/power_window.rst: $(POWER_DIR)/window.json $(RECOVERY_SIGNOFF)/report.json
+	python3 scripts/saif_window.py table $(POWER_DIR)/window.txt $< $(POWER_DIR)/whole.json \
+	  --report $(RECOVERY_SIGNOFF)/report.json --out $@
+
+recovery_power: $(RECOVERY_DIR)/power_window.rst
+
+recovery: recovery_areas recovery_power_units recovery_power
 
 # BAD INPUTS
 # Every script of the recovery figures must stop on the case in tests/cases that it can't read
@@ -45,7 +90,8 @@ RECOVERY_CASES = \
   "unit_areas.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_no_unit.def" \
   "repair_paths.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_repair_undriven.def" \
   "hold_endpoints.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_hold_unclocked.def" \
-  "power_units.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_small.def $(RECOVERY_CASE)_power_unparsed.tsv"
+  "power_units.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_small.def $(RECOVERY_CASE)_power_unparsed.tsv" \
+  "saif_window.py activity $(RECOVERY_CASE)_truncated.saif --out /dev/null"
 
 recovery_cases:
 	@mkdir -p $(RECOVERY_DIR)
@@ -55,4 +101,4 @@ recovery_cases:
 	  else echo "recovery_cases: $${case%% *} stopped: $$(tail -n 1 $(RECOVERY_DIR)/cases.log)"; fi; \
 	done
 
-.PHONY: recovery recovery_areas recovery_power_units recovery_cases
+.PHONY: recovery recovery_areas recovery_power_units recovery_power recovery_cases
