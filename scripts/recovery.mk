@@ -80,7 +80,25 @@ $(RECOVERY_DIR)/power_window.rst: $(POWER_DIR)/window.json $(RECOVERY_SIGNOFF)/r
 
 recovery_power: $(RECOVERY_DIR)/power_window.rst
 
-recovery: recovery_areas recovery_power_units recovery_power
+# LEVERS
+# What each lever of the recovery is expected to free, against the goals of release 1.1: the
+# area and power that release 1.0's sign-off figures must lose.
+AREA_GOAL_UM2 ?= 159700
+POWER_GOAL_MW ?= 6.3
+
+$(RECOVERY_DIR)/area_levers.rst: scripts/area_levers.py scripts/hold_endpoints.py $(RECOVERY_SCRIPTS) \
+    $(RECOVERY_LAYOUT)
+	@mkdir -p $(@D)
+	python3 scripts/area_levers.py $(RECOVERY_LAYOUT) --goal $(AREA_GOAL_UM2) --out $@
+
+$(RECOVERY_DIR)/power_levers.rst: scripts/power_levers.py scripts/power_units.py scripts/saif_window.py \
+    $(RECOVERY_SCRIPTS) $(RECOVERY_LAYOUT) $(RECOVERY_SIGNOFF)/power/instances.tsv $(POWER_DIR)/whole.saif
+	python3 scripts/power_levers.py $(RECOVERY_LAYOUT) $(RECOVERY_SIGNOFF)/power/instances.tsv \
+	  $(POWER_DIR)/whole.saif --goal $(POWER_GOAL_MW) --out $@
+
+recovery_levers: $(RECOVERY_DIR)/area_levers.rst $(RECOVERY_DIR)/power_levers.rst
+
+recovery: recovery_areas recovery_power_units recovery_power recovery_levers
 
 # BAD INPUTS
 # Every script of the recovery figures must stop on the case in tests/cases that it can't read
@@ -91,7 +109,10 @@ RECOVERY_CASES = \
   "repair_paths.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_repair_undriven.def" \
   "hold_endpoints.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_hold_unclocked.def" \
   "power_units.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_small.def $(RECOVERY_CASE)_power_unparsed.tsv" \
-  "saif_window.py activity $(RECOVERY_CASE)_truncated.saif --out /dev/null"
+  "saif_window.py activity $(RECOVERY_CASE)_truncated.saif --out /dev/null" \
+  "area_levers.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_repair_undriven.def --goal 1" \
+  "power_levers.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_small.def $(RECOVERY_CASE)_small_power.tsv \
+    $(RECOVERY_CASE)_clock_missing.saif --goal 1"
 
 recovery_cases:
 	@mkdir -p $(RECOVERY_DIR)
@@ -101,4 +122,4 @@ recovery_cases:
 	  else echo "recovery_cases: $${case%% *} stopped: $$(tail -n 1 $(RECOVERY_DIR)/cases.log)"; fi; \
 	done
 
-.PHONY: recovery recovery_areas recovery_power_units recovery_power recovery_cases
+.PHONY: recovery recovery_areas recovery_power_units recovery_power recovery_levers recovery_cases
