@@ -3,7 +3,7 @@
 import argparse
 import collections
 
-from layout_units import Layout, port_unit, rst_table, write_output
+from layout_units import Layout, port_unit, register_field, rst_table, write_output
 
 TYPES = [
     ("lane[", "lane"), ("xbar", "crossbar"), ("u_queue", "queue"), ("u_bank", "bank"),
@@ -68,6 +68,8 @@ def main():
         area[path] += layout.area(name)
         if "queue" in path and source[0] != "PIN":
             kind = f"{path}, from {kinds[source[0]]}"
+            if kinds[source[0]] == "registers":
+                kind += f" ({register_field(source[0])})"
             queue_cells[kind] += 1
             queue_area[kind] += layout.area(name)
 
