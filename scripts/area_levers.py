@@ -24,7 +24,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("layout")
-    parser.add_argument("--fanout", type=int, default=16, help="loads per shared tie or tree buffer")
+    parser.add_argument("--fanout", type=int, default=8, help="loads per shared tie or tree buffer, the "
+                        "Liberty's default fanout limit")
     parser.add_argument("--goal", type=float, required=True, help="area that the levers must free, um2")
     parser.add_argument("--out")
     args = parser.parse_args()
