@@ -257,6 +257,11 @@ class Layout:
                 # Repair that buffered a constant net and was left without a load.
                 unit[name] = SHARED
                 self.assigned_by["constant, no load"] += 1
+            elif self.dead_end(name):
+                # Repair cells whose chain ends in a net with no load serve nothing; they are
+                # counted apart so that the layout's dead cells show.
+                unit[name] = SHARED
+                self.assigned_by["no load at the end of its chain"] += 1
             else:
                 sys.exit(f"layout_units: FAIL, {name} ({self.masters[name]}) reaches no register or port")
 
@@ -366,6 +371,20 @@ class Layout:
     def clock_cells(self, carried):
         return {name for name in self.role
                 if self.role[name] in ("logic", "gate") and any(net in carried for net in self.outputs[name].values())}
+
+    def dead_end(self, name):
+        seen = set()
+        pending = [name]
+        while pending:
+            cell = pending.pop()
+            if cell in seen:
+                continue
+            seen.add(cell)
+            if self.role.get(cell) != "logic":
+                return False
+            for load, _ in self.fanout(cell):
+                pending.append(load)
+        return True
 
     def register_clock(self, name, carried):
         net = self.inputs[name].get("CLK")
