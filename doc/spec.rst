@@ -76,19 +76,36 @@ Sizing
      - 16
      - Settled, see below
    * - Standard cells
-     - 88,064
-     - Synthesis of commit 2ab7ca0
-   * - Cells without buffers and ties
-     - 84,435
-     - Synthesis of commit 2ab7ca0
+     - 87,723
+     - Synthesis of release 1.1 (run ``release_1_1``)
    * - Registers
-     - 10,568
-     - Synthesis of commit 2ab7ca0
-   * - Standard-cell area
+     - 9,352
+     - Synthesis of release 1.1
+   * - Clock gates
+     - 368
+     - Synthesis of release 1.1
+   * - Standard-cell area, synthesized
+     - 1,203,577 um2
+     - Synthesis of release 1.1
+   * - Standard-cell area, routed
+     - 1,617,400 um2
+     - Sign-off of release 1.1 (goal at most 1,436,000 um2, open)
+   * - Standard-cell area at RTL freeze
      - 1,248,396 um2
-     - The netlist at RTL freeze, which fixes the outline
+     - The netlist of commit 2ab7ca0, which fixed the outline
 
 Nothing else is a parameter of the top.
+
+Release 1.1 changed the sizes below. Its queue has 616 registers in place of
+768, since the merges are written at the insert edge (section Queue
+structure), and 1,249 hold-mux bits outside the queues became 112 clock gates
+(section Clock gating). The synthesized netlist holds 87,723 standard cells
+and 1,203,577 um2, against 88,064 and 1,248,396 um2 of release 1.0, and the
+routed layout 115,528 cells and 1,617,400 um2 against 111,014 and 1,595,696.
+The layout grew although the netlist shrank: the repair rebuilt the queue's
+insert path, and the gates brought clock buffers and scan hold cells
+(``runs/release_1_1.rst``). The unit table below is release 1.0's
+(commit 2ab7ca0).
 
 The requirements plan about 31,000 cells, and they call every cell count an
 estimate. With 8 banks, the bottom of the accepted range, the netlist has

@@ -60,3 +60,8 @@ queue_structure_base,f8e85c2,final,0.160,0.00,0.101,,0,1595695
 queue_structure,342afaf,synthesis,,,,,,1220284
 queue_structure,342afaf,detail_place,0.51,0.00,-0.65,208,,1505928
 queue_structure,342afaf,final,0.100,0.00,0.129,,0,1602628
+release_1_1,0318b58,synthesis,,,,,,1203577
+release_1_1,0318b58,global_place,-1.36,-266.29,-0.70,,,1460914
+release_1_1,0318b58,detail_place,0.23,0.00,-0.70,234,,1480319
+release_1_1,0318b58,global_route,0.364,0.00,0.100,946,,1596843
+release_1_1,0318b58,final,0.089,0.00,0.129,,0,1617400
