@@ -194,11 +194,12 @@ In shift both clocks run at 25 MHz (40.0 ns). Scan shift runs on eight chains,
 and the ``axi_aclk`` flops are on a separate chain.
 
 The clock trees give these arrivals at the port registers' clock pins, in
-func, as the clock check of sign-off run ``signoff_fifth`` reports them (rev A,
-layout of commit 2c2bad0). The spread is the largest distance of one
-register's arrival from the mean. In shift the means are the same, over 1,043
-``clk`` and 127 ``axi_aclk`` port registers, and the ``clk`` spread is at most
-0.181 ns.
+func, as the clock check of release 1.1's sign-off reports them (rev A, the
+run ``release_1_1`` of ``make signoff`` on commit 0318b58). The spread is the
+largest distance of one register's arrival from the mean. In shift the means
+are the same, over 1,037 ``clk`` and 128 ``axi_aclk`` port registers, and the
+``clk`` spread is at most 0.266 ns. The clock gates of release 1.1 put the
+``clk`` tree 0.9 ns deeper than release 1.0's at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -210,18 +211,19 @@ register's arrival from the mean. In shift the means are the same, over 1,043
      - typ_1p20V_25C (ns)
      - fast_1p32V_m40C (ns)
    * - ``clk``
-     - 423
-     - 2.270, spread 0.120
-     - 1.530, spread 0.054
-     - 1.089, spread 0.044
+     - 418
+     - 3.148, spread 0.266
+     - 2.016, spread 0.145
+     - 1.353, spread 0.080
    * - ``axi_aclk``
-     - 93
-     - 2.330, spread 0.015
-     - 1.557, spread 0.009
-     - 1.135, spread 0.006
+     - 94
+     - 3.290, spread 0.118
+     - 2.134, spread 0.058
+     - 1.495, spread 0.045
 
-Rev B keeps the clock trees. Its sign-off run ``signoff_revb`` reports the
-same means at every corner, and spreads within 1 ps of these.
+Rev B keeps the clock trees, and the project's clock tree check of its layout
+gives the same handshake balance (``axi_aclk`` +0.049 ns from ``clk`` at the
+slow corner).
 
 Resets
 ------
@@ -317,17 +319,17 @@ share.
    :widths: 40 30 30
 
    * - Figure
-     - Rev A, ``signoff_fifth``
-     - Rev B, ``signoff_revb``
+     - Rev A, ``release_1_1``
+     - Rev B, ``release_1_1``
    * - Power at the workload, typical corner (estimate)
-     - 38.3 mW
-     - 38.3 mW
+     - 18.07 mW
+     - 18.07 mW
    * - Worst static drop, ``VDD`` (estimate)
-     - 0.104% (1.25 mV)
-     - 0.104% (1.25 mV)
+     - 0.046% (0.549 mV)
+     - 0.046% (0.549 mV)
    * - Worst static drop, ``VSS`` (estimate)
-     - 0.059% (0.713 mV)
-     - 0.059% (0.713 mV)
+     - 0.047% (0.563 mV)
+     - 0.047% (0.563 mV)
 
 The power and drop figures are estimates. They are taken at the typical
 corner only, and the SRAMs enter them through their Liberty power tables and
