@@ -9,7 +9,9 @@ plan for rev B, the ECO that moves the tower-sum bus, had its own review,
 which gave rows DR19 to DR21. The plan of release 1.1, which recovers area and
 power, gave rows DR22 to DR26, and the new merge queue and clock gates had a
 review of their own, by a reviewer who wrote none of them, which gave rows DR27
-to DR32. The fixes below are part of the splitter specification.
+to DR32. The plan of release 1.2, spare cells in the base and a metal-only
+change of both revisions, was reviewed by one reviewer who wrote none of it
+and gave rows DR33 to DR36. The fixes below are part of the splitter specification.
 
 A serious fault gives wrong results, a stall or a missed target in ordinary
 use. A minor one needs an unusual input or only costs margin. A checked row
@@ -350,3 +352,45 @@ specification.
        these are
      - four-state check
      - passed
+   * - DR33
+     - The west zone's register region holds the AXI side and the core-side
+       registers together, so the spare groups at the core registers got
+       ``axi_aclk`` flops. A FULL_SCALE flag on such a flop samples every
+       second ``clk`` edge, so a one-cycle full-scale beat or W1C pulse in
+       the other phase is missed, and sign-off, which times the two clocks
+       as synchronous, can't see it
+     - serious
+     - ``clk`` flops at the core registers, ``axi_aclk`` flops only among
+       the AXI side's own registers
+     - ECO bench, a single full-scale beat in each phase of ``axi_aclk``
+     - open
+   * - DR34
+     - Equivalence compares next states with the registers as free inputs.
+       With ``ts_valid`` low, a tower at 16'hFFFF and the flag at 0, an RTL
+       set term qualified by ``ts_valid`` gives 0 where the metal netlist
+       gives 1, a difference found only after the route
+     - serious
+     - The patch's set term is the OR of the eight tower compares, as the
+       metal builds it. The ECO bench asserts that ``ts_sum`` is zero
+       whenever ``ts_valid`` is low
+     - equivalence of A1 and B1, ECO bench assertion
+     - open
+   * - DR35
+     - Every spare was dont_touch, and the spare flops hang on the ungated
+       ``clk`` tree. The tree builder stops on a dont_touch flop, so no base
+       builds
+     - serious
+     - Only gates and ties are dont_touch. The flops are kept by their scan
+       connections, and a check after the tree shows every spare flop as a
+       sink of its clock
+     - clock tree stage of the base and the spare check
+     - open
+   * - DR36
+     - A group ties 36 pins, and Liberty's fanout limit is 8. One tie a
+       group gives 100 failing nets, or about 500 repair buffers that are not
+       spares
+     - serious
+     - Five ties a group, so 21 cells a group, about 2,100 cells and
+       23,800 um2, within 1.5% of the area
+     - fanout check of the base at sign-off
+     - open

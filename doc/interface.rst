@@ -230,9 +230,10 @@ Registers
    * - 0x0000
      - ID
      - RO
-     - {16'h5350, QUEUE_DEPTH[7:0], NUM_BANKS - 8 [3:0], 4'h1}, which is
-       0x5350_1001 with 8 banks. Served by the AXI side, so it answers during
-       a core reset
+     - {16'h5350, QUEUE_DEPTH[7:0], NUM_BANKS - 8 [3:0], REVISION[3:0]},
+       which is 0x5350_1001 in revisions A and B and 0x5350_1002 in A1 and
+       B1 with 8 banks. Served by the AXI side, so it answers during a core
+       reset
    * - 0x0004
      - CTRL
      - RW
@@ -272,11 +273,23 @@ Registers
      - ROW_RANGE
      - W1C
      - An enabled split names a row that its bank does not have
+   * - 4
+     - FULL_SCALE
+     - W1C in A1 and B1, reads 0 in A and B
+     - A beat leaves with a tower at 16'hFFFF, whether clipped or exactly
+       65,535
 
 STATUS can only be read while ``core_busy`` is low, so a read that answers
 OKAY always shows READY = 1. Software detects the end of the bank clear by the
 first core register access that answers OKAY. The sticky flags are cleared by
-writing 1 to them and by a core reset.
+writing 1 to them and by a core reset. Bits 31 to 5 read 0, and bit 4 reads 0
+in revisions A and B, where a write to it has no effect.
+
+Revisions A1 and B1 are metal-only changes of A and B, and differ from them in
+the register map alone, in ID bits 3 to 0 and STATUS bit 4. FULL_SCALE is set
+in the cycle after any of the eight towers of a ``ts_*`` beat holds 16'hFFFF.
+Because ``ts_sum`` is 0 between beats, every beat with a full-scale tower sets
+it, and nothing else does.
 
 LUT entries
 -----------
@@ -372,7 +385,8 @@ Where requests meet
        write puts the later low half into the entry that it addresses,
        whichever lane or entry the low half was written for
    * - STATUS write-1-to-clear and a new event setting the same flag
-     - The new event wins and the flag stays set
+     - The new event wins and the flag stays set. For FULL_SCALE the event is
+       a full-scale beat at the ``ts_*`` ports in the cycle of the clear
    * - AXI access and a rising ``core_busy``
      - An access waiting for the core answers SLVERR and may or may not have
        taken effect

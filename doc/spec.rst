@@ -1151,6 +1151,68 @@ floorplan check passes (run placement_outline, commit 1af3a43).
 The plan kept a third bank row for 10 to 12 banks, which two rows can't hold.
 With 8 banks it is not built.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a late function change be made in metal alone. They are
+placed in groups of 16 near the rows' supply rails, each with its own ties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Per group
+     - Note
+   * - Scan flop (``sdfrbpq``)
+     - 1
+     - D and reset tied inactive, stitched into a chain
+   * - NAND2, NOR2
+     - 2 each
+     -
+   * - NAND4
+     - 2
+     -
+   * - NOR4
+     - 1
+     -
+   * - Inverter
+     - 2
+     -
+   * - MUX2, AOI21, OAI21, XOR2
+     - 1 each
+     -
+   * - Buffer
+     - 1
+     - Drives 500 um of Metal3
+   * - Tie cells
+     - 5
+     - At most 8 pins each, the Liberty fanout limit
+
+A group ties 36 pins, so it needs five ties and holds 21 cells. The gates and
+ties are dont_touch. The flop is not, because a dont_touch flop stops the
+clock tree builder. Its scan connections keep it, and it is never the first or
+last flop of a chain. Its clock pin hangs on the ungated ``clk`` tree, or on
+``axi_aclk`` only in groups among the AXI side's own ``axi_aclk`` registers.
+The groups at the AXI slave's core registers run on ``clk``. After the tree
+a check shows every spare flop as a sink of its clock.
+
+About 100 groups (about 2,100 cells and 23,800 um2, within 1.5% of the
+standard-cell area) are placed from the data flow, by a script that finds the
+regions and registers by query:
+
+- in each region in proportion to its cells;
+- at least twenty groups at the drain output register, whose full-scale
+  detect alone needs 32 NAND4, 10 NOR4 and a NAND2;
+- at least four at the AXI slave's core registers and four at the sequencer;
+- at least one at each lane front and at each bank's queue;
+- a line of groups along each cell band, no more than 500 um apart, so that a
+  signal can cross the strip on spare buffers. The lane band's line carries
+  the crossing from the drain in the east zone to the west zone, away from
+  the routing demand over bank row N.
+
+The spares are counted apart in the section Sizing and in the area figures.
+
 Power
 -----
 
@@ -1215,6 +1277,55 @@ within 4% of rev A's (a resized cell that legalization shifts counts as moved).
 The sign-off configuration keeps the clock tree, logic, outline, ports, pins and
 pin order frozen against rev A's DEF, with the 138 ``ts_*`` ports excepted
 from the pin kinds, because no frozen kind can be narrowed to one edge.
+
+Revisions A1 and B1
+-------------------
+
+A1 and B1 are metal-only changes of the routed A and B databases. They add
+STATUS bit 4, FULL_SCALE, and read 4'h2 in ID bits 3 to 0 (``doc/interface.rst``,
+section Registers). Ports, clocks, modes, budgets, latency and the event
+interval are those of A and B, and the event path is untouched.
+
+The change is the RTL patch ``eco/full_scale.patch``, which make applies to a
+copy of the RTL. Its set term is the OR of the eight tower compares on the
+output register, with no ``ts_valid`` term. The register is zero without
+``ts_valid``, so at the ports this is every beat with a full-scale tower, and
+the metal netlist and the patched RTL agree in every state, which equivalence
+needs. The ECO's bench patch asserts that ``ts_sum`` is zero whenever
+``ts_valid`` is low.
+
+The flag sits among the AXI slave's core registers on ``clk``, with the core
+reset like bits 1 to 3. A flop on ``axi_aclk`` there would sample only every
+second ``clk`` edge, and miss a single full-scale beat or a single-cycle clear
+pulse in the other phase.
+
+The metal-only rules are:
+
+- No cell is added, removed, moved, resized or swapped, fill included. The
+  sign-off configurations ``splitter_reva1`` and ``splitter_revb1`` keep the
+  base layers, clock tree, ports, pins, pin order and outline frozen against
+  the routed base.
+- Only Metal1, Via1, Metal2, Via2 and Metal3 may change. Via3, Metal4, Via4,
+  Metal5, TopVia1 and TopMetal1 are held as frozen layers.
+- The patch's logic is mapped onto spare cells, and timing and hold are
+  repaired with spares alone.
+- A1 and B1 keep the limits of A and B and the power goal, and their routed
+  netlists are proved equal to the patched RTL.
+
+The set path runs from the ``ts_sum`` register in the east zone to the flag
+in the west zone in one ``clk`` cycle, 8.70 ns less 0.26 ns of uncertainty
+and 5% OCV. Its route is about 5.2 mm, ten or eleven Metal3 segments of at most
+500 um on spare buffers along the lane band. Clock to output (0.45 ns), the
+detect (four NAND4 and a NOR4 per tower, then an eight-input OR, about
+1.0 ns), the segments (about 2.6 ns) and the flag's logic (0.3 ns) come to
+4.6 ns with OCV, which leaves about 3.4 ns. The detect loads the output
+register's Q pins, which also drive the ports, so the port timing is checked
+again after the change.
+
+A 500 um Metal3 segment on a buffer's input gives an antenna ratio near 320.
+The driver's diffusion joins the segment on Metal3 itself, so the kit's limit
+with that protection applies. The antenna check of the ECO's nets decides,
+and a segment that fails it is shortened with another spare.
 
 RTL freeze
 ----------
