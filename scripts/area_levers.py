@@ -142,7 +142,7 @@ def main():
                  f"{len(leaves) - chains:,} hops; other hold ({hold_area['other']:,.0f}) is left"])
 
     # QUEUE
-    queue_kinds = ("queue entry add and take", "queue group add", "queue key compare")
+    queue_kinds = ("queue entry add", "queue take select", "queue group add", "queue key compare")
     queue_area = sum(area(name) for name, kind in kinds.items() if kind in queue_kinds)
     queue_repair = sum(area(name) for name, kind in kinds.items()
                        if kind == "timing repair buffers" and layout.unit[name].endswith("u_queue"))

@@ -27,10 +27,14 @@ PORT_UNITS = [
 SHARED = "shared"
 CLOCK_PORTS = ("clk", "axi_aclk")
 
+QUEUE_KINDS = [
+    "queue entry add", "queue take select", "queue group add", "queue key compare", "queue key load",
+    "queue allocation", "queue issue",
+]
 KINDS = [
-    "registers", "enable muxes", "queue entry add and take", "queue group add", "queue key compare",
-    "other logic", "restructured gates", "timing repair buffers", "slew, load, fanout and wire buffers",
-    "hold and delay cells", "port buffers", "ties", "clock cells", "antenna diodes",
+    "registers", "enable muxes", *QUEUE_KINDS, "other logic", "restructured gates", "timing repair buffers",
+    "slew, load, fanout and wire buffers", "hold and delay cells", "port buffers", "ties", "clock cells",
+    "antenna diodes",
 ]
 FLOW_KINDS = {"clock buffers": "clock cells", "clock delay buffers": "clock cells", "clock gates": "clock cells"}
 
@@ -472,12 +476,19 @@ class Layout:
         muxes = self.enable_muxes()
         starts, ends = self.cone_fields()
         kind = {}
+        unclassified = []
+        self.restructured_queue = collections.Counter()
         for name, role in self.role.items():
             if self.added(name):
                 flow = self.flow_kind(name)
                 if flow is None:
                     sys.exit(f"layout_units: FAIL, added instance {name} ({self.masters[name]}) is of no known kind")
                 kind[name] = FLOW_KINDS.get(flow, flow)
+                # The repair rebuilds the queue's adds as new gates, which belong to the structure
+                # they replace.
+                if flow == "restructured gates" and self.unit[name].endswith("u_queue"):
+                    kind[name] = self.queue_kind(name, starts[name], ends[name])
+                    self.restructured_queue[kind[name]] += 1
             elif role == "register":
                 kind[name] = "registers"
             elif role == "gate" or name in clock:
@@ -490,25 +501,56 @@ class Layout:
                 kind[name] = "antenna diodes"
             elif name in muxes:
                 kind[name] = "enable muxes"
-            else:
+            elif self.unit[name].endswith("u_queue"):
                 kind[name] = self.queue_kind(name, starts[name], ends[name])
+            else:
+                kind[name] = "other logic"
+            if kind[name] is None:
+                unclassified.append(name)
+        if unclassified:
+            for name in unclassified[:10]:
+                print(f"  {name} ({self.masters[name]}) in {self.unit[name]}: from "
+                      f"{' '.join(sorted(starts[name])) or 'nothing'} to {' '.join(sorted(ends[name])) or 'nothing'}",
+                      file=sys.stderr)
+            sys.exit(f"layout_units: FAIL, queue cells that fit no structure of the merge queue: {len(unclassified):,}")
         return kind
 
     def queue_kind(self, name, starts, ends):
-        # The queue's own structures, told apart by the registers at both ends of their paths.
+        # The merge at insert, told apart by the registers at both ends of each cell's paths. The
+        # lanes arrive from the crossbar's entries and the issue is held by the sequencer's drain
+        # read. A cell that fits none of these is returned as None and stops the split.
         unit = self.unit[name]
-        if not unit.endswith("u_queue"):
-            return "other logic"
-        entry = {f"{unit}:{field}" for field in ("held_total", "entry_take", "entry_value", "entry_fresh")}
-        keys = {f"{unit}:{field}" for field in ("entry_event", "entry_row", "entry_valid")}
-        lanes = {"xbar:xb_event", "xbar:xb_row", "xbar:xb_valid"}
-        if starts and starts <= entry:
-            return "queue entry add and take"
-        if ends and ends <= {f"{unit}:held_total"}:
-            return "queue group add"
-        if starts and starts <= keys | lanes and starts & {"xbar:xb_event", "xbar:xb_row"}:
+        value = f"{unit}:entry_value"
+        tail = f"{unit}:tail"
+        entry_keys = {f"{unit}:entry_event", f"{unit}:entry_row"}
+        keys = entry_keys | {"xbar:event_number", "xbar:row"}
+        issue = {f"{unit}:entry_valid", f"{unit}:head", "sequencer"}
+        lanes = {"xbar:event_number", "xbar:row", "xbar:valid", "xbar:value"}
+        control = keys | issue | {"xbar:valid"}
+        if not starts or not starts <= control | lanes | {value, tail}:
+            return None
+
+        # Value path, ending only at the entry values
+        if ends == {value}:
+            if value in starts:
+                return "queue entry add"
+            if starts <= lanes and "xbar:value" in starts:
+                return "queue group add"
+            if "xbar:value" in starts or tail in starts:
+                return "queue take select"
+        if "xbar:value" in starts or value in starts:
+            return None
+
+        # Keys, allocation and issue
+        if ends and ends <= entry_keys:
+            return "queue key load"
+        if starts & (keys | {"xbar:valid"}) and starts <= control:
             return "queue key compare"
-        return "other logic"
+        if tail in starts:
+            return "queue allocation"
+        if starts <= issue:
+            return "queue issue"
+        return None
 
 
 def rst_table(headers, rows, left=(0,)):

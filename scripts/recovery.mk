@@ -106,6 +106,7 @@ recovery: recovery_areas recovery_power_units recovery_power recovery_levers
 RECOVERY_CASE = tests/cases/recovery
 RECOVERY_CASES = \
   "unit_areas.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_no_unit.def" \
+  "unit_areas.py $(RECOVERY_CASE)_queue_synth.v $(RECOVERY_CASE)_queue_unclassified.def" \
   "repair_paths.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_repair_undriven.def" \
   "hold_endpoints.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_hold_unclocked.def" \
   "power_units.py $(RECOVERY_CASE)_synth.v $(RECOVERY_CASE)_small.def $(RECOVERY_CASE)_power_unparsed.tsv" \

@@ -8,7 +8,9 @@ from layout_units import KINDS, Layout, rst_table, unit_order, write_output
 COLUMNS = [
     ("registers", ["registers"]),
     ("enable muxes", ["enable muxes"]),
-    ("queue add, compare", ["queue entry add and take", "queue group add", "queue key compare"]),
+    ("queue adds", ["queue entry add", "queue take select", "queue group add"]),
+    ("queue keys", ["queue key compare", "queue key load"]),
+    ("queue control", ["queue allocation", "queue issue"]),
     ("repair buffers", ["timing repair buffers"]),
     ("slew, wire buffers", ["slew, load, fanout and wire buffers"]),
     ("hold cells", ["hold and delay cells"]),
@@ -67,6 +69,9 @@ def main():
         f"{reason} {count:,}" for reason, count in layout.assigned_by.most_common()) + "\n"
     text += "Registers with an enable: " + ", ".join(
         f"{reason} {count:,}" for reason, count in layout.mux_registers.most_common()) + "\n"
+    if layout.restructured_queue:
+        text += "Restructured gates of the queue structures: " + ", ".join(
+            f"{kind} {count:,}" for kind, count in layout.restructured_queue.most_common()) + "\n"
     write_output(text, args.out)
     print(f"unit_areas: PASS, {sum(cells.values()):,} cells of {total:,.1f} um2 in {len(area)} units")
 
