@@ -25,6 +25,8 @@ PORT_UNITS = [
     (r"\w+(\[\d+\])?", "ports"),
 ]
 SHARED = "shared"
+SPARES = "spares"
+SPARE = re.compile(r"spare_")
 CLOCK_PORTS = ("clk", "axi_aclk")
 
 QUEUE_KINDS = [
@@ -34,7 +36,7 @@ QUEUE_KINDS = [
 KINDS = [
     "registers", "enable muxes", *QUEUE_KINDS, "other logic", "restructured gates", "timing repair buffers",
     "slew, load, fanout and wire buffers", "hold and delay cells", "port buffers", "ties", "clock cells",
-    "antenna diodes",
+    "antenna diodes", "spare cells",
 ]
 FLOW_KINDS = {"clock buffers": "clock cells", "clock delay buffers": "clock cells", "clock gates": "clock cells"}
 
@@ -43,7 +45,7 @@ DIODE = re.compile(r"sg13g2_antennanp")
 
 
 def unit_order(unit):
-    ranks = ["lane", "xbar", "bank", "sequencer", "drain", "axi", "reset", "ports", SHARED]
+    ranks = ["lane", "xbar", "bank", "sequencer", "drain", "axi", "reset", "ports", SHARED, SPARES]
     rank = next(index for index, prefix in enumerate(ranks + [""]) if unit.startswith(prefix))
     numbers = [int(number) for number in re.findall(r"\d+", unit)]
     return rank, numbers, "u_bank" in unit, unit
@@ -99,7 +101,9 @@ class Layout:
         for name, master in self.masters.items():
             if re.fullmatch(FILL, master) or re.fullmatch(r"sg13g2_\w*tap\w*", master):
                 continue
-            if is_macro(master):
+            if SPARE.match(name):
+                self.role[name] = "spare"
+            elif is_macro(master):
                 self.role[name] = "macro"
             elif re.fullmatch(REGISTER, master):
                 self.role[name] = "register"
@@ -239,7 +243,10 @@ class Layout:
                     best[1].update(units)
             nearest_source[name] = best
 
+        # Spare cells are counted apart and are no end of a path, so that the logic and scan hold
+        # cells around them stay with the units they serve.
         unit = dict(self.named)
+        unit.update((name, SPARES) for name, role in self.role.items() if role == "spare")
         self.assigned_by = collections.Counter()
         for name in self.order:
             loads = nearest_load[name][1]
@@ -479,7 +486,9 @@ class Layout:
         unclassified = []
         self.restructured_queue = collections.Counter()
         for name, role in self.role.items():
-            if self.added(name):
+            if role == "spare":
+                kind[name] = "spare cells"
+            elif self.added(name):
                 flow = self.flow_kind(name)
                 if flow is None:
                     sys.exit(f"layout_units: FAIL, added instance {name} ({self.masters[name]}) is of no known kind")

@@ -17,6 +17,7 @@ COLUMNS = [
     ("ties", ["ties"]),
     ("clock cells", ["clock cells"]),
     ("other", ["other logic", "restructured gates", "port buffers", "antenna diodes"]),
+    ("spares", ["spare cells"]),
 ]
 
 
