@@ -14,7 +14,7 @@ FLOW_COMMON = flow/setup.tcl flow/checks.tcl
 define flow_stage
 	@mkdir -p $(FLOW_DIR)
 	@echo "stage $(1)"
-	@$(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || { tail -n 40 $(FLOW_DIR)/$(2).log; exit 1; }
+	@$(3) $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || { tail -n 40 $(FLOW_DIR)/$(2).log; exit 1; }
 endef
 
 $(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC)
@@ -29,8 +29,12 @@ $(FLOW_DIR)/3_pdn.odb: flow/pdn.tcl $(FLOW_DIR)/2_scan_swap.odb
 $(FLOW_DIR)/4_global_place.odb: flow/global_place.tcl $(FLOW_DIR)/3_pdn.odb
 	$(call flow_stage,global_place,4_global_place)
 
-$(FLOW_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/4_global_place.odb
-	$(call flow_stage,scan_stitch,5_scan_stitch)
+# Spare groups join the design after global placement, so that stitching takes their flops in.
+$(FLOW_DIR)/4_spares.odb: flow/spares.tcl $(FLOW_DIR)/4_global_place.odb
+	$(call flow_stage,spares,4_spares)
+
+$(FLOW_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/4_spares.odb
+	$(call flow_stage,scan_stitch,5_scan_stitch,FLOW_INPUT_STAGE=4_spares)
 
 $(FLOW_DIR)/6_detail_place.odb: flow/detail_place.tcl $(FLOW_DIR)/5_scan_stitch.odb
 	$(call flow_stage,detail_place,6_detail_place)
@@ -114,12 +118,13 @@ doc/placed.png doc/final.png: doc/%.png: flow/picture.tcl $(FLOW_DIR)/splitter_%
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_DIR)/picture_$*.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture_$*.log; exit 1; }
 	convert $(FLOW_DIR)/$*.png -colors 32 PNG8:$@
 
-.PHONY: floorplan scan_swap pdn global_place scan_stitch detail_place check_floorplan picture
+.PHONY: floorplan scan_swap pdn global_place spares scan_stitch detail_place check_floorplan picture
 .PHONY: cts route final gds views
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan_swap: $(FLOW_DIR)/2_scan_swap.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 global_place: $(FLOW_DIR)/4_global_place.odb
+spares: $(FLOW_DIR)/4_spares.odb
 scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
 detail_place: $(FLOW_DIR)/6_detail_place.odb
 check_floorplan: $(FLOW_DIR)/check_floorplan.passed

@@ -84,8 +84,12 @@ proc connect_supplies {} {
 }
 
 # STAGES
+# A stage inserted after another stage's output is read in its place (FLOW_INPUT_STAGE).
 proc open_stage {name} {
   global build
+  if {[info exists ::env(FLOW_INPUT_STAGE)] && $::env(FLOW_INPUT_STAGE) ne ""} {
+    set name $::env(FLOW_INPUT_STAGE)
+  }
   read_db $build/$name.odb
   read_timing_views
   read_constraints $::env(FLOW_SDC)
