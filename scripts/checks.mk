@@ -66,3 +66,21 @@ cell_kinds: scripts/cell_kinds.py $(CELL_KINDS_NETLIST) $(CELL_KINDS_DEF)
 	python3 scripts/cell_kinds.py $(CELL_KINDS_NETLIST) $(CELL_KINDS_DEF) --out $(CELL_KINDS_OUT)
 
 .PHONY: cell_kinds
+
+# SPARES
+# Run on the database after the clock tree. SPARES_CASE names a script in tests/cases that
+# writes a broken copy of the database, and the check must then fail on the copy.
+SPARES_ODB ?= $(FLOW_DIR)/7_clock_tree.odb
+SPARES_CASE ?=
+SPARES_DIR := build/checks/spares
+
+check_spares: scripts/check_spares.tcl $(SPARES_ODB) $(FLOW_DIR)/spares.csv $(SPARES_CASE)
+	@mkdir -p $(SPARES_DIR)
+	$(if $(SPARES_CASE),FLOW_ODB=$(SPARES_ODB) CASE_ODB=$(SPARES_DIR)/case.odb \
+	  $(PNR_RUN) $(SPARES_CASE) > $(SPARES_DIR)/case.log 2>&1 || { tail -n 20 $(SPARES_DIR)/case.log; exit 1; })
+	@SPARES_ODB=$(if $(SPARES_CASE),$(SPARES_DIR)/case.odb,$(SPARES_ODB)) SPARES_LIST=$(FLOW_DIR)/spares.csv \
+	  $(PNR_RUN) scripts/check_spares.tcl > $(SPARES_DIR)/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |check_spares)' $(SPARES_DIR)/check.log || tail -n 20 $(SPARES_DIR)/check.log; \
+	  [ $$status -eq 0 ] && grep -q '^check_spares: all checks passed' $(SPARES_DIR)/check.log
+
+.PHONY: check_spares

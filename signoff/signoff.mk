@@ -103,7 +103,7 @@ revb_check_case: $(FLOW_DIR)/9_final.odb
 # SIGN-OFF
 # The layout is built first, and a failure there ends the target. Every later step runs even
 # when an earlier one fails, so that one run lists all that is open.
-SIGNOFF_STEPS := signoff_run scan_shift_routed xcheck check clock_trees current_density \
+SIGNOFF_STEPS := signoff_run scan_shift_routed xcheck check clock_trees check_spares current_density \
   signoff_revb_run revb_scan_shift revb_xcheck revb_check revb_clock_trees revb_current_density
 
 scan_shift_routed: $(ROUTED_NETLIST)
