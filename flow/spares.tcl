@@ -231,11 +231,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Registers of a unit are split into clusters of equal count by cutting across the longer
-# side in turn. A unit's registers can lie apart (a lane's pin register and its products), and
-# the middle of a cluster may then fall between them, so a group's target is the middle of the
-# cluster's densest 60 um square.
-proc cluster_centers {points count} {
+# Points are split into clusters of equal count by cutting across the longer side in turn. A
+# unit's registers can lie apart (a lane's pin register and its products), and the middle of a
+# cluster may then fall between them, so a unit's group aims at the middle of the cluster's
+# densest 60 um square. Shares by cell count aim at the plain middle, because the densest square
+# of the cells is where routing is tightest.
+proc cluster_centers {points count densest_square} {
+  if {$count <= 1 && !$densest_square} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    return [list [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]]
+  }
   if {$count <= 1} {
     set square [dbu 60.0]
     set bins {}
@@ -263,15 +273,15 @@ proc cluster_centers {points count} {
   set sorted [lsort -integer -index $axis $points]
   set first [expr {$count / 2}]
   set cut [expr {[llength $sorted] * $first / $count}]
-  return [concat [cluster_centers [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-    [cluster_centers [lrange $sorted $cut end] [expr {$count - $first}]]]
+  return [concat [cluster_centers [lrange $sorted 0 [expr {$cut - 1}]] $first $densest_square] \
+    [cluster_centers [lrange $sorted $cut end] [expr {$count - $first}] $densest_square]]
 }
 
 # TARGETS
 # Each target is a point, a reach in x and y, the clock of its flop and its purpose.
 set targets {}
 proc add_targets {purpose clock points count reach} {
-  foreach center [cluster_centers $points $count] {
+  foreach center [cluster_centers $points $count [expr {$purpose ne "share"}]] {
     lappend ::targets [list {*}$center [dbu $reach] [dbu $reach] $clock $purpose]
   }
 }
