@@ -65,3 +65,6 @@ release_1_1,0318b58,global_place,-1.36,-266.29,-0.70,,,1460914
 release_1_1,0318b58,detail_place,0.23,0.00,-0.70,234,,1480319
 release_1_1,0318b58,global_route,0.364,0.00,0.100,946,,1596843
 release_1_1,0318b58,final,0.089,0.00,0.129,,0,1617400
+spares_base,a3a3a3c,detail_place,-0.08,-0.18,-0.70,386,,1487130
+spares_base,a3a3a3c,global_route,0.308,0.00,0.046,899,,1591344
+spares_base,a3a3a3c,final,0.023,0.00,0.101,,0,1612545
