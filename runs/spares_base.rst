@@ -10,9 +10,9 @@ scripts are the same.
 Groups
 ------
 
-A group holds the flop, 15 gates and 5 ties, 20 cells and 237.7 um2. The list of kinds gives 15
-gates with the flop, so a group has 20 cells and not 21, and the 36 tied pins and the area of
-about 23,800 um2 agree with that list. The buffer is ``sg13g2_buf_4``. A segment of 500 um of
+A group holds the flop, 14 gates and 5 ties, 20 cells and 237.7 um2. The specification's list
+of kinds names 15 spares, not the 16 that it counts, so a group has 20 cells and not 21. The 36
+tied pins and the area of about 23,800 um2 agree with the list. The buffer is ``sg13g2_buf_4``. A segment of 500 um of
 Metal3 with the next buffer's input loads it with about 0.1 pF, where the slow corner gives it
 0.3 ns and a slew of 0.17 ns. The drive 2 gives 0.43 ns and 0.33 ns, and the drive 8 saves about
 0.1 ns a segment but would take 100 groups to the 1.5% limit.
