@@ -1155,7 +1155,8 @@ Spare cells
 ~~~~~~~~~~~
 
 Spare cells let a late function change be made in metal alone. They are
-placed in groups of 16 near the rows' supply rails, each with its own ties.
+placed in groups near the rows' supply rails, each with its own ties. A group
+holds the fifteen spares below and five ties, 20 cells and 237.7 um2.
 
 .. list-table::
    :header-rows: 1
@@ -1182,14 +1183,17 @@ placed in groups of 16 near the rows' supply rails, each with its own ties.
    * - MUX2, AOI21, OAI21, XOR2
      - 1 each
      -
-   * - Buffer
+   * - Buffer (``buf_4``)
      - 1
-     - Drives 500 um of Metal3
+     - Drives 500 um of Metal3 and the next buffer, about 0.1 pF, in 0.3 ns
+       with 0.17 ns of slew at the slow corner
    * - Tie cells
      - 5
      - At most 8 pins each, the Liberty fanout limit
 
-A group ties 36 pins, so it needs five ties and holds 21 cells. The gates and
+A group ties 36 pins, so it needs five ties. Every spare is named
+``spare_gNNN_KIND_N`` after its group and kind, so that an ECO script finds
+the nearest spare of a kind by query. The gates and
 ties are dont_touch. The flop is not, because a dont_touch flop stops the
 clock tree builder. Its scan connections keep it, and it is never the first or
 last flop of a chain. Its clock pin hangs on the ungated ``clk`` tree, or on
@@ -1197,9 +1201,9 @@ last flop of a chain. Its clock pin hangs on the ungated ``clk`` tree, or on
 The groups at the AXI slave's core registers run on ``clk``. After the tree
 a check shows every spare flop as a sink of its clock.
 
-About 100 groups (about 2,100 cells and 23,800 um2, within 1.5% of the
-standard-cell area) are placed from the data flow, by a script that finds the
-regions and registers by query:
+100 groups (2,000 cells and 23,769 um2, within 1.5% of the routed
+standard-cell area) are placed from the data flow after global placement by
+``flow/spares.tcl``, which finds the regions and registers by query:
 
 - in each region in proportion to its cells;
 - at least twenty groups at the drain output register, whose full-scale
