@@ -4,6 +4,26 @@ source flow/checks.tcl
 open_stage 3_pdn
 
 set_routing_estimate
+set block [ord::get_db_block]
+
+# HELD NETS
+# Flops with no reset in the RTL hold RESET_B high from the one tie of synthesis. The net is
+# constant, yet the placer's own repair grew a buffer tree of 1,730 cells on it in release 1.1.
+# The reset pins leave it until the flops are placed, and then get local ties.
+set reset_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm L_HI] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend reset_pins $iterm
+    }
+  }
+}
+foreach iterm $reset_pins {
+  $iterm disconnect
+}
 
 # PLACEMENT
 # A target density under the 60% band limit keeps the cells from piling into the bands while
@@ -11,6 +31,24 @@ set_routing_estimate
 # demand falls to the target ratio, and at 1.0 it left the lane band's crossings over the bank 1
 # and bank 2 queues full, before the repairs and hold cells that follow fill them further.
 global_placement -timing_driven -routability_driven -density 0.55 -routability_target_rc_metric 0.9
+
+# RESET TIES
+# The reset pins are cut by place into clusters of at most 8, the Liberty fanout limit, each tied
+# high by its own tie at the cluster's center. Those nets are kept from the repairs.
+set reset_ties 0
+foreach cluster [place_clusters [pin_items $reset_pins] 8] {
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] reset_tie_$reset_ties]
+  set net [odb::dbNet_create $block reset_high_$reset_ties]
+  [$tie findITerm L_HI] connect $net
+  foreach item $cluster {
+    [lindex $item 0] connect $net
+  }
+  $tie setLocation {*}[cluster_center $cluster]
+  $tie setPlacementStatus PLACED
+  $net setDoNotTouch 1
+  incr reset_ties
+}
+puts "reset ties: [llength $reset_pins] RESET_B pins held high by $reset_ties ties"
 
 # The placer's own repairs date from before its last moves, so slew, load and fanout are
 # repaired once more on the final places.
@@ -22,7 +60,6 @@ repair_design
 # SRAM share a tie, up to the fanout that Liberty allows, and the shared nets are kept from the
 # repairs that would split them again.
 set tie_fanout 8
-set block [ord::get_db_block]
 array unset tie_groups
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -83,6 +83,38 @@ proc connect_supplies {} {
   global_connect
 }
 
+# CLUSTERS BY PLACE
+# Items are {object x y}. The set is halved across its longer side until no part holds more than
+# size items, and each cut falls on a multiple of size, so every cluster but one is full.
+proc place_clusters {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set cut [expr {$size * ((([llength $items] + $size - 1) / $size + 1) / 2)}]
+  return [concat [place_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [place_clusters [lrange $sorted $cut end] $size]]
+}
+
+proc cluster_center {cluster} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $cluster {
+    incr sum_x [lindex $item 1]
+    incr sum_y [lindex $item 2]
+  }
+  return [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+}
+
+# Pins as clustering items, at their cell's place.
+proc pin_items {iterms} {
+  return [lmap iterm $iterms {concat [list $iterm] [[$iterm getInst] getLocation]}]
+}
+
 # STAGES
 proc open_stage {name} {
   global build
