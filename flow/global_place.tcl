@@ -7,9 +7,11 @@ set_routing_estimate
 set block [ord::get_db_block]
 
 # HELD NETS
-# Flops with no reset in the RTL hold RESET_B high from the one tie of synthesis. The net is
-# constant, yet the placer's own repair grew a buffer tree of 1,730 cells on it in release 1.1.
-# The reset pins leave it until the flops are placed, and then get local ties.
+# Flops with no reset in the RTL hold RESET_B high from the one tie of synthesis, and scan_en
+# reaches every scan flop and clock gate. Both are constant, yet the placer's own repair grew
+# buffer trees on them, of 1,730 and 1,745 cells in release 1.1. Their pins leave both nets until
+# the flops are placed: the reset pins then get local ties, and scan_en gets a tree by place
+# after scan stitching.
 set reset_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} {
@@ -21,7 +23,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach iterm $reset_pins {
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable_pins [$scan_enable getITerms]
+foreach iterm [concat $reset_pins $scan_enable_pins] {
   $iterm disconnect
 }
 
@@ -49,6 +53,12 @@ foreach cluster [place_clusters [pin_items $reset_pins] 8] {
   incr reset_ties
 }
 puts "reset ties: [llength $reset_pins] RESET_B pins held high by $reset_ties ties"
+
+# scan_en takes its pins back, untouched by repair until its tree is built.
+foreach iterm $scan_enable_pins {
+  $iterm connect $scan_enable
+}
+$scan_enable setDoNotTouch 1
 
 # The placer's own repairs date from before its last moves, so slew, load and fanout are
 # repaired once more on the final places.
@@ -120,6 +130,8 @@ puts "ties: $ties_before SRAM ties shared as $ties_after, at most $tie_fanout pi
 
 report_stage_timing "after global placement"
 report_design_area
+
+$scan_enable setDoNotTouch 0
 
 connect_supplies
 check_macros
