@@ -77,6 +77,7 @@ report_scene_timing "after the tree"
 repair_with_test_nets
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
+remove_dead_buffers
 connect_supplies
 detailed_placement
 check_placement -verbose

@@ -109,6 +109,7 @@ improve_placement
 # sized and buffered on the legal places against the ideal clock, and made legal once more.
 estimate_parasitics -placement
 repair_timing -setup
+remove_dead_buffers
 connect_supplies
 detailed_placement
 check_placement -verbose

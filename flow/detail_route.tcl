@@ -115,6 +115,7 @@ if {$removed > 0} {
 repair_with_test_nets -cap_margin 15 -slew_margin 15
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
+remove_dead_buffers
 connect_supplies
 detailed_placement
 

@@ -15,6 +15,7 @@ global_route -start_incremental
 repair_with_test_nets
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
+remove_dead_buffers
 connect_supplies
 detailed_placement
 global_route -end_incremental

@@ -115,6 +115,41 @@ proc pin_items {iterms} {
   return [lmap iterm $iterms {concat [list $iterm] [[$iterm getInst] getLocation]}]
 }
 
+# DEAD BUFFERS
+# Timing repair can leave a buffer or inverter whose output drives nothing, and a chain of them
+# dies one cell at a time, so the query runs until it finds none.
+proc remove_dead_buffers {} {
+  set removed 0
+  while {1} {
+    set dead {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+          lappend dead $inst $net
+        }
+      }
+    }
+    if {[llength $dead] == 0} {
+      break
+    }
+    foreach {inst net} $dead {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  puts "dead buffers: $removed buffers and inverters without a load removed"
+}
+
 # STAGES
 proc open_stage {name} {
   global build
