@@ -189,10 +189,6 @@ proc order_pieces {pieces westward} {
   return $order
 }
 
-# Each domain's pieces are cut into horizontal bands of equal count, one a chain. A chain runs
-# east through the lower half of its band and back west through the upper half, so that it
-# starts and ends at the west edge with the scan pins.
-
 # CHAIN ENDS
 # The last flop of a chain drives its scan_out pin in both modes, and the scan pins sit at the
 # south end of the west edge, far from most bands. Each chain therefore ends on the flop of its
@@ -237,6 +233,9 @@ foreach port [lsort [dict keys $domains]] {
     set flops [lreplace $flops $end $end]
   }
 
+  # Each domain's pieces are cut into horizontal bands of equal count, one a chain. A chain runs
+  # east through the lower half of its band and back west through the upper half, so that it
+  # starts and ends at the west edge with the scan pins.
   set band 0
   foreach members [cut_pieces [leaf_pieces $flops] $count] {
     lassign [cut_pieces $members 2] lower upper
