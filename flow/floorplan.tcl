@@ -422,6 +422,28 @@ foreach inst [$block getInsts] {
 set west_hold_area 13200.0
 keep_in_region west_zone $core_x [expr {$core_x + $west_zone}] $trunk_y 1 $west_registers $west_hold_area
 
+# CROSSBAR ENTRIES OF THE CHANNEL BANKS
+# Entry 4b+l registers lane l's split for bank b, and the pipeline has that register at the bank.
+# Left to the placer, the entries of bank 7 sat at x = 2,400 to 3,000 um, between the lanes that
+# feed them, and its queue stretched from there to its SRAM through the channel under bank 6.
+# Bank 6's queue was pushed east into the gap beside its SRAM, and the wires back to its SRAM,
+# its entries and the sequencer overflowed at x = 3,330 to 3,390 um (542 tracks in release 1.1).
+# The entries of each bank above the first row are therefore held in a strip at the south edge of
+# the channel under their bank, where the splits arrive through the gaps of the row below.
+array unset entries
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [regexp {^u_xbar\.entry\\?\[(\d+)\\?\]\.} [$inst getName] -> entry]} {
+    lappend entries([expr {$entry / 4}]) $inst
+  }
+}
+foreach inst [lrange $banks $banks_per_row end] {
+  set index [lsearch -exact $banks $inst]
+  set row [expr {$index / $banks_per_row}]
+  set box [$inst getBBox]
+  set y [expr {$core_y + $bank_y([expr {$row - 1}]) + $bank_height + $side_halo}]
+  keep_in_region bank${index}_entries [microns [$box xMin]] [microns [$box xMax]] $y 1 $entries($index)
+}
+
 connect_supplies
 check_supplies
 save_stage 1_floorplan
