@@ -60,9 +60,9 @@ while {[llength $items] > 8} {
   set master [[ord::get_db] findMaster [lindex {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {min($level, 3)}]]]
   set drivers {}
   foreach cluster [place_clusters $items 8] {
-    set name scan_enable_${level}_[llength $drivers]
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set name ${level}_[llength $drivers]
+    set buffer [odb::dbInst_create $block $master scan_enable_buffer_$name]
+    set net [odb::dbNet_create $block scan_enable_$name]
     [$buffer findITerm X] connect $net
     foreach item $cluster {
       [lindex $item 0] connect $net
