@@ -68,3 +68,11 @@ release_1_1,0318b58,final,0.089,0.00,0.129,,0,1617400
 spares_base,a3a3a3c,detail_place,-0.08,-0.18,-0.70,386,,1487130
 spares_base,a3a3a3c,global_route,0.308,0.00,0.046,899,,1591344
 spares_base,a3a3a3c,final,0.023,0.00,0.101,,0,1612545
+base_r0,cfb8e1a,global_route,0.364,0.00,0.100,946,,1596843
+base_r1,c8451fe,global_route,0.300,0.00,0.100,670,,1578276
+base_r2a,17e2983,global_route,0.401,0.00,0.099,662,,1572343
+base_r2b,1d936f3,global_route,0.261,0.00,0.100,1253,,1574957
+base_r3v,4837e5f,global_route,0.269,0.00,0.088,228,,1541004
+base_r3v,4837e5f,final,-0.097,-1.53,0.100,,0,1560108
+base_r3,71b196d,global_route,0.334,0.00,0.084,399,,1561017
+base_r3,71b196d,final,0.101,0.00,0.131,,0,1567262
