@@ -45,6 +45,7 @@ synth: $(SYNTH_NETLIST)
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/sources.mk
 include scripts/checks.mk
 include scripts/queue_sizes.mk
 include signoff/signoff.mk
