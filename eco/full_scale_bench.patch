@@ -84,7 +84,7 @@
    endtask
  
    function automatic void check_all_sent();
-@@ -2034,6 +2079,393 @@
+@@ -2034,6 +2079,412 @@
      finish_run();
    endtask
  
@@ -149,28 +149,30 @@
 +    beat_edge = full_beats[$];
 +  endtask
 +
-+  // Every tower position, with the beat on each phase of axi_aclk.
++  // Every tower position, with the beat on each phase of axi_aclk. Attempts move the beat by
++  // a cycle of delay and by a row, since the drain can wait for its own phase.
 +  task automatic full_scale_towers();
-+    int trial;
-+    trial = 0;
 +    for (int k = 0; k < 8; k++) begin
 +      bit phase_seen[2];
++      int row;
++      int kind;
 +      phase_seen = '{0, 0};
-+      for (int delay = 0; delay < 6 && !(phase_seen[0] && phase_seen[1]); delay++) begin
-+        int tower;
-+        int kind;
++      row = k == 0 ? 0 : k == 7 ? BEATS - 1 : $urandom_range(0, BEATS - 1);
++      kind = k % 3;
++      for (int attempt = 0; attempt < 8 && !(phase_seen[0] && phase_seen[1]); attempt++) begin
 +        longint beat_edge;
-+        tower = 8 * (k == 0 ? 0 : k == 7 ? BEATS - 1 : $urandom_range(0, BEATS - 1)) + k;
-+        kind = trial % 3;
++        int tower;
++        tower = 8 * (row ^ (attempt / 2 % 2)) + k;
 +        load_full_scale(tower, kind);
-+        full_scale_event(kind, delay, beat_edge);
++        full_scale_event(kind, attempt % 2, beat_edge);
 +        phase_seen[int'(beat_edge - axi_rise) & 1] = 1;
++        if ($test$plusargs("trace"))
++          $display("position %0d attempt %0d kind %0d tower %0d: phase %0d", k, attempt, kind, tower, int'(beat_edge - axi_rise) & 1);
 +        if (!model.full_scale)
 +          fail($sformatf("the model sees no full-scale tower in tower %0d", tower));
 +        check_counters();
 +        clear_full_scale();
 +        check_counters();
-+        trial++;
 +      end
 +      if (!(phase_seen[0] && phase_seen[1]))
 +        fail($sformatf("position %0d: full-scale beats only on one phase of axi_aclk", k));
@@ -260,18 +262,60 @@
 +    check_counters();
 +  endtask
 +
++  // One STATUS read or clear, started a given number of clk edges after the event is sent.
++  // Returns the clk edges from the beat to the read's address handshake, or from the clear's
++  // write handshake to the beat, and whether the flag was shown or kept.
++  task automatic full_scale_trial(bit clearing, int delay, int target, output int offset, output bit kept);
++    logic [31:0] data;
++    longint handshake;
++    longint start;
++    longint beat_edge;
++    align_to_axi();
++    start = edge_of($realtime);
++    fork
++      send_full_scale(0, delay);
++      begin
++        repeat (target) @(posedge clk);
++        if (clearing) begin
++          write_register(STATUS_ADDRESS, FULL_SCALE);
++          handshake = address_handshake > data_handshake ? address_handshake : data_handshake;
++        end else begin
++          read_register(STATUS_ADDRESS, data);
++          handshake = read_handshake;
++        end
++      end
++    join
++    wait_quiet(40);
++    beat_edge = full_beats[$];
++    if (beat_edge < start)
++      fail("no full-scale beat in a timing trial");
++    if (clearing) begin
++      read_register(STATUS_ADDRESS, data);
++      offset = int'(beat_edge - handshake);
++    end else
++      offset = int'(handshake - beat_edge);
++    kept = data[4];
++    if ($test$plusargs("trace"))
++      $display("%s delay %0d target %0d: beat %0d after start, handshake %0d, offset %0d, flag %b",
++               clearing ? "clear" : "read", delay, target, beat_edge - start, handshake - start, offset, kept);
++    model.full_scale = 1;
++    clear_full_scale();
++  endtask
++
 +  // A STATUS read or clear at every clk offset from a one-cycle full-scale beat, on both phases of
 +  // axi_aclk. The outcome must step once, from hidden to shown for reads, and from cleared to kept
 +  // for clears as the beat moves later. The step gives the least cycle count, and a clear on the
-+  // beat's own edge must keep the flag, since a new set wins.
++  // beat's own edge must keep the flag, since a new set wins. An access near the event's start
++  // can move its beats by a cycle, so trials are added at random until the offsets on both sides
++  // of the step have been seen.
 +  task automatic full_scale_sweep(bit clearing, output int least);
 +    int span;
 +    int shown[int];
 +    int hidden[int];
 +    int highest_hidden;
 +    int lowest_shown;
++    int extra;
 +    longint start;
-+    longint beat_edge;
 +    string what;
 +    what = clearing ? "clear" : "read";
 +    load_full_scale(8 * 3 + $urandom_range(0, 7), 0);
@@ -282,62 +326,37 @@
 +    span = int'(full_beats[$] - start);
 +    clear_full_scale();
 +
-+    for (int delay = 0; delay < 4; delay++)
-+      for (int target = span - 14; target <= span + 4; target++) begin
-+        logic [31:0] data;
-+        longint handshake;
-+        int offset;
-+        bit kept;
-+        align_to_axi();
-+        start = edge_of($realtime);
-+        fork
-+          send_full_scale(0, delay);
-+          begin
-+            repeat (target) @(posedge clk);
-+            if (clearing) begin
-+              write_register(STATUS_ADDRESS, FULL_SCALE);
-+              handshake = address_handshake > data_handshake ? address_handshake : data_handshake;
-+            end else begin
-+              read_register(STATUS_ADDRESS, data);
-+              handshake = read_handshake;
-+            end
-+          end
-+        join
-+        wait_quiet(40);
-+        beat_edge = full_beats[$];
-+        if (beat_edge < start)
-+          fail($sformatf("%s sweep: no full-scale beat", what));
-+        if (clearing) begin
-+          read_register(STATUS_ADDRESS, data);
-+          offset = int'(beat_edge - handshake);
-+        end else
-+          offset = int'(handshake - beat_edge);
-+        kept = data[4];
-+        if ($test$plusargs("trace"))
-+          $display("%s delay %0d target %0d: beat %0d after start, handshake %0d, offset %0d, flag %b",
-+                   what, delay, target, beat_edge - start, handshake - start, offset, kept);
-+        if (kept)
-+          shown[offset] = 1;
-+        else
-+          hidden[offset] = 1;
-+        model.full_scale = 1;
-+        clear_full_scale();
-+      end
-+
-+    highest_hidden = -1000;
-+    lowest_shown = 1000;
-+    foreach (hidden[offset])
-+      if (offset > highest_hidden)
-+        highest_hidden = offset;
-+    foreach (shown[offset])
-+      if (offset < lowest_shown)
-+        lowest_shown = offset;
-+    if (highest_hidden == -1000 || lowest_shown == 1000)
-+      fail($sformatf("%s sweep: the flag was %s at every offset", what, lowest_shown == 1000 ? "cleared or hidden" : "shown"));
-+    if (highest_hidden >= lowest_shown)
-+      fail($sformatf("%s sweep: offset %0d shows the flag and offset %0d does not", what, lowest_shown, highest_hidden));
-+    if (highest_hidden != lowest_shown - 1)
-+      fail($sformatf("%s sweep: no offset between %0d and %0d was tried", what, highest_hidden, lowest_shown));
++    extra = 0;
++    for (int trial = 0; ; trial++) begin
++      int offset;
++      bit kept;
++      if (trial < 4 * 19)
++        full_scale_trial(clearing, trial / 19, span - 14 + trial % 19, offset, kept);
++      else
++        full_scale_trial(clearing, $urandom_range(0, 7), span - 14 + $urandom_range(0, 18), offset, kept);
++      if (kept)
++        shown[offset] = 1;
++      else
++        hidden[offset] = 1;
++      if (trial < 4 * 19 - 1)
++        continue;
++      highest_hidden = -1000;
++      lowest_shown = 1000;
++      foreach (hidden[o])
++        if (o > highest_hidden)
++          highest_hidden = o;
++      foreach (shown[o])
++        if (o < lowest_shown)
++          lowest_shown = o;
++      if (highest_hidden == -1000 || lowest_shown == 1000)
++        fail($sformatf("%s sweep: the flag was %s at every offset", what, lowest_shown == 1000 ? "cleared or hidden" : "shown"));
++      if (highest_hidden >= lowest_shown)
++        fail($sformatf("%s sweep: offset %0d shows the flag and offset %0d does not", what, lowest_shown, highest_hidden));
++      if (highest_hidden == lowest_shown - 1)
++        break;
++      if (++extra > 60)
++        fail($sformatf("%s sweep: no offset between %0d and %0d was reached", what, highest_hidden, lowest_shown));
++    end
 +    least = lowest_shown;
 +  endtask
 +
@@ -454,7 +473,7 @@
 +
 +  task automatic full_scale_start();
 +    bring_up();
-+    load_footprints(8, 9'h000);
++    load_footprints(32, 9'h000);
 +    set_enable(1);
 +  endtask
 +
@@ -478,7 +497,7 @@
    // TEST SELECTION
  
    initial begin
-@@ -2052,6 +2484,13 @@
+@@ -2052,6 +2503,13 @@
        "tags": test_tags();
        "lut_rewrite": test_lut_rewrite();
        "registers": test_registers();
