@@ -78,6 +78,18 @@ $(SIGNOFF)/bench.passed: $(STAMPS)/bench.md5
 
 bench: $(SIGNOFF)/bench.passed
 
+# The metal-only revisions' bench: the patched bench on the patched RTL.
+ECO_CONFIG := signoff/$(TOP)_reva1.toml
+
+$(STAMPS)/eco_bench.md5: $(ECO_CONFIG) signoff/$(TOP).limits.toml $(ECO_DESIGN) $(ECO_RTL) $(ECO_BENCH_FILES) \
+  $(wildcard signoff/pending tb/pending)
+
+$(SIGNOFF)/eco_bench.passed: $(STAMPS)/eco_bench.md5
+	$(SIGNOFF_RUN) $(ECO_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF)/reva1_bench
+	@touch $@
+
+eco_bench: $(SIGNOFF)/eco_bench.passed
+
 $(STAMPS)/early.md5: $(SIGNOFF_CONFIG) $(PLACED_DEF) constraints/func.sdc constraints/shift.sdc
 
 $(SIGNOFF)/early.passed: $(STAMPS)/early.md5
@@ -100,7 +112,7 @@ model:
 # CI
 # Every step runs in order and the first failure ends the run, so later steps are reported as
 # not run.
-CI_STEPS := bench synth place equivalence early check scan_shift xcheck
+CI_STEPS := bench eco_bench synth place equivalence early check scan_shift xcheck
 
 ci:
 	@failed=; \
@@ -114,4 +126,4 @@ ci:
 clean:
 	rm -rf build/synth build/flow build/equivalence $(EQUIVALENCE).passed build/signoff $(STAMPS)
 
-.PHONY: all synth place equivalence bench early check model ci clean FORCE
+.PHONY: all synth place equivalence bench eco_bench early check model ci clean FORCE
