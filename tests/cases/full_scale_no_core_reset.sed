@@ -1,0 +1,1 @@
+/^      full_scale_seen <= 1'b0;$/d
