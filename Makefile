@@ -45,6 +45,7 @@ synth: $(SYNTH_NETLIST)
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/metal.mk
 include scripts/checks.mk
 include scripts/queue_sizes.mk
 include signoff/signoff.mk

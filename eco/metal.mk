@@ -1,0 +1,61 @@
+METAL_SEGMENT ?= 480
+METAL_BASE_REVA ?= $(FLOW_DIR)
+METAL_BASE_REVB ?= $(ECO_DIR)
+METAL_FILES = flow/setup.tcl flow/checks.tcl flow/timing.tcl eco/eco.tcl eco/metal/def_nets.py $(PNR_HOOKS)
+
+# $(call metal_route,LEVEL,PASS)
+define metal_route
+METAL_DEF=build/$(1)/1_map.def METAL_NETS=build/$(1)/route_nets.txt \
+	  METAL_BRANCHES=build/$(1)/branch_nets.txt METAL_OUT=build/$(1)/2_route_$(2)_session.def \
+	  METAL_DRC=build/$(1)/2_route_$(2)_drc.rpt METAL_TOP_LAYER=Metal3 FLOW_DIR=build/$(1) FLOW_THREADS=$(FLOW_THREADS) \
+	  $(PNR_RUN) eco/metal/route.tcl > build/$(1)/2_route_$(2).log 2>&1 || { tail -n 20 build/$(1)/2_route_$(2).log; exit 1; }; \
+	  echo "route pass $(2): $$(grep -c '^violation type' build/$(1)/2_route_$(2)_drc.rpt || true) markers in the routing session"
+endef
+
+# LEVELS
+# $(call metal_level,NAME,BASE FOLDER,FUNCTION SDC,SHIFT SDC)
+# Each level reads only its base's DEF and writes only to build/NAME.
+define metal_level
+$(1)_DIR := build/$(1)
+
+build/$(1)/1_map.def: eco/metal/map.tcl $$(METAL_FILES) $(2)/splitter_final.def
+	@mkdir -p build/$(1)
+	@echo "metal $(1) map"
+	@METAL_BASE_DEF=$(2)/splitter_final.def METAL_DIR=build/$(1) METAL_SEGMENT=$$(METAL_SEGMENT) \
+	  FLOW_DIR=build/$(1) FLOW_THREADS=$$(FLOW_THREADS) \
+	  $$(PNR_RUN) eco/metal/map.tcl > build/$(1)/1_map.log 2>&1 || { tail -n 20 build/$(1)/1_map.log; exit 1; }
+	@grep '^map: [0-9]' build/$(1)/1_map.log
+
+# A second pass adds the neighbours of the first pass's markers that hold no Via3 or higher, so
+# that the router may move them on Metal1 to Metal3 as well.
+build/$(1)/2_route.def: eco/metal/route.tcl $$(METAL_FILES) build/$(1)/1_map.def
+	@echo "metal $(1) route"
+	@cp build/$(1)/touched_nets.txt build/$(1)/route_nets.txt
+	@$$(call metal_route,$(1),1)
+	@python3 eco/metal/def_nets.py --def build/$(1)/1_map.def --nets build/$(1)/route_nets.txt \
+	  --markers build/$(1)/2_route_1_drc.rpt --layers Metal1,Metal2,Metal3 --margin 1000
+	@$$(call metal_route,$(1),2)
+	@python3 eco/metal/def_nets.py --def build/$(1)/1_map.def --nets build/$(1)/route_nets.txt \
+	  --branches build/$(1)/branch_nets.txt --routed build/$(1)/2_route_2_session.def --out $$@
+
+build/$(1)/9_final.odb: eco/metal/finish.tcl $$(METAL_FILES) $(3) $(4) build/$(1)/2_route.def
+	@echo "metal $(1) finish"
+	@ECO_DIR=build/$(1) FLOW_DIR=build/$(1) FLOW_SDC=$(3) FLOW_SHIFT_SDC=$(4) FLOW_THREADS=$$(FLOW_THREADS) \
+	  $$(PNR_RUN) eco/metal/finish.tcl > build/$(1)/9_final.log 2>&1 || { tail -n 40 build/$(1)/9_final.log; exit 1; }
+	@sed -n '/^CHANGED PATHS/,/^Startpoint/p' build/$(1)/9_final.log | grep -v '^Startpoint'
+
+build/$(1)/splitter_final.def build/$(1)/splitter_final.v build/$(1)/splitter_final.spef: build/$(1)/9_final.odb
+	@test -f $$@ || { echo "$$@ is missing: delete $$< to run its stage again"; exit 1; }
+
+build/$(1)/splitter.gds: flow/merge_gds.py build/$(1)/splitter_final.def
+	@echo "metal $(1) gds"
+	@klayout -zz -rd routed=build/$(1)/splitter_final.def -rd merged=$$@ -r flow/merge_gds.py \
+	  > build/$(1)/gds.log 2>&1 || { tail -n 20 build/$(1)/gds.log; exit 1; }
+	@grep '^merge_gds:' build/$(1)/gds.log
+
+.PHONY: $(1)
+$(1): build/$(1)/splitter.gds build/$(1)/splitter_final.spef build/$(1)/splitter_final.v
+endef
+
+$(eval $(call metal_level,reva1,$(METAL_BASE_REVA),constraints/func.sdc,constraints/shift.sdc))
+$(eval $(call metal_level,revb1,$(METAL_BASE_REVB),eco/constraints/func.sdc,eco/constraints/shift.sdc))
