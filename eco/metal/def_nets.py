@@ -68,7 +68,7 @@ def neighbours(def_path, report, margin, skip, layers=None):
     for kind, sources, box in re.findall(r"violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)", open(report).read()):
         if kind.strip() == "Min Area" or "iterm:" in sources:
             continue
-        numbers = re.findall(r"[-\d.]+", box.split(" on ")[0])
+        numbers = re.findall(r"-?\d+(?:\.\d+)?", box.split(" on ")[0])
         markers.append(tuple(int(float(value) * 1000) for value in numbers[:4]))
     near, held = set(), set()
     for name, statement in nets.items():
