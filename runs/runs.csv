@@ -65,3 +65,5 @@ release_1_1,0318b58,global_place,-1.36,-266.29,-0.70,,,1460914
 release_1_1,0318b58,detail_place,0.23,0.00,-0.70,234,,1480319
 release_1_1,0318b58,global_route,0.364,0.00,0.100,946,,1596843
 release_1_1,0318b58,final,0.089,0.00,0.129,,0,1617400
+metal_eco_trial_a1,d4a9833,final,0.089,0.00,0.117,,3,
+metal_eco_trial_b1,d4a9833,final,0.089,0.00,0.128,,0,
