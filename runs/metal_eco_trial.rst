@@ -114,6 +114,8 @@ What stays open
 - The set path's setup in B1 (+0.351 ns) is far under the 3.4 ns of the budget. Most of the
   difference is the tap taken behind a hold cell on the scan path (0.97 ns), chosen because it is
   off the port's path, and twelve repeaters, against ten or eleven in the plan. Preferring copies
-  behind fewer hold cells was written but not run.
+  behind fewer hold cells is the next change, and was not run.
+- Both finish stages stop on their markers, so the GDS of each level was merged by the same
+  command as the make rule, run by hand.
 - Not run: the ECO bench, the scan shift through the spare flop (the stand-in flop is in no
   chain), DRC and LVS on the merged GDS, and the extra DRC rules.
