@@ -83,11 +83,24 @@ foreach candidate [$block getInsts] {
 set taken [dict create]
 puts "map: [llength $spares] spare cells in the base"
 
+# A spare flop's output already feeds the next flop of its scan chain.
+proc only_scan_loads {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [loads $net] {
+    if {[[$iterm getMTerm] getName] ne "SCD"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc free_spares {kind} {
   set found {}
   foreach spare $::spares {
     if {[string match $kind [[$spare getMaster] getName]] && ![dict exists $::taken [$spare getName]]
-        && [[output_iterm $spare] getNet] eq "NULL"} {
+        && [only_scan_loads [[output_iterm $spare] getNet]]} {
       lappend found $spare
     }
   }
@@ -359,7 +372,13 @@ place_gate sg13g2_nand4_* $status_point [list A [pin_net "u_axi.lut_wdata\[36\]\
   B $register_write C $status_selected D [pin_net "u_axi.lut_wdata\[36\]\$_DFF_P_" Q]] $clear_n
 
 # Flag next state: full_scale || (flag && !clear), as bits 1 to 3.
-set seen [new_net eco_full_scale_seen]
+# The flag keeps its scan connections, so its output net, if it has one, carries the flag.
+set seen [[output_iterm $flag] getNet]
+if {$seen eq "NULL"} {
+  set seen [new_net eco_full_scale_seen]
+} else {
+  touch $seen
+}
 set keep_n [new_net eco_full_scale_keep_n]
 set next_state [new_net eco_full_scale_next]
 place_gate sg13g2_a21oi_* $status_point [list A1 $seen A2 $clear_n B1 $full_scale] $keep_n
@@ -379,7 +398,9 @@ if {$reset eq "NULL"} {
 }
 hook $flag D $next_state
 hook $flag RESET_B $reset
-hook $flag Q $seen
+if {[[output_iterm $flag] getNet] ne $seen} {
+  hook $flag Q $seen
+}
 
 # READ PATH OF BIT 4
 # core_rdata[4] loads event_count[4] for registers 0 and 3, so bit 4 of STATUS is ORed in where
@@ -460,17 +481,13 @@ foreach iterm [loads [lindex $states 2]] {
     set decode [[output_iterm $gate] getNet]
   }
 }
-if {$decode eq "NULL"} {
-  error "map: no NOR3 decodes state == DECODE"
-}
 set decode_n NULL
-foreach iterm [loads $decode] {
-  if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
-    set decode_n [[output_iterm [$iterm getInst]] getNet]
+if {$decode ne "NULL"} {
+  foreach iterm [loads $decode] {
+    if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+      set decode_n [[output_iterm [$iterm getInst]] getNet]
+    }
   }
-}
-if {$decode_n eq "NULL"} {
-  error "map: the DECODE term has no inverter"
 }
 
 set bit0 [inst "u_axi.axi_rdata\[0\]\$_DFF_PP0_"]
@@ -478,12 +495,35 @@ set bit1 [inst "u_axi.axi_rdata\[1\]\$_DFF_PP0_"]
 set old0 [pin_net [$bit0 getName] D]
 set old1 [pin_net [$bit1 getName] D]
 set id_point [mean_point [list $bit0 $bit1]]
+
+# Where synthesis left no such NOR3 and inverter, the spares decode state == 3'd3 themselves as
+# NAND4(!state[2], state[1], state[0], state[0]).
+if {$decode_n eq "NULL"} {
+  set state2_n NULL
+  foreach iterm [loads [lindex $states 2]] {
+    if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+      set state2_n [[output_iterm [$iterm getInst]] getNet]
+    }
+  }
+  if {$state2_n eq "NULL"} {
+    set state2_n [new_net eco_state2_n]
+    place_gate sg13g2_inv_* $id_point [list A [lindex $states 2]] $state2_n
+  }
+  set decode_n [new_net eco_decode_n]
+  place_gate sg13g2_nand4_* $id_point [list A $state2_n B [lindex $states 1] C [lindex $states 0] \
+    D [lindex $states 0]] $decode_n
+  set decode NULL
+}
 set bit0_n [new_net eco_id0_next_n]
 place_gate sg13g2_nand2_* $id_point [list A $old0 B $decode_n] $bit0_n
 set bit0_next [new_net eco_id0_next]
 place_gate sg13g2_inv_* $id_point [list A $bit0_n] $bit0_next
 set bit1_next [new_net eco_id1_next]
-place_gate sg13g2_mux2_* $id_point [list A0 $old1 A1 $old0 S $decode] $bit1_next
+if {$decode ne "NULL"} {
+  place_gate sg13g2_mux2_* $id_point [list A0 $old1 A1 $old0 S $decode] $bit1_next
+} else {
+  place_gate sg13g2_mux2_* $id_point [list A0 $old0 A1 $old1 S $decode_n] $bit1_next
+}
 hook $bit0 D $bit0_next
 hook $bit1 D $bit1_next
 
