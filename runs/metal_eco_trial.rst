@@ -119,3 +119,23 @@ What stays open
   command as the make rule, run by hand.
 - Not run: the ECO bench, the scan shift through the spare flop (the stand-in flop is in no
   chain), DRC and LVS on the merged GDS, and the extra DRC rules.
+
+First run on the release 1.2 base
+---------------------------------
+
+The base with spares (1,500 spares in 100 groups) was routed at 21:53, and we ran the rev A
+stages on a copy of its DEF by hand, with the same commands as eco/metal.mk, into
+build/reva1_base. The map needed two changes (commit after the merge of main): the spare flops
+sit in scan chains, so a flop whose output feeds only scan data pins counts as free and keeps its
+chain net, and this synthesis left no NOR3 for state == DECODE, so two spares decode it.
+
+- Map: 68 spares, 13 repeaters, 282 nets touched, 33 kept whole with a branch, none rerouted with
+  held layers.
+- Route: 175 and 171 markers in the two routing sessions; 36 neighbours of the markers hold Via3
+  or higher and were left.
+- Finish: 14 router markers (11 Via1 cut shorts at branch anchors, 3 Metal spacing), 0 antenna
+  violations.
+- Set path, flow timer: -0.039 ns of setup at the slow corner, +1.707 ns of hold at the fast one.
+  The tap register ``u_drain.ts_sum[12]`` drives 0.28 pF in this base (1.03 ns to its Q), and its
+  copy behind the output buffer feeds the NAND4. It needs a repair with spares (a spare buffer
+  at the register, or a copy with less load), which was not done.
