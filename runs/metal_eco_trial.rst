@@ -139,3 +139,6 @@ chain net, and this synthesis left no NOR3 for state == DECODE, so two spares de
   The tap register ``u_drain.ts_sum[12]`` drives 0.28 pF in this base (1.03 ns to its Q), and its
   copy behind the output buffer feeds the NAND4. It needs a repair with spares (a spare buffer
   at the register, or a copy with less load), which was not done.
+- Sign-off, ``--only frozen,equiv`` (build/signoff/reva1_base_part): frozen passes 12 of 12 with
+  0 cells added, removed, resized or moved and 299 nets rerouted, and equiv proves the routed
+  netlist equal to the patched synthesis. Routing, antenna, rtl and slack were not run on it.
