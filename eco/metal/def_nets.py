@@ -82,6 +82,24 @@ def neighbours(def_path, report, margin, skip, layers=None):
     return sorted(near), sorted(held)
 
 
+def via_points(statement):
+    return set(re.findall(r"\( (-?\d+) (-?\d+) \) (Via\d)_\w+", statement))
+
+
+def without_repeats(wiring, held):
+    """A branch's wiring without the vias that its held wiring already has at the same point."""
+    # The router lands its own via on the anchor pin where the held wiring has one, and the two
+    # cuts then read as a cut short.
+    repeats = via_points(held)
+    ending = " ;" if wiring.endswith(";") else ""
+    kept = []
+    for element in wiring.removesuffix(";").rstrip().split("\n      NEW "):
+        lone_via = re.fullmatch(r"\w+ \( -?\d+ -?\d+ \) Via\d_\w+\s*", element)
+        if not (lone_via and via_points(element) <= repeats):
+            kept.append(element)
+    return "\n      NEW ".join(kept) + ending
+
+
 def splice(patched, routed, names, out, branches=()):
     text = open(patched).read()
     new = read_nets(open(routed).read())
@@ -96,7 +114,7 @@ def splice(patched, routed, names, out, branches=()):
             wiring = new[name].split("+ ROUTED", 1)
             if len(wiring) < 2 or "+ ROUTED" not in nets[name]:
                 sys.exit(f"splice: the branch of {name} or its wiring is missing")
-            joined = nets[name][:-len(" ;")] + "\n      NEW " + wiring[1].strip()
+            joined = nets[name][:-len(" ;")] + "\n      NEW " + without_repeats(wiring[1].strip(), nets[name])
             body = body.replace(nets[name], joined, 1)
         else:
             body = body.replace(nets[name], new[name], 1)
