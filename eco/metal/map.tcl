@@ -193,9 +193,12 @@ proc held_layers {net} {
 }
 
 # TAPS ON THE TOWER SUMS
-# A register's value is taken from the net nearest its Q, through buffers and hold cells, whose
-# wiring holds no Via3 or higher layer, so that rerouting it whole leaves the held masks exactly.
-# A copy off the port's path is preferred, because the port budget is tight in rev B.
+# A register's value is taken from its Q or from a copy of it behind buffers and hold cells. Each
+# hold cell on the way costs the set path about 1 ns and a buffer about 0.3 ns, so the copy behind
+# the fewest of them comes first. A net whose wiring holds no Via3 or higher layer is rerouted
+# whole; one that does keeps its wiring and takes a branch, which loads it a little more, so it
+# comes next. A copy off the port's path is preferred last, because the port budget is tight in
+# rev B.
 proc feeds_port {net} {
   if {[llength [$net getBTerms]] > 0} {
     return 1
@@ -211,37 +214,41 @@ proc feeds_port {net} {
 
 proc tap_of {register} {
   set q [pin_net $register Q]
-  set candidates [list $q]
-  set queue [list $q]
+  set candidates [list $q 0]
+  set queue [list $q 0]
   while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
+    lassign $queue net cost
+    set queue [lrange $queue 2 end]
     foreach iterm [loads $net] {
       set cell [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
+      set master [[$cell getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
         set next [[output_iterm $cell] getNet]
+        set count [expr {$cost + ([string match sg13g2_dlygate* $master] ? 1000 : 300)}]
         if {$next ne "NULL" && [llength [$next getBTerms]] == 0} {
-          lappend candidates $next
-          lappend queue $next
+          lappend candidates $next $count
+          lappend queue $next $count
         }
       }
     }
   }
   set best {}
   set order 0
-  foreach net $candidates {
+  foreach {net cost} $candidates {
     incr order
-    if {[llength [held_layers $net]] || [llength [loads $net]] >= 8} {
+    if {[llength [loads $net]] >= 8} {
       continue
     }
-    set score [expr {[feeds_port $net] * 100 + $order}]
+    set score [expr {$cost + ([llength [held_layers $net]] ? 200 : 0) + [feeds_port $net] * 100 + $order}]
     if {$best eq {} || $score < [lindex $best 0]} {
       set best [list $score $net]
     }
   }
   if {$best eq {}} {
-    puts "map: every copy of $register uses held layers, Q taken with its held shapes"
-    return $q
+    error "map: every copy of $register is at the fanout limit"
+  }
+  if {[llength [held_layers [lindex $best 1]]]} {
+    puts "map: $register tapped on [[lindex $best 1] getName], which keeps its held shapes"
   }
   return [lindex $best 1]
 }
@@ -295,34 +302,90 @@ set flag [nearest_spare sg13g2_sdfrbp* [mean_point $status_registers]]
 set target [centre $flag]
 
 # REPEATERS
-# Each segment spans at most reach, so that no Metal3 run is much over 500 um. The next buffer is
-# the free one within reach that leaves the least distance to the flag.
+# Each segment spans at most reach, so that no Metal3 run is much over 500 um. The chain is the
+# shortest path over the free buffers that takes the fewest of them, and then the least wire: a
+# buffer and its segment cost the set path about 0.35 ns, so a chain picked one greedy step at a
+# time took a buffer more than needed.
+proc fewer {a b} {
+  lassign $a hops length
+  lassign $b other_hops other_length
+  return [expr {$hops < $other_hops || ($hops == $other_hops && $length < $other_length)}]
+}
+
 set reach [expr {int($::env(METAL_SEGMENT) * $um)}]
-set point [centre $detect]
-set net [[output_iterm $detect] getNet]
-set stage 0
-while {[distance $point $target] > $reach} {
-  set best NULL
-  foreach spare [free_spares sg13g2_buf_*] {
-    set here [centre $spare]
-    if {[distance $point $here] <= $reach && [distance $here $target] < [distance $point $target]} {
-      if {$best eq "NULL" || [distance $here $target] < [distance [centre $best] $target]} {
-        set best $spare
-      }
+set start [centre $detect]
+set buffers [free_spares sg13g2_buf_*]
+set cost [dict create]
+set previous [dict create]
+set done [dict create]
+foreach spare $buffers {
+  set d [distance $start [centre $spare]]
+  if {$d <= $reach} {
+    dict set cost [$spare getName] [list 1 $d]
+    dict set previous [$spare getName] NULL
+  }
+}
+set finish {}
+if {[distance $start $target] <= $reach} {
+  set finish [list NULL [list 0 [distance $start $target]]]
+}
+while {1} {
+  set current NULL
+  foreach spare $buffers {
+    set name [$spare getName]
+    if {[dict exists $cost $name] && ![dict exists $done $name]
+        && ($current eq "NULL" || [fewer [dict get $cost $name] [dict get $cost [$current getName]]])} {
+      set current $spare
     }
   }
-  if {$best eq "NULL"} {
-    error "map: no free spare buffer within [expr {$reach / $um}] um of $point on the way to the flag"
+  if {$current eq "NULL"} {
+    break
   }
-  dict set taken [$best getName] 1
+  dict set done [$current getName] 1
+  lassign [dict get $cost [$current getName]] hops length
+  set here [centre $current]
+  set to_target [distance $here $target]
+  if {$to_target <= $reach} {
+    set total [list $hops [expr {$length + $to_target}]]
+    if {$finish eq {} || [fewer $total [lindex $finish 1]]} {
+      set finish [list $current $total]
+    }
+  }
+  foreach spare $buffers {
+    set name [$spare getName]
+    if {[dict exists $done $name]} {
+      continue
+    }
+    set d [distance $here [centre $spare]]
+    if {$d > $reach} {
+      continue
+    }
+    set offer [list [expr {$hops + 1}] [expr {$length + $d}]]
+    if {![dict exists $cost $name] || [fewer $offer [dict get $cost $name]]} {
+      dict set cost $name $offer
+      dict set previous $name $current
+    }
+  }
+}
+if {$finish eq {}} {
+  error "map: no chain of free spare buffers within [expr {$reach / $um}] um of each other reaches the flag"
+}
+set chain {}
+for {set spare [lindex $finish 0]} {$spare ne "NULL"} {set spare [dict get $previous [$spare getName]]} {
+  set chain [linsert $chain 0 $spare]
+}
+
+set net [[output_iterm $detect] getNet]
+set stage 0
+foreach spare $chain {
+  dict set taken [$spare getName] 1
   set next [new_net "eco_full_scale_stage\[[incr stage]\]"]
-  set hold [$best isDoNotTouch]
-  $best setDoNotTouch 0
-  hook $best A $net
-  hook $best X $next
-  $best setDoNotTouch $hold
+  set hold [$spare isDoNotTouch]
+  $spare setDoNotTouch 0
+  hook $spare A $net
+  hook $spare X $next
+  $spare setDoNotTouch $hold
   set net $next
-  set point [centre $best]
 }
 set full_scale $net
 puts "map: $stage repeaters from the detect to the flag"
