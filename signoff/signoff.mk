@@ -100,17 +100,62 @@ revb_check_case: $(FLOW_DIR)/9_final.odb
 
 .PHONY: revb_scan_shift revb_xcheck revb_check revb_check_case revb_clock_trees revb_current_density
 
+# METAL-ONLY REVISIONS
+# A1 and B1 carry the own checks of A and B on their routed netlists and databases. The unknown
+# output check runs the patched RTL, which the patch of the ECO gives as its case. The spare check
+# is not run, since the ECO takes spares off their ties.
+# $(call metal_checks,LEVEL,FUNCTION SDC,SHIFT SDC,FLOORPLAN LIMITS)
+define metal_checks
+$(1)_scan_shift: build/$(1)/splitter_final.v
+	$$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=build/$(1)/splitter_final.v
+
+$(1)_xcheck: build/$(1)/splitter_final.v
+	$$(MAKE) --no-print-directory xcheck XCHECK_CASE=eco/full_scale.patch \
+	  XCHECK_NETLIST=build/$(1)/splitter_final.v XCHECK_DIR=build/checks/$(1)/xcheck
+
+$(1)_check: build/$(1)/9_final.odb
+	@mkdir -p build/checks/$(1)
+	@FLOW_ODB=build/$(1)/9_final.odb FLOW_CHECK_LIMITS=$(4) \
+	  $$(PNR_RUN) scripts/check_floorplan.tcl > build/checks/$(1)/check_floorplan.log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL|check_floorplan)' build/checks/$(1)/check_floorplan.log; \
+	  [ $$$$status -eq 0 ]
+
+$(1)_clock_trees: build/$(1)/9_final.odb
+	@mkdir -p build/checks/$(1)
+	@FLOW_DIR=build/$(1) FLOW_SDC=$(2) FLOW_SHIFT_SDC=$(3) $$(PNR_RUN) scripts/clock_trees.tcl \
+	  > build/checks/$(1)/clock_trees.log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL|clock_trees)' build/checks/$(1)/clock_trees.log || tail -n 20 build/checks/$(1)/clock_trees.log; \
+	  [ $$$$status -eq 0 ] && grep -q '^clock_trees: PASS' build/checks/$(1)/clock_trees.log
+
+$(1)_current_density:
+	python3 scripts/current_density.py $$(addprefix --macro-lef ,$$(SRAM_LEFS)) $$(TECH_LEF) build/$(1)/$$(TOP)_final.def \
+	  $$(SIGNOFF)/$$(TOP)_$(1)/ir/VDD.current.csv $$(SIGNOFF)/$$(TOP)_$(1)/ir/VSS.current.csv
+
+signoff_$(1)_run: $$(POWER_SOURCES) $$(ECO_DESIGN) $$(ECO_SYNTH_NETLIST)
+	$$(call signoff_whole,signoff/$$(TOP)_$(1).toml,$$(TOP)_$(1))
+
+$(1)_extra_drc: $$(ECO_DESIGN) $$(ECO_SYNTH_NETLIST)
+	signoff run signoff/$$(TOP)_$(1)_extra_rules.toml --only drc 2>&1 | tee $$(SIGNOFF)/$$(TOP)_$(1)_extra_rules.log
+
+.PHONY: $(1)_scan_shift $(1)_xcheck $(1)_check $(1)_clock_trees $(1)_current_density signoff_$(1)_run $(1)_extra_drc
+endef
+
+$(eval $(call metal_checks,reva1,constraints/func.sdc,constraints/shift.sdc,))
+$(eval $(call metal_checks,revb1,eco/constraints/func.sdc,eco/constraints/shift.sdc,eco/check_floorplan.tcl))
+
 # SIGN-OFF
 # The layout is built first, and a failure there ends the target. Every later step runs even
 # when an earlier one fails, so that one run lists all that is open.
 SIGNOFF_STEPS := signoff_run scan_shift_routed xcheck check clock_trees check_spares current_density \
-  signoff_revb_run revb_scan_shift revb_xcheck revb_check revb_clock_trees revb_current_density
+  signoff_revb_run revb_scan_shift revb_xcheck revb_check revb_clock_trees revb_current_density \
+  signoff_reva1_run reva1_scan_shift reva1_xcheck reva1_check reva1_clock_trees reva1_current_density \
+  signoff_revb1_run revb1_scan_shift revb1_xcheck revb1_check revb1_clock_trees revb1_current_density
 
 scan_shift_routed: $(ROUTED_NETLIST)
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ROUTED_NETLIST)
 
 signoff:
-	$(MAKE) --no-print-directory gds revb
+	$(MAKE) --no-print-directory gds revb reva1 revb1
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
