@@ -12,30 +12,57 @@ set block [ord::get_db_block]
 # (the Liberty fanout limit), each driven by a buffer at its center, and those buffers are
 # clustered in turn until the port drives at most 8.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set sinks {}
-set old_buffers {}
-set old_nets {}
-set nets [list $scan_enable]
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_inv_* $master]} {
-      stop_stage "an inverter on scan_en" [list [$inst getName]]
-    } elseif {[string match sg13g2_buf_* $master]} {
-      lappend old_buffers $inst
-      lappend old_nets [[$inst findITerm X] getNet]
-      lappend nets [[$inst findITerm X] getNet]
-    } else {
-      lappend sinks $iterm
-    }
+lassign [buffered_sinks $scan_enable] sinks old_buffers old_nets
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    stop_stage "an inverter on scan_en" [list [$inst getName]]
+  }
+  $iterm disconnect
+}
+foreach inst $old_buffers {
+  odb::dbInst_destroy $inst
+}
+foreach net $old_nets {
+  odb::dbNet_destroy $net
+}
+
+# Leaves drive 8 pins within a few tens of microns and upper levels ever longer wires, so the
+# buffer grows with the level. The tree meets the limits of slew, load and fanout as built, and
+# is kept from the repairs: timing repair took out a sixth of its buffers as needless, and the
+# repair on the global routes, which lifts the case analysis, buffered 1,100 of its nets against
+# switching neighbours that a constant net does not have. Only the port's own net stays open to
+# repair.
+lassign [place_tree $sinks {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 8 scan_enable] \
+  items tree_buffers level
+foreach item $items {
+  [lindex $item 0] connect $scan_enable
+}
+foreach buffer $tree_buffers {
+  $buffer setDoNotTouch 1
+  [[$buffer findITerm X] getNet] setDoNotTouch 1
+}
+puts "scan enable: [llength $sinks] pins under [llength $tree_buffers] buffers in $level levels"
+
+# CORE RESET TREE
+# Left to the repairs, the core reset grew into a chain of up to 47 buffers along its Steiner tree
+# across the strip. Every pin that the test mode mux reaches through buffers, the RESET_B pins and
+# a dozen gates, gets a tree by place under one root instead. Its buffers are kept from timing
+# repair, which sized them down and cost 0.36 ns of recovery slack at sign-off, while its nets stay
+# open to the design repair, which puts repeaters on the long upper-level wires.
+set sync [$block findInst {u_core_reset.second_stage$_DFF_P_}]
+set reset_mux {}
+foreach iterm [[[$sync findITerm Q] getNet] getITerms] {
+  if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+    lappend reset_mux [$iterm getInst]
   }
 }
+if {[llength $reset_mux] != 1} {
+  stop_stage "not one test mode mux after the core reset synchronizer" [lmap inst $reset_mux {$inst getName}]
+}
+set reset_mux [lindex $reset_mux 0]
+set core_reset [[$reset_mux findITerm X] getNet]
+lassign [buffered_sinks $core_reset] sinks old_buffers old_nets
 foreach iterm $sinks {
   $iterm disconnect
 }
@@ -45,45 +72,14 @@ foreach inst $old_buffers {
 foreach net $old_nets {
   odb::dbNet_destroy $net
 }
-set pin_count [llength $sinks]
-
-# Leaves drive 8 pins within a few tens of microns and upper levels ever longer wires, so the
-# buffer grows with the level. The tree meets the limits of slew, load and fanout as built, and
-# is kept from the repairs: timing repair took out a sixth of its buffers as needless, and the
-# repair on the global routes, which lifts the case analysis, buffered 1,100 of its nets against
-# switching neighbours that a constant net does not have. Only the port's own net stays open to
-# repair.
-set level 0
-set items [pin_items $sinks]
-set tree_buffers {}
-while {[llength $items] > 8} {
-  set master [[ord::get_db] findMaster [lindex {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {min($level, 3)}]]]
-  set drivers {}
-  foreach cluster [place_clusters $items 8] {
-    set name ${level}_[llength $drivers]
-    set buffer [odb::dbInst_create $block $master scan_enable_buffer_$name]
-    set net [odb::dbNet_create $block scan_enable_$name]
-    [$buffer findITerm X] connect $net
-    foreach item $cluster {
-      [lindex $item 0] connect $net
-    }
-    lassign [cluster_center $cluster] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend tree_buffers $buffer
-    lappend drivers [list [$buffer findITerm A] $x $y]
-  }
-  set items $drivers
-  incr level
-}
-foreach item $items {
-  [lindex $item 0] connect $scan_enable
-}
+set reset_pins [llength [lsearch -all [lmap iterm $sinks {[$iterm getMTerm] getName}] RESET_B]]
+lassign [place_tree $sinks {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 1 core_reset] items tree_buffers level
+[lindex $items 0 0] connect $core_reset
 foreach buffer $tree_buffers {
   $buffer setDoNotTouch 1
-  [[$buffer findITerm X] getNet] setDoNotTouch 1
 }
-puts "scan enable: $pin_count pins under [llength $tree_buffers] buffers in $level levels"
+puts "core reset: $reset_pins RESET_B and [expr {[llength $sinks] - $reset_pins}] other pins under\
+  [llength $tree_buffers] buffers in $level levels, [llength $old_buffers] repair buffers removed"
 
 # REPAIR
 # The stitch moved every SCD pin and added a load to every flop output, so slew, load and fanout

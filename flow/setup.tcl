@@ -115,6 +115,66 @@ proc pin_items {iterms} {
   return [lmap iterm $iterms {concat [list $iterm] [[$iterm getInst] getLocation]}]
 }
 
+# BUFFER TREES BY PLACE
+# The input pins that a net reaches through buffers, with those buffers and their nets. Inverters
+# count as sinks.
+proc buffered_sinks {net} {
+  set sinks {}
+  set buffers {}
+  set nets {}
+  set open [list $net]
+  while {[llength $open] > 0} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        lappend buffers $inst
+        lappend nets $output
+        lappend open $output
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $sinks $buffers $nets]
+}
+
+# Sinks are cut into clusters of at most 8 (the Liberty fanout limit), each driven by a buffer at
+# its center, and those buffers are clustered in turn until at most top_size are left. Level N
+# takes the Nth master, or the last. Returns the top items, the new buffers and the level count.
+proc place_tree {sinks masters top_size prefix} {
+  set block [ord::get_db_block]
+  set level 0
+  set items [pin_items $sinks]
+  set buffers {}
+  while {[llength $items] > $top_size} {
+    set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+    set drivers {}
+    foreach cluster [place_clusters $items 8] {
+      set name ${level}_[llength $drivers]
+      set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$name]
+      set net [odb::dbNet_create $block ${prefix}_$name]
+      [$buffer findITerm X] connect $net
+      foreach item $cluster {
+        [lindex $item 0] connect $net
+      }
+      lassign [cluster_center $cluster] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend buffers $buffer
+      lappend drivers [list [$buffer findITerm A] $x $y]
+    }
+    set items $drivers
+    incr level
+  }
+  return [list $items $buffers $level]
+}
+
 # DEAD BUFFERS
 # Timing repair can leave a buffer or inverter whose output drives nothing, and a chain of them
 # dies one cell at a time, so the query runs until it finds none.
