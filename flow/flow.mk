@@ -2,7 +2,9 @@ FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/splitter.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
-FLOW_THREADS ?= $(or $(THREADS),4)
+# The layout runs on 4 threads whatever the machine offers, because the placer's and router's
+# results change with the thread count and a layout must repeat exactly.
+FLOW_THREADS := 4
 FLOW_CHECK_LIMITS ?=
 
 export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS
