@@ -83,10 +83,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# At most 4% of rev A's standard cells may be added or moved. An earlier layout of release 1.1's
-# RTL held 112,816 standard cells without fill, and 4% of them is 4,512. The release layout holds
-# 115,528, whose 4% (4,621) is looser, so 4,512 stays.
+# At most 4% of rev A's standard cells may be added or moved. The release 1.2 base routes 114,117
+# standard cells without fill, 2,000 of them spares that rev B leaves unused, so the limit is 4%
+# of the other 112,117, which is 4,484.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_moved"
-max = 4512
+max = 4484
