@@ -1247,10 +1247,11 @@ output delay of ``ts_*`` to 4.35 ns. The AXI budget is unchanged.
   south and west pins, function and latency are frozen, and no flop is added.
 - At most 4% of the standard cells of the routed rev A database are added or
   moved. The limit is taken from the rev A database that the ECO starts from.
-  It was set to 4,512, 4% of the 112,816 standard cells of an earlier layout
-  of release 1.1's RTL. The release layout routes 115,528, whose 4% is 4,621,
-  so the limit kept is the tighter one (release 1.0: 4% of 111,014, or 4,440).
-  ``scripts/compare_def.py`` holds rev B to 4% of the rev A DEF that it reads.
+  The release 1.2 base routes 114,117 standard cells, 2,000 of them spares
+  that rev B leaves unused, so the limit is 4% of the other 112,117, or 4,484
+  (release 1.1: 4,512; release 1.0: 4,440). ``scripts/compare_def.py`` holds
+  rev B to 4% of every standard cell in the rev A DEF that it reads, which is
+  looser by 80 cells.
 - The ECO is a script on the routed rev A database. It has a separate sign-off
   configuration, ``splitter_revb``, whose limits equal rev A's but for those
   budgets, with a table of the frozen items and separate targets.
