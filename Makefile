@@ -47,6 +47,7 @@ include flow/flow.mk
 include eco/eco.mk
 include eco/sources.mk
 include scripts/checks.mk
+include scripts/bench_cases.mk
 include scripts/queue_sizes.mk
 include signoff/signoff.mk
 
