@@ -65,4 +65,29 @@ eco_cases: $(addprefix $(ECO_CASES_DIR)/design_,$(addsuffix .done,$(ECO_CASE_PAR
 	@echo "eco_cases: $(words $(ECO_CASE_TESTS)) cases caught, the patched RTL passed $(words $(ECO_CASE_PARTS)) parts and the unpatched RTL failed"
 	@echo "eco_cases: not caught at the ports, by design: $(foreach pair,$(ECO_CASES_EQUIVALENCE),full_scale_$(firstword $(subst :, ,$(pair)))), left to the equivalence of A1 and B1"
 
-.PHONY: eco_cases
+# READ DATA GATE
+# The table read of tests/cases/table_reads.patch runs on a lane that keeps taking cells, and must
+# fail where the core read-data gate is held open.
+READ_GATE_DIR := $(CASES_DIR)/read_gate
+READ_GATE_BENCH := $(addprefix $(READ_GATE_DIR)/bench/,$(BENCH_FILES))
+READ_GATE_RTL := $(addprefix $(READ_GATE_DIR)/read_gate_open/,$(RTL))
+
+$(READ_GATE_DIR)/bench.applied: $(BENCH_FILES) tests/cases/table_reads.patch
+	@rm -rf $(READ_GATE_DIR)/bench
+	@mkdir -p $(READ_GATE_DIR)/bench
+	@cp --parents $(BENCH_FILES) $(READ_GATE_DIR)/bench
+	@patch -s -d $(READ_GATE_DIR)/bench -p1 --no-backup-if-mismatch < tests/cases/table_reads.patch
+	@touch $@
+
+$(READ_GATE_DIR)/design.done: $(READ_GATE_DIR)/bench.applied $(RTL) $(CASE_FILES)
+	$(call case_run,design,pass,$(READ_GATE_DIR),$(RTL),$(READ_GATE_BENCH),+test=table_reads)
+	@touch $@
+
+$(READ_GATE_DIR)/case.done: $(READ_GATE_DIR)/bench.applied $(RTL) tests/cases/read_gate_open.sed $(CASE_FILES)
+	$(call case_copy,tests/cases/read_gate_open.sed,.,$(READ_GATE_DIR)/read_gate_open)
+	$(call case_run,read_gate_open,fail,$(READ_GATE_DIR),$(READ_GATE_RTL),$(READ_GATE_BENCH),+test=table_reads)
+	@touch $@
+
+read_gate_case: $(READ_GATE_DIR)/design.done $(READ_GATE_DIR)/case.done
+
+.PHONY: eco_cases read_gate_case

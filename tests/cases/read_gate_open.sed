@@ -1,0 +1,1 @@
+s/^    \.enable      (complete),$/    .enable      (1'b1),/
