@@ -76,3 +76,4 @@ base_r3v,4837e5f,global_route,0.269,0.00,0.088,228,,1541004
 base_r3v,4837e5f,final,-0.097,-1.53,0.100,,0,1560108
 base_r3,71b196d,global_route,0.334,0.00,0.084,399,,1561017
 base_r3,71b196d,final,0.101,0.00,0.131,,0,1567262
+eco_synth,6271e7f,synthesis,,,,,,1212398
