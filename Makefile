@@ -48,6 +48,7 @@ include eco/eco.mk
 include eco/sources.mk
 include eco/metal.mk
 include scripts/checks.mk
+include scripts/bench_cases.mk
 include scripts/queue_sizes.mk
 include signoff/signoff.mk
 
