@@ -332,10 +332,13 @@ specification.
        over AXI changes only if the lane's table word changes during the one
        or two cycles of the handshake
      - minor
-     - Listed under Mutant survivors. A bench patch with a table read on a
-       lane that keeps admitting cells would catch it, and is not written
-     - none
-     - open
+     - Listed under Mutant survivors, since the testbench is locked. The
+       bench patch ``tests/cases/table_reads.patch`` reads table entries
+       while every lane keeps taking showers, with both clocks rising in the
+       same step, and catches the gate held open
+       (``tests/cases/read_gate_open.sed``) on seeds 1 to 6
+     - ``make read_gate_case``
+     - caught by the patch, open in the locked testbench
    * - DR31
      - The timing budget notes still named the deferred entry add among the
        worst paths, and the integration notes gave release 1.0's clock

@@ -287,9 +287,23 @@ in revisions A and B, where a write to it has no effect.
 
 Revisions A1 and B1 are metal-only changes of A and B, and differ from them in
 the register map alone, in ID bits 3 to 0 and STATUS bit 4. FULL_SCALE is set
-in the cycle after any of the eight towers of a ``ts_*`` beat holds 16'hFFFF.
-Because ``ts_sum`` is 0 between beats, every beat with a full-scale tower sets
-it, and nothing else does.
+by every ``clk`` edge at which the output register holds 16'hFFFF in any of
+its eight towers. Because ``ts_sum`` is 0 between beats, every beat with a
+full-scale tower sets it, and nothing else does.
+
+Its timing at the ports is counted in ``clk`` edges, and an AXI handshake
+counts at the ``clk`` edge on which its ``axi_aclk`` edge rises. The beat's
+edge is the one at which ``ts_valid`` is sampled high with a full-scale tower.
+
+- A STATUS read shows the bit when its read-address handshake is at most 3
+  ``clk`` edges before the beat's edge, or at any later edge, and does not show
+  it when the handshake is 4 or more edges before. The read samples STATUS on
+  the core side some cycles after its handshake, which gives the negative
+  distance.
+- A write of 1 to the bit clears it for every beat up to 3 edges after the
+  write's last handshake (the later of the address and data handshakes). A
+  beat 4 edges after it reaches the flag on the same edge as the clear, and
+  the set wins.
 
 LUT entries
 -----------
