@@ -1570,10 +1570,12 @@ counterexample.
 
 The core read data gate of the AXI slave, held open, passes the testbench.
 The word that a table or EVENTS read returns changes only if its source
-changes in the one or two cycles of the handshake, which no run does. A
-table read on a lane that keeps admitting cells, or an EVENTS read while an
-event is sent, would catch it. That test is not written, since the testbench
-is locked for release 1.1, and the gate stays a known weakness.
+changes in the one or two cycles of the handshake, which no run does. The
+bench patch ``tests/cases/table_reads.patch`` reads table entries while every
+lane keeps taking showers, with both clocks rising in the same step, and
+catches it on seeds 1 to 6 (``make read_gate_case``). With the locked
+testbench's lag of 0.4 ns of ``axi_aclk`` behind ``clk`` the mutant passes,
+and the locked testbench still lets it through.
 
 The proof times are from ``make -C model mutants`` on commit ``8cdfa82``,
 which ran all proofs in under 5 minutes on 3 threads, and the bank model
