@@ -609,7 +609,9 @@ foreach row $mapping {
 close $file
 # A net that only gains loads and whose wiring holds Via3 or higher keeps its wiring, and a
 # branch joins each new load to the nearest pin already on the net. Every other touched net is
-# rerouted whole, which is safe only where it holds none of those layers.
+# rerouted whole, which is safe only where it holds none of those layers. The port buffers stand
+# side by side along the edge, and a branch's via on one of their inputs came too close to the
+# next buffer's output, so their pins are taken only where the net has no other.
 set rerouted [open $out/touched_nets.txt w]
 set branches [open $out/branch_nets.txt w]
 set held_count 0
@@ -629,6 +631,10 @@ foreach name [lsort [dict keys $touched]] {
           continue
         }
         set d [distance [centre [$iterm getInst]] $point]
+        set output [output_iterm [$iterm getInst]]
+        if {[$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]]} {
+          incr d [expr {1000 * $::um}]
+        }
         if {$anchor eq {} || $d < [lindex $anchor 0]} {
           set anchor [list $d {*}$here]
         }
