@@ -89,14 +89,32 @@ def via_points(statement):
 def without_repeats(wiring, held):
     """A branch's wiring without the vias that its held wiring already has at the same point."""
     # The router lands its own via on the anchor pin where the held wiring has one, and the two
-    # cuts then read as a cut short.
+    # cuts then read as a cut short. Where it lands one track away and bridges to the held via on
+    # Metal1, the bridge came within spacing of a rail or a neighbour, so that via and bridge give
+    # way to a Metal2 jog onto the held via, which makes the same contact with the pin.
     repeats = via_points(held)
+    held_cuts = {(x, y) for x, y, cut in repeats if cut == "Via1"}
     ending = " ;" if wiring.endswith(";") else ""
+    elements = wiring.removesuffix(";").rstrip().split("\n      NEW ")
+    bridges = {}
+    for element in elements:
+        bridge = re.fullmatch(r"Metal1 \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)\s*", element)
+        if bridge:
+            start = (bridge[1], bridge[2])
+            end = (bridge[1] if bridge[3] == "*" else bridge[3], bridge[2] if bridge[4] == "*" else bridge[4])
+            if end in held_cuts and start not in held_cuts:
+                bridges[start] = end
     kept = []
-    for element in wiring.removesuffix(";").rstrip().split("\n      NEW "):
+    for element in elements:
         lone_via = re.fullmatch(r"\w+ \( -?\d+ -?\d+ \) Via\d_\w+\s*", element)
-        if not (lone_via and via_points(element) <= repeats):
-            kept.append(element)
+        if lone_via and via_points(element) <= repeats:
+            continue
+        start = re.match(r"Metal1 \( (-?\d+) (-?\d+) \)", element)
+        if start and (start[1], start[2]) in bridges:
+            continue
+        kept.append(element)
+    for (x, y), (a, b) in bridges.items():
+        kept.append(f"Metal2 ( {x} {y} ) ( {'*' if a == x else a} {'*' if b == y else b} )")
     return "\n      NEW ".join(kept) + ending
 
 
