@@ -79,3 +79,5 @@ base_r3v,4837e5f,final,-0.097,-1.53,0.100,,0,1560108
 base_r3,71b196d,global_route,0.334,0.00,0.084,399,,1561017
 base_r3,71b196d,final,0.101,0.00,0.131,,0,1567262
 eco_synth,6271e7f,synthesis,,,,,,1212398
+metal_eco_base_a1,21c7dea,final,0.051,0.00,0.101,,0,
+metal_eco_base_b1,21c7dea,final,0.100,0.00,0.101,,1,
