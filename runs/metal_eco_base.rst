@@ -3,9 +3,10 @@ Metal-only ECO on the release 1.2 bases
 
 Rev A1 and rev B1 were built by ``make reva1`` and ``make revb1`` at commit ``21c7dea`` from copies
 of the release 1.2 routed bases in build/flow and build/revb (rev A with 285,208 components, and
-rev B built from it by its ECO), on 4 threads. Both bases were clean before the change: their router and antenna reports
-are empty. The first run on this base (runs/metal_eco_trial.rst, section First run on the
-release 1.2 base) had left 14 router markers and a set path 0.039 ns short at the slow corner.
+rev B built from it by its ECO), on 4 threads. Both bases were clean before the change: their
+router and antenna reports are empty. The first run on this base (runs/metal_eco_trial.rst,
+section First run on the release 1.2 base) had left 14 router markers and a set path 0.039 ns
+short at the slow corner.
 
 Causes and fixes
 ----------------
