@@ -2,19 +2,19 @@ name,figure,value
 splitter,bench_event_interval,70.26
 splitter,bench_latency,44
 splitter,bench_spread_interval,96
-splitter,cell_area_um2,1.6174e+06
+splitter,cell_area_um2,1.60485e+06
 splitter,core_area_um2,5.45044e+06
 splitter,die_area_um2,5.49854e+06
 splitter,excepted_endpoints,8
 splitter,exceptions,6
-splitter,hold_slack_ns,0.128788
+splitter,hold_slack_ns,0.13795
 splitter,max_delays_ns,8.7
 splitter,period_ns,8.7
-splitter,power_mw,18.0656
-splitter,setup_slack_ns,0.088554
+splitter,power_mw,19.3367
+splitter,setup_slack_ns,0.165645
 splitter,synth_cells,87723
 splitter,timed_endpoints,41658
-splitter,wire_length_um,9.21924e+06
+splitter,wire_length_um,9.27495e+06
 splitter_revb,bench_event_interval,70.26
 splitter_revb,bench_latency,44
 splitter_revb,bench_spread_interval,96
