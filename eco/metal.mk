@@ -59,3 +59,53 @@ endef
 
 $(eval $(call metal_level,reva1,$(METAL_BASE_REVA),constraints/func.sdc,constraints/shift.sdc))
 $(eval $(call metal_level,revb1,$(METAL_BASE_REVB),eco/constraints/func.sdc,eco/constraints/shift.sdc))
+
+# VIEWS
+# The hand-off set of each metal-only level, as rev A and rev B have theirs. The abstract's pins
+# must sit on the edges of the level's base.
+# $(call metal_views,NAME,FUNCTION SDC,SHIFT SDC,SUM EDGE)
+define metal_views
+build/$(1)/views/splitter.lef: flow/views.tcl $$(FLOW_COMMON) build/$(1)/9_final.odb
+	@mkdir -p build/$(1)/views
+	@echo "$(1) view abstract"
+	@VIEW=abstract FLOW_DIR=build/$(1) FLOW_SDC=$(2) FLOW_SHIFT_SDC=$(3) \
+	  $$(PNR_RUN) flow/views.tcl > build/$(1)/views_abstract.log 2>&1 || { tail -n 40 build/$(1)/views_abstract.log; exit 1; }
+
+build/$(1)/views/splitter_%.lib: flow/views.tcl $$(FLOW_COMMON) $(2) build/$(1)/9_final.odb build/$(1)/splitter_final.spef
+	@mkdir -p build/$(1)/views
+	@echo "$(1) view $$*"
+	@VIEW=$$* FLOW_DIR=build/$(1) FLOW_SDC=$(2) FLOW_SHIFT_SDC=$(3) \
+	  $$(PNR_RUN) flow/views.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -n 40 build/$(1)/views_$$*.log; exit 1; }
+
+build/$(1)/views/splitter.gds: build/$(1)/splitter.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/views/splitter.v: build/$(1)/splitter_final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/views/splitter.spef: build/$(1)/splitter_final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/views/splitter_func.sdc: $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/views/splitter_shift.sdc: $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/views/edges.passed: scripts/check_abstract.py build/$(1)/views/splitter.lef
+	python3 scripts/check_abstract.py --sum-edge $(4) build/$(1)/views/splitter.lef
+	@touch $$@
+
+.PHONY: $(1)_views
+$(1)_views: build/$(1)/views/splitter.lef $$(foreach corner,$$(VIEW_CORNERS),build/$(1)/views/splitter_$$(corner).lib) \
+  build/$(1)/views/splitter.gds build/$(1)/views/splitter.v build/$(1)/views/splitter.spef \
+  build/$(1)/views/splitter_func.sdc build/$(1)/views/splitter_shift.sdc build/$(1)/views/edges.passed
+endef
+
+$(eval $(call metal_views,reva1,constraints/func.sdc,constraints/shift.sdc,north))
+$(eval $(call metal_views,revb1,eco/constraints/func.sdc,eco/constraints/shift.sdc,east))
