@@ -7,7 +7,9 @@ design. Rev A has the tower-sum bus on the north edge. Rev B, built by ECO from
 the routed rev A database, has it on the east edge for a sorter at the east end
 of the strip, with tighter budgets on the lanes and the tower sums. Function,
 latency, outline, macros, clock tree and the south and west pins are the same
-in both.
+in both. Each revision also has a metal-only revision, A1 and B1, which differ
+from A and B only in the register map (STATUS bit 4 FULL_SCALE and ID bits 3 to
+0 at 4'h2) and in wiring on Metal1 to Metal3.
 
 These notes list what the block needs from the chip and what the chip gets.
 Ports, registers and their behaviour are in the splitter interface, and the
@@ -289,6 +291,10 @@ After the resets, software brings the block up in this order:
    half, on each lane.
 3. Clear the STATUS flags and set CTRL.ENABLE.
 
+Software tells the register maps apart by ID bits 3 to 0: 4'h1 in A and B, and
+4'h2 in A1 and B1, where STATUS bit 4 FULL_SCALE flags a tower sum at full
+scale.
+
 TAG_ERROR is set with every flagged event. After a skipped event or a
 corrupted tag the block realigns its lanes by tag order, and software need
 not act. A lane that drifts 32 or more events from the others can't be ordered
@@ -405,5 +411,32 @@ obstructed over the whole outline, so the top level routes across the block on
 TopMetal2 only and reaches the supply straps with TopVia2. The timing model
 carries no derates, and the top level applies its own.
 
-Rev A and rev B are signed off separately, rev B under its budgets, and both
-pass (README, section Status).
+Each level hands over the views of its own routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Level
+     - Database
+     - Views
+   * - Rev A
+     - ``build/flow``, the base with its spare cells
+     - ``make views``, ``build/flow/views``
+   * - Rev B
+     - ``build/revb``, rev A's database after the bus move
+     - ``make revb_views``, ``build/revb/views``
+   * - Rev A1
+     - ``build/reva1``, rev A's database with the metal-only change
+     - ``make reva1_views``, ``build/reva1/views``
+   * - Rev B1
+     - ``build/revb1``, rev B's database with the metal-only change
+     - ``make revb1_views``, ``build/revb1/views``
+
+A1's and B1's cells, places, pins and masks from Via3 up equal those of A and
+B, so a top level that has placed A or B takes A1 or B1 in the same place with
+the same abstract. Their Liberty files differ in the arcs of the ``ts_*``
+outputs, whose registers now also drive the full-scale detect.
+
+Each level is signed off separately, B and B1 under rev B's budgets. None of
+the four is signed off in this release (README, section Status).
