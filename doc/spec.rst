@@ -87,9 +87,16 @@ Sizing
    * - Standard-cell area, synthesized
      - 1,203,577 um2
      - Synthesis of release 1.1
+   * - Standard cells, routed
+     - 114,117, of them 2,000 spares
+     - Sign-off of the release 1.2 base (run ``whole12c``)
    * - Standard-cell area, routed
-     - 1,617,400 um2
-     - Sign-off of release 1.1 (goal at most 1,436,000 um2, open)
+     - 1,604,855 um2, of it 23,769 um2 of spares
+     - Sign-off of the release 1.2 base (goal at most 1,436,000 um2, open;
+       release 1.1: 1,617,400 um2)
+   * - Spare cells
+     - 100 groups of 20 cells (15 spares and 5 ties)
+     - Section Spare cells
    * - Standard-cell area at RTL freeze
      - 1,248,396 um2
      - The netlist of commit 2ab7ca0, which fixed the outline
@@ -104,8 +111,13 @@ and 1,203,577 um2, against 88,064 and 1,248,396 um2 of release 1.0, and the
 routed layout 115,528 cells and 1,617,400 um2 against 111,014 and 1,595,696.
 The layout grew although the netlist shrank: the repair rebuilt the queue's
 insert path, and the gates brought clock buffers and scan hold cells
-(``runs/release_1_1.rst``). The unit table below is release 1.0's
-(commit 2ab7ca0).
+(``runs/release_1_1.rst``). The release 1.2 base routes 114,117 cells
+and 1,604,855 um2 from the same netlist. The spares take 2,000 cells and
+23,769 um2 of it, and are counted apart. Without them the base holds 1,581,086
+um2, since local reset ties, planned ``scan_en`` and core reset trees and
+chains stitched by clock leaf took repair buffers and hold cells out
+(``runs/base_causes.rst``, ``runs/release_1_2.rst``). The unit table below is
+release 1.0's (commit 2ab7ca0).
 
 The requirements plan about 31,000 cells, and they call every cell count an
 estimate. With 8 banks, the bottom of the accepted range, the netlist has
