@@ -309,8 +309,11 @@ specification.
        slack, and its worst setup path is a table read at +0.089 ns. A tree
        that balances the crossbar leaves against the queue entry leaves, or
        the group add moved ahead of the crossbar register, is the next step
-     - slack check of the release run
-     - passed in sign-off (+0.089 ns); the flow's reading stays listed
+     - slack check of the release run; in release 1.2 the base's layout
+     - passed in sign-off (+0.089 ns). In release 1.2 the row-N crossbar
+       entries are held under their bank, which brings bank 6's crossbar
+       clock to 0.06 ns from its queue entries', and the flow reads the
+       path at +0.493 ns (``runs/base_causes.rst``)
    * - DR28
      - The figures of an earlier layout of the same RTL (112,816 cells) were
        quoted before the release layout existed, and it routes 115,528
@@ -365,8 +368,9 @@ specification.
      - serious
      - ``clk`` flops at the core registers, ``axi_aclk`` flops only among
        the AXI side's own registers
-     - ECO bench, a single full-scale beat in each phase of ``axi_aclk``
-     - open
+     - ECO bench ``test=full_scale_towers``, a single full-scale beat at
+       each tower in each phase of ``axi_aclk`` (``make eco_bench``)
+     - passed
    * - DR34
      - Equivalence compares next states with the registers as free inputs.
        With ``ts_valid`` low, a tower at 16'hFFFF and the flag at 0, an RTL
@@ -376,8 +380,9 @@ specification.
      - The patch's set term is the OR of the eight tower compares, as the
        metal builds it. The ECO bench asserts that ``ts_sum`` is zero
        whenever ``ts_valid`` is low
-     - equivalence of A1 and B1, ECO bench assertion
-     - open
+     - equivalence of A1 and B1 (sign-off equiv), ECO bench assertion;
+       the mutant with the ``ts_valid`` term passes the bench, as expected
+     - passed
    * - DR35
      - Every spare was dont_touch, and the spare flops hang on the ungated
        ``clk`` tree. The tree builder stops on a dont_touch flop, so no base
@@ -386,8 +391,8 @@ specification.
      - Only gates and ties are dont_touch. The flops are kept by their scan
        connections, and a check after the tree shows every spare flop as a
        sink of its clock
-     - clock tree stage of the base and the spare check
-     - open
+     - clock tree stage of the base and ``make check_spares``
+     - passed, 98 spare flops on ``clk`` and 2 on ``axi_aclk``
    * - DR36
      - A group ties 36 pins, and Liberty's fanout limit is 8. One tie a
        group gives 100 failing nets, or about 500 repair buffers that are not
@@ -395,5 +400,5 @@ specification.
      - serious
      - Five ties a group, so 21 cells a group, about 2,100 cells and
        23,800 um2, within 1.5% of the area
-     - fanout check of the base at sign-off
-     - open
+     - fanout check of the base at sign-off (electrical)
+     - passed, 500 ties of at most 8 pins
