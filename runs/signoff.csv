@@ -18,17 +18,17 @@ splitter,wire_length_um,9.27495e+06
 splitter_revb,bench_event_interval,70.26
 splitter_revb,bench_latency,44
 splitter_revb,bench_spread_interval,96
-splitter_revb,cell_area_um2,1.6174e+06
+splitter_revb,cell_area_um2,1.60488e+06
 splitter_revb,cells_changed,329
 splitter_revb,core_area_um2,5.45044e+06
 splitter_revb,die_area_um2,5.49854e+06
 splitter_revb,excepted_endpoints,8
 splitter_revb,exceptions,6
-splitter_revb,hold_slack_ns,0.128788
+splitter_revb,hold_slack_ns,0.131177
 splitter_revb,max_delays_ns,8.7
 splitter_revb,period_ns,8.7
-splitter_revb,power_mw,18.0693
-splitter_revb,setup_slack_ns,0.088601
+splitter_revb,power_mw,19.3393
+splitter_revb,setup_slack_ns,0.09365
 splitter_revb,synth_cells,87723
 splitter_revb,timed_endpoints,41658
-splitter_revb,wire_length_um,9.23209e+06
+splitter_revb,wire_length_um,9.28896e+06
