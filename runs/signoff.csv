@@ -15,6 +15,24 @@ splitter,setup_slack_ns,0.165645
 splitter,synth_cells,87723
 splitter,timed_endpoints,41658
 splitter,wire_length_um,9.27495e+06
+splitter_reva1,bench_event_interval,70.26
+splitter_reva1,bench_full_scale_clear_cycles,4
+splitter_reva1,bench_full_scale_read_cycles,-3
+splitter_reva1,bench_latency,44
+splitter_reva1,bench_spread_interval,96
+splitter_reva1,cell_area_um2,1.60485e+06
+splitter_reva1,core_area_um2,5.45044e+06
+splitter_reva1,die_area_um2,5.49854e+06
+splitter_reva1,excepted_endpoints,8
+splitter_reva1,exceptions,6
+splitter_reva1,hold_slack_ns,0.13795
+splitter_reva1,max_delays_ns,8.7
+splitter_reva1,period_ns,8.7
+splitter_reva1,power_mw,19.3417
+splitter_reva1,setup_slack_ns,0.157551
+splitter_reva1,synth_cells,88508
+splitter_reva1,timed_endpoints,41862
+splitter_reva1,wire_length_um,9.2864e+06
 splitter_revb,bench_event_interval,70.26
 splitter_revb,bench_latency,44
 splitter_revb,bench_spread_interval,96
