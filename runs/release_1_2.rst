@@ -22,9 +22,12 @@ level        run               verdict
                                the area goal. The figures were then recorded (``rec_a``)
 rev B        ``whole12d``      SIGNOFF FAIL: 29 passed, failed record, open the area goal. The
                                figures were then recorded (``rec_b``)
-rev A1       ``whole_a1``      see the section Rev A1's whole run
-rev B1       ``revb1_part``    SIGNOFF FAIL on routing (one Metal2 spacing), with frozen, equiv,
-                               antenna, slack and electrical passing; no whole run
+rev A1       ``whole_a1``      SIGNOFF FAIL: 29 passed, failed the area goal alone, which the
+                               run read before its pending row was written (open since); the
+                               figures were recorded by the same run (``--record``)
+rev B1       ``whole_b1``      SIGNOFF FAIL on a GDS merged by hand from the DEF that the
+                               finish stage wrote before it stopped: routing and drc (one
+                               Metal2 notch) and parasitics (one open branch), see below
 ============ ================= ===================================================================
 
 The own checks of rev A passed on the same build: scan shift of the routed netlist, unknown
@@ -148,17 +151,32 @@ The set path has far less margin than the plan's 3.4 ns: the tap's register sits
 buffers, and the 12 repeaters on ``buf_4`` take more than the planned 2.6 ns. The ``ts_*``
 outputs keep +3.359 ns (A1) and +2.415 ns (B1, against its 4.35 ns budget) with the detect's load.
 
-Rev A1's whole run
-------------------
+Rev A1's and rev B1's whole runs
+--------------------------------
 
-See the section added after the run.
+Rev A1 passes every check but the area goal: frozen (0 cells changed, 285 nets rerouted, no
+held layer touched), equiv and rtl against the patched RTL, DRC, LVS, routing (0 violations),
+antenna, slack (setup +0.158 ns, hold +0.138 ns), power (19.34 mW), IR drop (0.067%), bench,
+coverage and mutants on the patched bench (28 of 30 and 20 of 20). Its current density passed on
+the run's segment currents. Its own checks are listed in the README.
+
+Rev B1's run found two faults, both of the ECO's branches:
+
+- ``drc`` and ``routing``: M2.b, a Metal2 notch of less than 0.21 um at (174.56, 387.47) um on
+  ``_015641_``, where the ECO's Metal2 jog onto a held via meets that net's Via2 enclosure.
+- ``parasitics``: ``net35284`` (the copy of ``u_drain.ts_sum[51]`` to the next flop's scan input)
+  keeps its held wiring and takes a branch to ``spare_g082_nand4_1/D``, and the branch does not
+  reach the pin, so the net is open. The finish stage counts router markers and antennas, and no
+  check of the ECO's own finds an open branch. A1's parasitics pass.
+
+Both stand in ``signoff/pending``.
 
 Not run, and open
 -----------------
 
 - The clean ``make signoff`` of all four levels.
-- Rev B1's whole sign-off run, since its finish stage stops on the one router marker; rev B1's
-  own checks.
+- Rev B1's own checks, and a B1 built by make to its GDS, since its finish stage stops on the
+  router marker.
 - The kit's extra DRC rules on any GDS of this release. They need over an hour on one core for
   their sixth part alone, with nothing beside them, and did not fit.
-- The area goal (``signoff/pending``), and rev B1's Metal2 spacing.
+- The area goal (``signoff/pending``), and rev B1's Metal2 notch and open branch.
