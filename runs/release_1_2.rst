@@ -158,7 +158,11 @@ Rev A1 passes every check but the area goal: frozen (0 cells changed, 285 nets r
 held layer touched), equiv and rtl against the patched RTL, DRC, LVS, routing (0 violations),
 antenna, slack (setup +0.158 ns, hold +0.138 ns), power (19.34 mW), IR drop (0.067%), bench,
 coverage and mutants on the patched bench (28 of 30 and 20 of 20). Its current density passed on
-the run's segment currents. Its own checks are listed in the README.
+the run's segment currents, and of its own checks the scan shift of the routed netlist (9,452
+flops, the FULL_SCALE flop among them), the unknown-output check on the patched RTL and netlist
+and the clock tree check passed. The floorplan check (``make reva1_check``) passed every item up
+to the chains and then stopped at the routing-layer item, because the database that the ECO
+writes from its DEF carries no routing-layer setting of the block. That item did not run.
 
 Rev B1's run found two faults, both of the ECO's branches:
 
