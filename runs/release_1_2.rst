@@ -173,7 +173,9 @@ Rev B1's run found two faults, both of the ECO's branches:
   reach the pin, so the net is open. The finish stage counts router markers and antennas, and no
   check of the ECO's own finds an open branch. A1's parasitics pass.
 
-Both stand in ``signoff/pending``.
+Both stand in ``signoff/pending``. The run ends SIGNOFF FAIL with 26 checks passed, LVS among
+them, failed drc and parasitics and open routing and the area goal. Its figures are not
+recorded, since they come from a layout with an open net.
 
 Not run, and open
 -----------------
