@@ -114,7 +114,7 @@ model:
 # CI
 # Every step runs in order and the first failure ends the run, so later steps are reported as
 # not run.
-CI_STEPS := bench eco_bench eco_cases read_gate_case synth place equivalence early check scan_shift xcheck
+CI_STEPS := bench eco_bench eco_cases read_gate_case splice_cases synth place equivalence early check scan_shift xcheck
 
 ci:
 	@failed=; \

@@ -109,3 +109,19 @@ endef
 
 $(eval $(call metal_views,reva1,constraints/func.sdc,constraints/shift.sdc,north))
 $(eval $(call metal_views,revb1,eco/constraints/func.sdc,eco/constraints/shift.sdc,east))
+
+# SPLICE CASES
+# tests/cases/splice_routed.def is rev B1's routed branch of net35284, whose Metal1 bridge and via
+# close a loop with the held wiring and must be dropped. splice_loop_routed.def adds a second joint
+# on Metal3, which the splice must refuse.
+SPLICE_CASE = --def tests/cases/splice_base.def --nets /dev/null --branches tests/cases/splice_branches.txt
+
+.PHONY: splice_cases
+splice_cases: eco/metal/def_nets.py
+	@mkdir -p build/splice_cases
+	@python3 eco/metal/def_nets.py $(SPLICE_CASE) --routed tests/cases/splice_routed.def --out build/splice_cases/routed.def
+	@if grep -q "Metal1 ( 4789440 1071420 ) ( \* 1071840 )" build/splice_cases/routed.def; then \
+	  echo "splice_cases: the looping bridge of net35284 is still in the splice"; exit 1; fi
+	@if python3 eco/metal/def_nets.py $(SPLICE_CASE) --routed tests/cases/splice_loop_routed.def \
+	  --out build/splice_cases/loop.def; then echo "splice_cases: the loop case passed, and must fail"; exit 1; fi
+	@echo "splice_cases: the bridge is dropped and the loop case fails"

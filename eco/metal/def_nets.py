@@ -38,8 +38,9 @@ def via_layers(text):
         layers[name] = [bottom, cut, top]
     for number in (1, 2, 3, 4):
         upper = f"Metal{number + 1}" if number < 4 else "Metal5"
-        for name in (f"Via{number}_XY", f"Via{number}_YX", f"Via{number}_XX", f"Via{number}_YY"):
+        for name in (f"Via{number}_XY", f"Via{number}_YX", f"Via{number}_XX", f"Via{number}_YY", f"Via{number}_s"):
             layers.setdefault(name, [f"Metal{number}", f"Via{number}", upper])
+            layers.setdefault(name + "_s", [f"Metal{number}", f"Via{number}", upper])
     return layers
 
 
@@ -86,7 +87,61 @@ def via_points(statement):
     return set(re.findall(r"\( (-?\d+) (-?\d+) \) (Via\d)_\w+", statement))
 
 
-def without_repeats(wiring, held):
+def shapes(wiring, vias):
+    """Every element of a net's wiring as (metal, box, points), in database units.
+
+    A wire is its centre line, a patch its rectangle and a via its point on both metals."""
+    found = []
+    for path in re.split(r"\+ ROUTED|\+ FIXED|\bNEW\b", wiring):
+        words = path.split()
+        if not words or not re.fullmatch(r"(Top)?Metal\d", words[0]):
+            continue
+        layer, points, last = words[0], [], None
+        for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", path.split("RECT")[0]):
+            last = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)) if last else (int(x), int(y))
+            points.append(last)
+        rect = re.search(r"RECT \( (\S+) (\S+) (\S+) (\S+) \)", path)
+        via = re.search(r"\) (\w+)\s*;?\s*$", path)
+        if rect:
+            (x, y), (dx1, dy1, dx2, dy2) = points[0], map(int, rect.groups())
+            found.append((layer, (x + dx1, y + dy1, x + dx2, y + dy2), points[:1]))
+        elif via and via[1] in vias:
+            (x, y) = points[-1]
+            for metal in (vias[via[1]][0], vias[via[1]][2]):
+                found.append((metal, (x, y, x, y), [(x, y)]))
+        else:
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                found.append((layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)), [(x1, y1), (x2, y2)]))
+    return found
+
+
+def contacts(branch, held, vias):
+    """Points at which a branch's wiring meets its net's held wiring, each on its metal."""
+    inside = lambda point, box: box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+    new, old = shapes(branch, vias), shapes(held, vias)
+    found = set()
+    for first, second in ((new, old), (old, new)):
+        for metal, _, points in first:
+            for point in points:
+                if any(layer == metal and inside(point, box) for layer, box, _ in second):
+                    found.add((metal, point))
+    # Points on one metal within 0.6 um of each other, or at one place on two metals, are one
+    # joint, as where a branch's wire runs along the held wire or onto a pin stub.
+    joints = []
+    for metal, point in sorted(found):
+        near = [joint for joint in joints if any(point == other or (layer == metal and
+                abs(point[0] - other[0]) + abs(point[1] - other[1]) <= 600) for layer, other in joint)]
+        merged = {(metal, point)}.union(*near)
+        joints = [joint for joint in joints if joint not in near] + [merged]
+    return joints
+
+
+def on_wire(point, held, layer):
+    return any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+               for metal, box, points in held if metal == layer and len(points) == 2)
+
+
+def without_repeats(wiring, held, vias):
     """A branch's wiring without the vias that its held wiring already has at the same point."""
     # The router lands its own via on the anchor pin where the held wiring has one, and the two
     # cuts then read as a cut short. Where it lands one track away and bridges to the held via on
@@ -94,28 +149,67 @@ def without_repeats(wiring, held):
     # way to a Metal2 jog onto the held via, which makes the same contact with the pin.
     repeats = via_points(held)
     held_cuts = {(x, y) for x, y, cut in repeats if cut == "Via1"}
+    held_shapes = shapes(held, vias)
     ending = " ;" if wiring.endswith(";") else ""
     elements = wiring.removesuffix(";").rstrip().split("\n      NEW ")
-    bridges = {}
+    new_cuts = {(x, y) for x, y, cut in via_points(wiring) if cut == "Via1"}
+    bridges, dropped, ends, spans = {}, set(), set(), []
     for element in elements:
         bridge = re.fullmatch(r"Metal1 \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)\s*", element)
-        if bridge:
-            start = (bridge[1], bridge[2])
-            end = (bridge[1] if bridge[3] == "*" else bridge[3], bridge[2] if bridge[4] == "*" else bridge[4])
-            if end in held_cuts and start not in held_cuts:
-                bridges[start] = end
+        if not bridge:
+            continue
+        start = (bridge[1], bridge[2])
+        end = (bridge[1] if bridge[3] == "*" else bridge[3], bridge[2] if bridge[4] == "*" else bridge[4])
+        box = [(min(int(start[i]), int(end[i])), max(int(start[i]), int(end[i]))) for i in (0, 1)]
+        crossed = [cut for cut in held_cuts if all(low <= int(cut[i]) <= high for i, (low, high) in enumerate(box))]
+        # Where the router's via at the bridge's far end stands on the held Metal2 itself, the
+        # bridge and that via close a loop through the pin, which the extractor can read as an
+        # open branch. The held Metal2 already joins the branch there, so both go.
+        looped = [point for point in (start, end) if point in new_cuts and point not in held_cuts
+                  and on_wire(tuple(map(int, point)), held_shapes, "Metal2")]
+        if crossed and looped:
+            dropped.add(element)
+            ends.add(looped[0])
+            spans.append(box)
+        elif (start in held_cuts) != (end in held_cuts):
+            away, cut = (start, end) if end in held_cuts else (end, start)
+            dropped.add(element)
+            ends.add(away)
+            bridges[away] = cut
     kept = []
     for element in elements:
         lone_via = re.fullmatch(r"\w+ \( -?\d+ -?\d+ \) Via\d_\w+\s*", element)
         if lone_via and via_points(element) <= repeats:
             continue
         start = re.match(r"Metal1 \( (-?\d+) (-?\d+) \)", element)
-        if start and (start[1], start[2]) in bridges:
+        if element in dropped or (start and (start[1], start[2]) in ends):
+            continue
+        if start and "RECT" in element and any(low <= int(start[1]) <= high and bottom <= int(start[2]) <= top
+                                               for (low, high), (bottom, top) in spans):
             continue
         kept.append(element)
     for (x, y), (a, b) in bridges.items():
         kept.append(f"Metal2 ( {x} {y} ) ( {'*' if a == x else a} {'*' if b == y else b} )")
+        kept.extend(jog_fills((int(a), int(b)), held_shapes, held))
     return "\n      NEW ".join(kept) + ending
+
+
+def jog_fills(point, held_shapes, held):
+    """Metal2 fills between a jog's end and the held Via2 pads on the same held wire."""
+    # A Via2 pad is 0.21 um across and the Metal2 wire 0.20, so a jog that meets the held wire
+    # within 0.21 um of such a pad leaves a 5 nm notch between them, which the deck reads as
+    # Metal2 spacing (M2.b). Widening the wire to the pad's width between the two closes it.
+    fills = []
+    x, y = point
+    for vx, vy, cut in via_points(held):
+        vx, vy = int(vx), int(vy)
+        if cut != "Via2" or (vx, vy) == point or abs(vx - x) + abs(vy - y) > 600:
+            continue
+        if vx == x and on_wire((x, (y + vy) // 2), held_shapes, "Metal2"):
+            fills.append(f"Metal2 ( {x} {y} ) RECT ( -105 {min(0, vy - y)} 105 {max(0, vy - y)} )")
+        elif vy == y and on_wire(((x + vx) // 2, y), held_shapes, "Metal2"):
+            fills.append(f"Metal2 ( {x} {y} ) RECT ( {min(0, vx - x)} -105 {max(0, vx - x)} 105 )")
+    return fills
 
 
 def splice(patched, routed, names, out, branches=()):
@@ -123,19 +217,29 @@ def splice(patched, routed, names, out, branches=()):
     new = read_nets(open(routed).read())
     start, end = sections(text)
     head, body, tail = text[:start], text[start:end + 1], text[end + 1:]
-    nets = read_nets(text)
+    nets, vias = read_nets(text), via_layers(text)
     missing = [name for name in names if name not in new or name not in nets]
     if missing:
         sys.exit(f"splice: {len(missing)} nets missing, first {missing[0]}")
+    loops = []
     for name in names:
         if name in branches:
             wiring = new[name].split("+ ROUTED", 1)
             if len(wiring) < 2 or "+ ROUTED" not in nets[name]:
                 sys.exit(f"splice: the branch of {name} or its wiring is missing")
-            joined = nets[name][:-len(" ;")] + "\n      NEW " + without_repeats(wiring[1].strip(), nets[name])
+            branch = without_repeats(wiring[1].strip(), nets[name], vias)
+            joins = contacts(branch, nets[name], vias)
+            if len(joins) > 1:
+                loops.append(f"{name} at " + ", ".join(f"{metal} ({x} {y})" for metal, (x, y) in
+                                                       (min(joint) for joint in joins)))
+            joined = nets[name][:-len(" ;")] + "\n      NEW " + branch
             body = body.replace(nets[name], joined, 1)
         else:
             body = body.replace(nets[name], new[name], 1)
+    # A branch that meets its held wiring at two points closes a loop, which the extractor breaks
+    # at a point of its own choosing, so the branch can read as open.
+    if loops:
+        sys.exit(f"splice: {len(loops)} branches close a loop with their held wiring: " + "; ".join(loops))
     open(out, "w").write(head + body + tail)
     print(f"splice: {len(names)} nets, {len(set(branches) & set(names))} of them as branches")
 
