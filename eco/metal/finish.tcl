@@ -7,6 +7,9 @@ set build $eco
 read_physical_views
 read_def $build/2_route.def
 read_scene_views
+
+# A DEF carries no routing-layer setting, so the base's is set again as the floorplan set it.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set ::clock_tree_built 1
 read_mode_constraints
 set_wire_parasitics
