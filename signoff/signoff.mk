@@ -144,24 +144,36 @@ $(eval $(call metal_checks,reva1,constraints/func.sdc,constraints/shift.sdc,))
 $(eval $(call metal_checks,revb1,eco/constraints/func.sdc,eco/constraints/shift.sdc,eco/check_floorplan.tcl))
 
 # SIGN-OFF
-# The layout is built first, and a failure there ends the target. Every later step runs even
-# when an earlier one fails, so that one run lists all that is open.
-SIGNOFF_STEPS := signoff_run scan_shift_routed xcheck check clock_trees check_spares current_density \
-  signoff_revb_run revb_scan_shift revb_xcheck revb_check revb_clock_trees revb_current_density \
-  signoff_reva1_run reva1_scan_shift reva1_xcheck reva1_check reva1_clock_trees reva1_current_density \
-  signoff_revb1_run revb1_scan_shift revb1_xcheck revb1_check revb1_clock_trees revb1_current_density
+# The layouts are built first, and a failure there ends the target. The four whole runs go in two
+# lanes side by side, since each peaks near 12 GB, and the own checks follow one at a time,
+# because several of them share a stamp and a build folder. Every step runs even when an earlier
+# one fails, so that one run lists all that is open.
+SIGNOFF_LANES := signoff_run:signoff_revb_run signoff_reva1_run:signoff_revb1_run
+SIGNOFF_CHECKS := scan_shift_routed xcheck check clock_trees check_spares current_density \
+  revb_scan_shift revb_xcheck revb_check revb_clock_trees revb_current_density \
+  reva1_scan_shift reva1_xcheck reva1_check reva1_clock_trees reva1_current_density \
+  revb1_scan_shift revb1_xcheck revb1_check revb1_clock_trees revb1_current_density
 
 scan_shift_routed: $(ROUTED_NETLIST)
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ROUTED_NETLIST)
 
 signoff:
-	$(MAKE) --no-print-directory gds revb reva1 revb1
-	@failed=; \
-	for step in $(SIGNOFF_STEPS); do \
+	$(MAKE) --no-print-directory gds revb reva1 revb1 $(POWER_SOURCES) $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
+	@mkdir -p $(SIGNOFF)
+	@rm -f $(SIGNOFF)/lanes.failed; \
+	for lane in $(SIGNOFF_LANES); do \
+	  ( for step in $${lane//:/ }; do \
+	      if $(MAKE) --no-print-directory $$step > $(SIGNOFF)/$$step.make.log 2>&1; then echo "signoff: $$step passed"; \
+	      else echo "signoff: $$step failed"; echo $$step >> $(SIGNOFF)/lanes.failed; fi; \
+	    done ) & \
+	done; \
+	wait; \
+	failed=$$(cat $(SIGNOFF)/lanes.failed 2>/dev/null | tr '\n' ' '); \
+	for step in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
 	  else echo "signoff: $$step failed"; failed="$$failed $$step"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL,$$failed"; exit 1; fi; \
+	if [ -n "$${failed// /}" ]; then echo "signoff: FAIL, $$failed"; exit 1; fi; \
 	echo "signoff: PASS"
 
 # EXTRA DRC RULES
