@@ -186,3 +186,18 @@ revb_extra_drc:
 	signoff run signoff/$(TOP)_revb_extra_rules.toml --only drc 2>&1 | tee $(SIGNOFF)/$(TOP)_revb_extra_rules.log
 
 .PHONY: extra_drc revb_extra_drc power_sources signoff_run signoff_revb_run clock_trees current_density scan_shift_routed signoff
+
+# SET PATH
+# The FULL_SCALE set path of A1 or B1 at each corner, on a whole run's layout and parasitics, one
+# session a corner. SET_PATH_RUN names the run's folder and SET_PATH_SDC the level's function SDC.
+SET_PATH_RUN ?= $(SIGNOFF)/$(TOP)_reva1
+SET_PATH_SDC ?= constraints/func.sdc
+
+set_path_slack:
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  SIGNOFF_RUN=$(SET_PATH_RUN) CORNER=$$corner FUNC_SDC=$(SET_PATH_SDC) $(PNR_RUN) scripts/set_path.tcl \
+	    > $(SET_PATH_RUN)/set_path_$$corner.log 2>&1 || { tail -n 5 $(SET_PATH_RUN)/set_path_$$corner.log; exit 1; }; \
+	  grep '^set_path' $(SET_PATH_RUN)/set_path_$$corner.log; \
+	done
+
+.PHONY: set_path_slack
