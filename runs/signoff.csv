@@ -37,7 +37,7 @@ splitter_revb,bench_event_interval,70.26
 splitter_revb,bench_latency,44
 splitter_revb,bench_spread_interval,96
 splitter_revb,cell_area_um2,1.60488e+06
-splitter_revb,cells_changed,329
+splitter_revb,cells_changed,322
 splitter_revb,core_area_um2,5.45044e+06
 splitter_revb,die_area_um2,5.49854e+06
 splitter_revb,excepted_endpoints,8
@@ -48,5 +48,23 @@ splitter_revb,period_ns,8.7
 splitter_revb,power_mw,19.3393
 splitter_revb,setup_slack_ns,0.09365
 splitter_revb,synth_cells,87723
-splitter_revb,timed_endpoints,41658
+splitter_revb,timed_endpoints,41858
 splitter_revb,wire_length_um,9.28896e+06
+splitter_revb1,bench_event_interval,70.26
+splitter_revb1,bench_full_scale_clear_cycles,4
+splitter_revb1,bench_full_scale_read_cycles,-3
+splitter_revb1,bench_latency,44
+splitter_revb1,bench_spread_interval,96
+splitter_revb1,cell_area_um2,1.60488e+06
+splitter_revb1,core_area_um2,5.45044e+06
+splitter_revb1,die_area_um2,5.49854e+06
+splitter_revb1,excepted_endpoints,8
+splitter_revb1,exceptions,6
+splitter_revb1,hold_slack_ns,0.13795
+splitter_revb1,max_delays_ns,8.7
+splitter_revb1,period_ns,8.7
+splitter_revb1,power_mw,19.3439
+splitter_revb1,setup_slack_ns,0.085557
+splitter_revb1,synth_cells,88508
+splitter_revb1,timed_endpoints,41862
+splitter_revb1,wire_length_um,9.30069e+06
