@@ -100,7 +100,8 @@ set path hold                  +4.938 ns    +2.898 ns    +1.780 ns    +4.948 ns 
 What stays open
 ---------------
 
-- Rev B1 keeps one router marker, a Metal2 spacing on ``_015641_`` itself at (174.7, 387.5) um,
+- Rev B1 keeps one router marker, a Metal2 spacing on ``_015641_`` itself at (174.7, 387.5) um
+  (fixed later with B1's open branch, see ``runs/release_1_2.rst``, section Rev B1's two faults),
   which sign-off's routing check finds as well (its only failure in B1).
   The new Metal2 jog meets the held Via2 enclosure below it and leaves a notch. The finish stage
   stops on it, as it must, so the GDS of B1 was merged by hand with the make rule's command for

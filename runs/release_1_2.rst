@@ -6,54 +6,59 @@ of release 1.1 fixed, and builds two metal-only revisions from the routed bases:
 B1 from rev B, which add STATUS bit 4 FULL_SCALE and read 4'h2 in ID bits 3 to 0. The RTL of the
 base is release 1.1's freeze (``8a8a8fa``), unchanged.
 
-The base and rev B were built by ``make gds revb`` at commit ``6b71cc4`` on 4 threads, and A1 by
-``make reva1`` at ``3f1fab1`` on the same build. Later commits change no layout input. The one
-``make signoff`` on a clean checkout that builds all four levels has not been run: the verdicts
-below are whole sign-off runs on that build, one level at a time (two side by side), with the
-run's folder named.
+All four levels were built and judged by one ``make signoff`` on a clean clone of commit
+``775125b`` (runs ``splitter``, ``splitter_revb``, ``splitter_reva1`` and ``splitter_revb1``), on
+4 threads for the layout and 6 for each sign-off run, two runs side by side. The four final
+DEFs came out byte for byte equal to those of the working build, so the layout repeats exactly.
+The verdicts use the release bars, under which the open area goal fails.
 
 Verdicts
 --------
 
-============ ================= ===================================================================
-level        run               verdict
-============ ================= ===================================================================
-``splitter`` ``whole12c``      SIGNOFF FAIL: 28 passed, failed record (release 1.1's figures), open
-                               the area goal. The figures were then recorded (``rec_a``)
-rev B        ``whole12d``      SIGNOFF FAIL: 29 passed, failed record, open the area goal. The
-                               figures were then recorded (``rec_b``)
-rev A1       ``whole_a1``      SIGNOFF FAIL: 29 passed, failed the area goal alone, which the
-                               run read before its pending row was written (open since); the
-                               figures were recorded by the same run (``--record``)
-rev B1       ``whole_b1``      SIGNOFF FAIL on a GDS merged by hand from the DEF that the
-                               finish stage wrote before it stopped: routing and drc (one
-                               Metal2 notch) and parasitics (one open branch), see below
-============ ================= ===================================================================
+=========== ==================== ================================================================
+level       run                  verdict
+=========== ==================== ================================================================
+rev A       ``splitter``         SIGNOFF FAIL: 29 passed, failed goals (the open area goal alone)
+rev B       ``splitter_revb``    SIGNOFF FAIL: 29 passed, failed goals (area) and record, which
+                                 held 329 changed cells from release 1.1 against 322. Run
+                                 ``rec12_b`` then wrote the record and
+                                 ended SIGNOFF OPEN, 29 passed, the area goal open
+rev A1      ``splitter_reva1``   SIGNOFF FAIL: 30 passed, failed goals (the open area goal alone)
+rev B1      ``splitter_revb1``   SIGNOFF FAIL: 29 passed, failed goals (area) and record, since
+                                 B1 had no row in ``runs/signoff.csv``. Run ``rec12_b1`` then
+                                 wrote it and ended SIGNOFF OPEN, 29 passed, the area goal
+                                 open
+=========== ==================== ================================================================
 
-The own checks of rev A passed on the same build: scan shift of the routed netlist, unknown
-outputs after reset, the floorplan check, clock trees, the spare check and current density.
+The 20 own checks of the same ``make signoff`` passed on all four levels: the scan shift of each
+routed netlist (8 chains, 9,452 flops with the spares), the unknown-output check (no unknown
+control output in 900 cycles after reset, on the patched RTL and netlists for A1 and B1), the
+floorplan check, the clock tree check (``clk`` skew 0.137 ns over 9,341 registers at the fast
+corner), current density on each run's segment currents, and the spare check on rev A. The target
+ends with the four whole runs listed as failed, as the open area goal requires under the release
+bars.
 
 Before and after
 ----------------
 
-=================================== ==================== ====================
-figure (rev A, sign-off)            release 1.1          release 1.2
-=================================== ==================== ====================
-routed standard cells               115,528              114,117 (2,000 spares)
-standard-cell area                  1,617,400 um2        1,604,855 um2
-of it spares                        none                 23,769 um2 (1.48%)
-area without spares                 1,617,400 um2        1,581,086 um2
-power at the workload, typical      18.07 mW             19.34 mW
-clock / sequential / other / SRAM   5.08 / 6.82 / 4.11 / 2.06 mW  6.01 / 7.34 / 3.92 / 2.06 mW
-setup, func slow                    +0.089 ns            +0.166 ns
-hold, fast                          +0.129 ns            +0.138 ns
-global-route overflow (flow)        946 tracks           569 tracks
-IR drop                             0.047%               0.067%
-clock slew (typical)                132 ps               134.5 ps
-port skew                           0.266 ns             0.238 ns
-rev B cells changed (limit)         329 (4,512)          322 (4,484)
-rev B setup / hold                  +0.089 / +0.129 ns   +0.094 / +0.131 ns
-=================================== ==================== ====================
+=================================== ============================== ==============================
+figure (rev A, sign-off)            release 1.1                    release 1.2
+=================================== ============================== ==============================
+routed standard cells               115,528                        114,117 (2,000 spares)
+standard-cell area                  1,617,400 um2                  1,604,855 um2
+of it spares                        none                           23,769 um2 (1.48%)
+area without spares                 1,617,400 um2                  1,581,086 um2
+power at the workload, typical      18.07 mW                       19.34 mW
+clock / sequential / other / SRAM   5.08 / 6.82 / 4.11 / 2.06 mW   6.01 / 7.34 / 3.92 / 2.06 mW
+setup, func slow                    +0.089 ns                      +0.166 ns
+hold, fast                          +0.129 ns                      +0.138 ns
+global-route overflow (flow)        946 tracks                     569 tracks
+IR drop                             0.047%                         0.067%
+clock slew (typical)                132 ps                         134.5 ps
+port skew                           0.266 ns                       0.238 ns
+rev B cells changed (limit)         329 (4,512)                    322 (4,484)
+rev B setup / hold                  +0.089 / +0.129 ns             +0.094 / +0.131 ns
+=================================== ============================== ==============================
 
 The area goal of at most 1,436,000 um2 stays open. The three causes freed about 36,000 um2 at
 global routing (``runs/base_causes.rst``), and the spares add 23,769 um2, which the
@@ -65,12 +70,15 @@ within the goal of 32.0 mW.
 Spare cells
 -----------
 
-100 groups of 15 spares and 5 ties, 2,000 cells and 23,769 um2 (``runs/spares_base.rst``): 41 in
-the lane band, 29 in the bank channel, 22 in the east zone (19 at the drain) and 8 in the west
-zone (4 at the AXI core registers on ``clk``, 2 among the ``axi_aclk`` registers). The line groups
-stand 420 to 442 um apart in both bands. ``make check_spares`` passed on the clock tree and final
-databases: every group whole, 500 ties of at most 8 pins, 98 flops on ``clk`` and 2 on
-``axi_aclk``, every spare flop a sink of its tree and none a chain end.
+100 groups of 15 spares and 5 ties, 2,000 cells and 23,769 um2. In the release layout (the
+spare stage's report and ``flow/spares.csv`` of the clean run) 45 groups stand in the lane band,
+26 in the bank channel, 22 in the east zone (19 of the 20 drain groups) and 7 in the west zone.
+Four groups serve the AXI core registers on ``clk``, three in the west zone and one just inside
+the lane band, and two stand among the ``axi_aclk`` registers. The trial layout of
+``runs/spares_base.rst`` split them 41, 29, 22 and 8. The line groups stand 420 to 442 um apart in
+both bands. ``make check_spares`` passed in the clean run: every group whole, ties of at most 8
+pins, 98 flops on ``clk`` and 2 on ``axi_aclk``, every spare flop a sink of its tree and none a
+chain end.
 
 The three causes
 ----------------
@@ -106,7 +114,8 @@ recovery fell to +0.510 ns, and was not kept. The layout is pinned to 4 threads 
 Five worst setup paths
 ----------------------
 
-Sign-off run ``whole12c``, func mode at the slow corner, the worst path of each group:
+Sign-off run ``whole12c`` on the same layout, func mode at the slow corner, the worst path of each
+group (the clean run ``splitter`` reads the same worst slack, +0.166 ns):
 
 ======== ================================================ ============================================
 slack    from                                             to
@@ -131,58 +140,96 @@ cells added, removed, moved         0, 0, 0              0, 0, 0
 cells resized                       0                    0
 nets rerouted                       285                  282
 held layers changed                 none                 none
+base layers, clock tree, ports      unchanged            unchanged
 =================================== ==================== ====================
 
 The held layers are Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1, so only Metal1, Via1,
 Metal2, Via2 and Metal3 changed. Both routed netlists are proved equal to the patched RTL's
-synthesis (equiv).
+synthesis (equiv), and both layouts pass DRC, LVS, routing and parasitics. ``make reva1_views``
+and ``make revb1_views`` wrote the hand-off sets on the working build of the same layouts, and
+the abstracts' pin edges passed (tower sums north in A1, east in B1).
 
-The set path, from ``u_drain.ts_sum[12]`` to the flag, timed on sign-off's layout and parasitics
-one corner at a time:
+The set path runs from ``u_drain.ts_sum[12]`` to the flag. ``make set_path_slack`` timed it on
+the layout, parasitics and Liberty files of the clean runs, one session a corner:
 
 =============== ========= ========= ========= ========= ========= =========
 func mode       A1 slow   A1 typ    A1 fast   B1 slow   B1 typ    B1 fast
 =============== ========= ========= ========= ========= ========= =========
-setup (ns)      +0.391    +3.690    +5.516    +0.664    +3.828    +5.576
-hold (ns)       +4.938    +2.898    +1.780    +4.948    +2.900    +1.779
+setup (ns)      +0.391    +3.689    +5.514    +0.666    +3.827    +5.575
+hold (ns)       +4.937    +2.900    +1.781    +4.949    +2.901    +1.780
 =============== ========= ========= ========= ========= ========= =========
 
 The set path has far less margin than the plan's 3.4 ns: the tap's register sits behind port
-buffers, and the 12 repeaters on ``buf_4`` take more than the planned 2.6 ns. The ``ts_*``
-outputs keep +3.359 ns (A1) and +2.415 ns (B1, against its 4.35 ns budget) with the detect's load.
+buffers, and the 12 repeaters on ``buf_4`` take more than the planned 2.6 ns. The whole runs read
+A1's worst setup at +0.158 ns and B1's at +0.086 ns, both on paths of the base.
 
-Rev A1's and rev B1's whole runs
---------------------------------
+Rev B1's two faults
+-------------------
 
-Rev A1 passes every check but the area goal: frozen (0 cells changed, 285 nets rerouted, no
-held layer touched), equiv and rtl against the patched RTL, DRC, LVS, routing (0 violations),
-antenna, slack (setup +0.158 ns, hold +0.138 ns), power (19.34 mW), IR drop (0.067%), bench,
-coverage and mutants on the patched bench (28 of 30 and 20 of 20). Its current density passed on
-the run's segment currents, and of its own checks the scan shift of the routed netlist (9,452
-flops, the FULL_SCALE flop among them), the unknown-output check on the patched RTL and netlist
-and the clock tree check passed. The floorplan check (``make reva1_check``) passed every item up
-to the chains and then stopped at the routing-layer item, because the database that the ECO
-writes from its DEF carries no routing-layer setting of the block. That item did not run.
+The first B1 (run ``whole_b1``, on a GDS merged by hand) failed drc, routing and parasitics.
+Both faults came from the splice of a branch into its net's held wiring
+(``eco/metal/def_nets.py``):
 
-Rev B1's run found two faults, both of the ECO's branches:
+- Open branch. On ``net35284`` the router landed its Via1 one track above the held Via1 on the
+  anchor pin, on the held Metal2 itself, and joined the two on Metal1. Bridge, via and held
+  Metal2 closed a loop through the pin. Sign-off's extractor broke the loop so that the branch
+  to ``spare_g082_nand4_1/D`` stood apart, while the flow's extractor kept it whole and LVS,
+  which traces the drawn shapes, passed. The splice now drops such a bridge with its via and the
+  Metal1 patches along it, since the held Metal2 already joins the branch there. It also refuses
+  any branch that still meets its held wiring at two places. ``make splice_cases`` shows the
+  first rule on B1's routed branch and the second failing on a case with a second joint. A1 had
+  the same kind of bridge on ``net35338``, where the extractor happened to keep the net whole, and
+  it is gone too.
+- Metal2 notch. The jog onto ``_015641_``'s held Via1 ended 0.175 um above the held Via2 pad,
+  which is 0.21 um wide against the wire's 0.20, and left a 5 nm notch (M2.b). The splice now
+  widens the held wire to the pad's width between the jog and that pad.
 
-- ``drc`` and ``routing``: M2.b, a Metal2 notch of less than 0.21 um at (174.56, 387.47) um on
-  ``_015641_``, where the ECO's Metal2 jog onto a held via meets that net's Via2 enclosure.
-- ``parasitics``: ``net35284`` (the copy of ``u_drain.ts_sum[51]`` to the next flop's scan input)
-  keeps its held wiring and takes a branch to ``spare_g082_nand4_1/D``, and the branch does not
-  reach the pin, so the net is open. The finish stage counts router markers and antennas, and no
-  check of the ECO's own finds an open branch. A1's parasitics pass.
+The ECO's finish now also sets the block's routing layers, which the DEF does not carry, so the
+floorplan check runs to its end on A1 and B1. With these fixes the finish stages read 0 router
+markers and 0 antenna violations on both levels, and the ``--only`` runs ``a1_fix`` and
+``b1_fix`` passed routing, drc and parasitics before the clean run.
 
-Both stand in ``signoff/pending``. The run ends SIGNOFF FAIL with 26 checks passed, LVS among
-them, failed drc and parasitics and open routing and the area goal. Its figures are not
-recorded, since they come from a layout with an open net.
+Extra DRC rules
+---------------
+
+We ran the kit's extra rules with ``make reva1_extra_drc`` on A1's GDS of the clean run from
+03:11, and on B1's from 03:16 with the same sign-off command as ``make revb1_extra_drc``. The two
+ran side by side with nothing else until 04:00. Rev A's run (the command of ``make extra_drc``)
+then started beside their last part, once memory allowed it. Each run holds the GDS to its
+database, then runs the six extra parts and the main, back-end and well decks, several at a time.
+
+============ ============== ============== ===================================================
+part         A1             B1             markers
+============ ============== ============== ===================================================
+extra0       73.3 min       72.1 min       0 on both
+extra1       8.8 min        8.9 min        0 on both
+extra2       16.4 min       16.5 min       0 on both
+extra3       16.3 min       16.3 min       0 on both
+extra4       38.2 min       38.3 min       0 on both
+extra5       10.5 min       11.2 min       0 on both
+main         9.2 min        9.0 min        0 on both
+back end     9.3 min        8.8 min        0 on both
+wells        6.6 min        6.9 min        0 on both
+whole run    78.9 min       77.6 min       drc passed, 3 of 3 items
+============ ============== ============== ===================================================
+
+Both runs passed drc with no marker in any part. The parts ran side by side in each run, so a
+part's time includes its share of the machine, and extra0 alone sets the run's length. Rev A's
+run had ended its other eight parts with no marker (extra4 in 36.1 min, the others in 6 to 17
+min) when this was written, and its extra0 was still running. Rev B's run was started at 04:53,
+after A1's and B1's had ended.
 
 Not run, and open
 -----------------
 
-- The clean ``make signoff`` of all four levels.
-- Rev B1's own checks, and a B1 built by make to its GDS, since its finish stage stops on the
-  router marker.
-- The kit's extra DRC rules on any GDS of this release. They need over an hour on one core for
-  their sixth part alone, with nothing beside them, and did not fit.
-- The area goal (``signoff/pending``), and rev B1's Metal2 notch and open branch.
+- The area goal stays open in ``signoff/pending`` on all four levels, with its best figure and
+  what limits it.
+- The extra rules are complete on A1 and B1 only. On rev A, extra0 had not ended when this was
+  written, and rev B's run had just begun.
+- ``make signoff`` was not run a second time after rev B's and rev B1's records were written.
+  Their record runs ``rec12_b`` and ``rec12_b1`` judged the same layouts without the release
+  bars, and every check but the open area goal passed there.
+- The splice's loop check reads joints in the DEF wiring only. A branch that meets its held
+  wiring once in wiring and once more through the anchor pin's own Metal1 would not be seen.
+- The set path's slack comes from ``make set_path_slack``, our own timing of sign-off's views,
+  not from a check of the sign-off command.

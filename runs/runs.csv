@@ -84,3 +84,5 @@ metal_eco_base_b1,21c7dea,final,0.100,0.00,0.101,,1,
 release_1_2,6b71cc4,global_route,0.344,0.00,0.097,569,,1596587
 release_1_2,6b71cc4,final,0.166,0.00,0.138,,0,1604855
 release_1_2_revb,6b71cc4,final,0.094,0.00,0.131,,0,1604882
+release_1_2_a1,775125b,final,0.158,0.00,0.138,,0,1604855
+release_1_2_b1,775125b,final,0.086,0.00,0.138,,0,1604882
