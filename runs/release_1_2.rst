@@ -10,7 +10,9 @@ All four levels were built and judged by one ``make signoff`` on a clean clone o
 ``775125b`` (runs ``splitter``, ``splitter_revb``, ``splitter_reva1`` and ``splitter_revb1``), on
 4 threads for the layout and 6 for each sign-off run, two runs side by side. The four final
 DEFs came out byte for byte equal to those of the working build, so the layout repeats exactly.
-The verdicts use the release bars, under which the open area goal fails.
+The verdicts use the release bars, under which the open area goal fails. The later commits add
+a timing report (``make set_path_slack``), the records and these documents, and change no
+layout input.
 
 Verdicts
 --------
