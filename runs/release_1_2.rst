@@ -200,31 +200,30 @@ ran side by side with nothing else until 04:00. Rev A's run (the command of ``ma
 then started beside their last part, once memory allowed it. Each run holds the GDS to its
 database, then runs the six extra parts and the main, back-end and well decks, several at a time.
 
-============ ============== ============== ============== ====================================
-part         A1             B1             rev A          markers
-============ ============== ============== ============== ====================================
-extra0       73.3 min       72.1 min       71.6 min       0 on each
-extra1       8.8 min        8.9 min        8.9 min        0 on each
-extra2       16.4 min       16.5 min       16.7 min       0 on each
-extra3       16.3 min       16.3 min       15.9 min       0 on each
-extra4       38.2 min       38.3 min       36.1 min       0 on each
-extra5       10.5 min       11.2 min       10.2 min       0 on each
-main         9.2 min        9.0 min        7.4 min        0 on each
-back end     9.3 min        8.8 min        8.0 min        0 on each
-wells        6.6 min        6.9 min        6.1 min        0 on each
-whole run    78.9 min       77.6 min       78.1 min       drc passed, 3 of 3 items
-============ ============== ============== ============== ====================================
+============ ========== ========== ========== ========== ==============================
+part         A1         B1         rev A      rev B      markers
+============ ========== ========== ========== ========== ==============================
+extra0       73.3 min   72.1 min   71.6 min   72.3 min   0 on each
+extra1       8.8 min    8.9 min    8.9 min    8.5 min    0 on each
+extra2       16.4 min   16.5 min   16.7 min   17.2 min   0 on each
+extra3       16.3 min   16.3 min   15.9 min   17.1 min   0 on each
+extra4       38.2 min   38.3 min   36.1 min   39.4 min   0 on each
+extra5       10.5 min   11.2 min   10.2 min   11.8 min   0 on each
+main         9.2 min    9.0 min    7.4 min    8.3 min    0 on each
+back end     9.3 min    8.8 min    8.0 min    8.9 min    0 on each
+wells        6.6 min    6.9 min    6.1 min    7.1 min    0 on each
+whole run    78.9 min   77.6 min   78.1 min   77.6 min   drc passed, 3 of 3 items
+============ ========== ========== ========== ========== ==============================
 
-All three runs passed drc with no marker in any part. The parts ran side by side in each run, so
-a part's time includes its share of the machine, and extra0 alone sets the run's length. Rev B's run
-started at 04:53, after A1's and B1's had ended, and had not ended when this was written.
+All four runs passed drc with no marker in any part. The parts ran side by side in each run, so
+a part's time includes its share of the machine, and extra0 alone sets the run's length. Rev B's
+run started at 04:53, after A1's and B1's had ended, beside rev A's extra0 until 05:18.
 
 Not run, and open
 -----------------
 
 - The area goal stays open in ``signoff/pending`` on all four levels, with its best figure and
   what limits it.
-- The extra rules are not complete on rev B (section Extra DRC rules).
 - ``make signoff`` was not run a second time after rev B's and rev B1's records were written.
   Their record runs ``rec12_b`` and ``rec12_b1`` judged the same layouts without the release
   bars, and every check but the open area goal passed there.
