@@ -30,12 +30,20 @@ define signoff_whole
 	  esac
 endef
 
-signoff_run: $(POWER_SOURCES)
+# A judge_ target runs the command alone and has no prerequisites, so that it builds nothing and
+# writes no stamp. The lanes of make signoff call these, after everything has been built.
+judge_$(TOP):
 	$(call signoff_whole,$(CONFIG),$(TOP))
 
 # Rev B is the ECO of the routed rev A, on the same grid and feed points.
-signoff_revb_run: $(POWER_SOURCES)
+judge_$(TOP)_revb:
 	$(call signoff_whole,signoff/$(TOP)_revb.toml,$(TOP)_revb)
+
+signoff_run: $(POWER_SOURCES)
+	$(MAKE) --no-print-directory judge_$(TOP)
+
+signoff_revb_run: $(POWER_SOURCES)
+	$(MAKE) --no-print-directory judge_$(TOP)_revb
 
 # CLOCK TREES
 # CLOCK_TREES_LIMITS names a Tcl file that overrides the limits, and a case in tests/cases/ must
@@ -131,13 +139,16 @@ $(1)_current_density:
 	python3 scripts/current_density.py $$(addprefix --macro-lef ,$$(SRAM_LEFS)) $$(TECH_LEF) build/$(1)/$$(TOP)_final.def \
 	  $$(SIGNOFF)/$$(TOP)_$(1)/ir/VDD.current.csv $$(SIGNOFF)/$$(TOP)_$(1)/ir/VSS.current.csv
 
-signoff_$(1)_run: $$(POWER_SOURCES) $$(ECO_DESIGN) $$(ECO_SYNTH_NETLIST)
+judge_$$(TOP)_$(1):
 	$$(call signoff_whole,signoff/$$(TOP)_$(1).toml,$$(TOP)_$(1))
+
+signoff_$(1)_run: $$(POWER_SOURCES) $$(ECO_DESIGN) $$(ECO_SYNTH_NETLIST)
+	$$(MAKE) --no-print-directory judge_$$(TOP)_$(1)
 
 $(1)_extra_drc: $$(ECO_DESIGN) $$(ECO_SYNTH_NETLIST)
 	signoff run signoff/$$(TOP)_$(1)_extra_rules.toml --only drc 2>&1 | tee $$(SIGNOFF)/$$(TOP)_$(1)_extra_rules.log
 
-.PHONY: $(1)_scan_shift $(1)_xcheck $(1)_check $(1)_clock_trees $(1)_current_density signoff_$(1)_run $(1)_extra_drc
+.PHONY: $(1)_scan_shift $(1)_xcheck $(1)_check $(1)_clock_trees $(1)_current_density signoff_$(1)_run judge_$$(TOP)_$(1) $(1)_extra_drc
 endef
 
 $(eval $(call metal_checks,reva1,constraints/func.sdc,constraints/shift.sdc,))
@@ -148,7 +159,7 @@ $(eval $(call metal_checks,revb1,eco/constraints/func.sdc,eco/constraints/shift.
 # lanes side by side, since each peaks near 12 GB, and the own checks follow one at a time,
 # because several of them share a stamp and a build folder. Every step runs even when an earlier
 # one fails, so that one run lists all that is open.
-SIGNOFF_LANES := signoff_run:signoff_revb_run signoff_reva1_run:signoff_revb1_run
+SIGNOFF_LANES := judge_$(TOP):judge_$(TOP)_revb judge_$(TOP)_reva1:judge_$(TOP)_revb1
 SIGNOFF_CHECKS := scan_shift_routed xcheck check clock_trees check_spares current_density \
   revb_scan_shift revb_xcheck revb_check revb_clock_trees revb_current_density \
   reva1_scan_shift reva1_xcheck reva1_check reva1_clock_trees reva1_current_density \
@@ -185,7 +196,7 @@ extra_drc:
 revb_extra_drc:
 	signoff run signoff/$(TOP)_revb_extra_rules.toml --only drc 2>&1 | tee $(SIGNOFF)/$(TOP)_revb_extra_rules.log
 
-.PHONY: extra_drc revb_extra_drc power_sources signoff_run signoff_revb_run clock_trees current_density scan_shift_routed signoff
+.PHONY: extra_drc revb_extra_drc power_sources signoff_run signoff_revb_run judge_$(TOP) judge_$(TOP)_revb clock_trees current_density scan_shift_routed signoff
 
 # SET PATH
 # The FULL_SCALE set path of A1 or B1 at each corner, on a whole run's layout and parasitics, one
