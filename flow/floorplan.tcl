@@ -64,7 +64,7 @@ foreach inst [concat $luts $banks] {
 
 # The outline was fixed at RTL freeze on the cell area that synthesis gave then. The netlist's
 # own area is only reported, so that a later netlist does not move the outline.
-set cell_area 1248396.0
+set cell_area $outline_cell_area
 set netlist_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -78,6 +78,10 @@ set utilization 0.48
 set aspect 4.5
 set core_area [expr {($macro_area + $cell_area) / $utilization}]
 set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+# A derivative keeps the strip's length and grows north.
+if {$outline_core_width ne {}} {
+  set core_width $outline_core_width
+}
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 
 set west_zone 220.0                 ;# AXI slave, reset synchronizers, clock entry, scan pins
@@ -138,15 +142,23 @@ foreach row [array names weight] {
 set core_x [expr {$margin_x}]
 set core_y [expr {$margin_y}]
 set y [expr {$lut_height + $pin_halo}]
+if {$facing_rows} {
+  # The second and third bank rows face one channel between them, which takes both rows' logic,
+  # and the second row stands on the first with only the side halos between.
+  set weight(2) [expr {$weight(1) + $weight(2)}]
+  set weight(1) 0
+}
 for {set row 0} {$row < $bank_rows} {incr row} {
   set band [expr {$band_space * $weight($row) / double($weight_total)}]
   if {$row == $bank_rows - 1} {
     set bank_y($row) [expr {$core_height - $bank_height}]
+  } elseif {$facing_rows && $row == 1} {
+    set bank_y($row) [expr {ceil(($y + $side_halo) / $row_height) * $row_height}]
   } else {
     set bank_y($row) [expr {ceil(($y + $band + $pin_halo) / $row_height) * $row_height}]
   }
   puts [format "floorplan: band %d %.2f um of rows, %d registers" $row [expr {$bank_y($row) - $pin_halo - $y}] $weight($row)]
-  set y [expr {$bank_y($row) + $bank_height + $side_halo}]
+  set y [expr {$bank_y($row) + $bank_height + ($facing_rows && $row == 1 ? $pin_halo : $side_halo)}]
 }
 
 # MACRO PLACEMENT
@@ -192,7 +204,11 @@ foreach inst $banks {
   set row [expr {$index / $banks_per_row}]
   set column [expr {$index % $banks_per_row}]
   set x [expr {$west_zone + $column * $bank_slot + ($bank_slot - $bank_width) / 2}]
-  place_macro -macro_name [$inst getName] -orientation $bank_orient \
+  set orient $bank_orient
+  if {$facing_rows && $row == 1} {
+    set orient [expr {$bank_orient eq "R0" ? "MX" : "R0"}]
+  }
+  place_macro -macro_name [$inst getName] -orientation $orient \
     -location [list [expr {$core_x + [snap $x $site_width]}] [expr {$core_y + $bank_y($row)}]]
 }
 
@@ -315,6 +331,9 @@ set names [ports_matching {^(scan_|test_mode)}]
 place_pin_row $names Metal3 west [snap [expr {$core_y + 20.0}] 0.42] $west_pitch
 
 set trunk_y [expr {$core_y + ($lut_height + $bank_y(0)) / 2}]
+if {$trunk_pin_y ne {}} {
+  set trunk_y $trunk_pin_y
+}
 set names {axi_aresetn axi_aclk clk rst_n}
 place_pin_row $names Metal3 west [snap [expr {$trunk_y - 1.5 * $west_pitch}] 0.42] $west_pitch
 
@@ -441,7 +460,16 @@ foreach inst [lrange $banks $banks_per_row end] {
   set row [expr {$index / $banks_per_row}]
   set box [$inst getBBox]
   set y [expr {$core_y + $bank_y([expr {$row - 1}]) + $bank_height + $side_halo}]
-  keep_in_region bank${index}_entries [microns [$box xMin]] [microns [$box xMax]] $y 1 $entries($index)
+  set direction 1
+  # Facing rows share the channel: the second row's entries stand on its pin edge and the
+  # third row's hang from its own.
+  if {$facing_rows && $row == 1} {
+    set y [expr {$core_y + $bank_y(1) + $bank_height + $pin_halo}]
+  } elseif {$facing_rows && $row == 2} {
+    set y [expr {$core_y + $bank_y(2) - $pin_halo}]
+    set direction -1
+  }
+  keep_in_region bank${index}_entries [microns [$box xMin]] [microns [$box xMax]] $y $direction $entries($index)
 }
 
 connect_supplies

@@ -6,10 +6,11 @@ FLOW_SHIFT_SDC ?= constraints/shift.sdc
 # results change with the thread count and a layout must repeat exactly.
 FLOW_THREADS := 4
 FLOW_CHECK_LIMITS ?=
+FLOW_SETTINGS ?=
 
-export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS FLOW_SETTINGS
 
-FLOW_COMMON = flow/setup.tcl flow/checks.tcl
+FLOW_COMMON = flow/setup.tcl flow/checks.tcl $(FLOW_SETTINGS)
 
 # STAGES
 # Scan flops go in before the grid is built, because the swap crashes once it exists.

@@ -5,6 +5,18 @@ set corner slow_1p08V_125C
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set build $::env(FLOW_DIR)
 
+# LEVEL
+# The 8-bank levels' outline and counts. A derivative level sets its own in the file that
+# FLOW_SETTINGS names.
+set outline_cell_area 1248396.0     ;# synthesized cell area at RTL freeze
+set outline_core_width {}           ;# core width in um, or empty for the 4.5:1 outline
+set trunk_pin_y {}                  ;# y of the clock and reset pins, or empty for the lane band's middle
+set facing_rows 0                   ;# 1 turns the second bank row's pins north, toward the third
+set spare_group_target 100          ;# spare groups in the whole strip
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES

@@ -38,7 +38,7 @@ set group_kinds {
 set tie_fanout 8
 set tie_master(low) sg13g2_tielo
 set tie_master(high) sg13g2_tiehi
-set group_target 100                ;# groups in the whole strip
+set group_target $spare_group_target
 set line_pitch 440.0                ;# along a band, kept under 500 um after the search moves a group
 set line_reach 25.0                 ;# how far a line group may leave its point along the band
 
@@ -168,7 +168,12 @@ set bank_rows [lsort -integer -stride 2 -index 0 $bank_rows]
 set bands [list lane_band [list $lut_top [lindex $bank_rows 0]]]
 for {set row 1} {$row < [llength $bank_rows] / 2} {incr row} {
   set name [expr {$row == 1 ? "bank_channel" : "bank_channel_$row"}]
-  lappend bands $name [list [lindex $bank_rows [expr {2 * $row - 1}]] [lindex $bank_rows [expr {2 * $row}]]]
+  set low [lindex $bank_rows [expr {2 * $row - 1}]]
+  set high [lindex $bank_rows [expr {2 * $row}]]
+  # Rows that stand back to back, with only their side halos between, leave no band.
+  if {$high - $low > [dbu 100.0]} {
+    lappend bands $name [list $low $high]
+  }
 }
 
 proc region_box {name} {
