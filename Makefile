@@ -51,6 +51,7 @@ include scripts/checks.mk
 include scripts/bench_cases.mk
 include scripts/queue_sizes.mk
 include signoff/signoff.mk
+include bank12/bank12.mk
 
 # EQUIVALENCE
 # The netlist that global placement and scan stitching leave is held against the RTL.

@@ -1,0 +1,103 @@
+# 12-BANK DERIVATIVE
+# The level splitter_12bank is the same RTL with NUM_BANKS = 12 at its top. Its sources are copies
+# under $(BANK12_SRC) with the patches below applied, so that rtl/ and tb/ stay those of the
+# 8-bank levels, and it has its own synthesis, layout folder and sign-off configuration.
+BANK12 := build/bank12
+BANK12_CONFIG := signoff/splitter_12bank.toml
+BANK12_LIMITS := signoff/splitter_12bank.limits.toml
+
+# SOURCES
+BANK12_SRC := $(BANK12)/src
+BANK12_RTL_PATCH := bank12/num_banks.patch
+BANK12_BENCH_PATCHES := $(wildcard bank12/range_bench.patch bank12/range_model.patch)
+BANK12_RTL := $(addprefix $(BANK12_SRC)/,$(RTL))
+BANK12_BENCH_FILES := $(addprefix $(BANK12_SRC)/,$(BENCH_FILES))
+BANK12_DESIGN := $(BANK12_SRC)/design.json
+BANK12_RUNS := $(shell cat bank12/runs.txt 2>/dev/null)
+
+$(STAMPS)/bank12_src.md5: $(RTL) $(BENCH_FILES) design.json eco/design.py $(BANK12_RTL_PATCH) \
+  $(BANK12_BENCH_PATCHES) $(wildcard bank12/runs.txt)
+
+$(BANK12_SRC)/applied: $(STAMPS)/bank12_src.md5
+	@rm -rf $(BANK12_SRC).new
+	@mkdir -p $(BANK12_SRC).new
+	@cp --parents $(RTL) $(BENCH_FILES) $(BANK12_SRC).new
+	@for change in $(BANK12_RTL_PATCH) $(BANK12_BENCH_PATCHES); do \
+	  patch -s -d $(BANK12_SRC).new -p1 --no-backup-if-mismatch < $$change || exit 1; \
+	done
+	@python3 eco/design.py design.json $(BANK12_SRC).new/design.json $(BANK12_SRC) $(BANK12_RUNS)
+	@rm -rf $(BANK12_SRC)
+	@mv $(BANK12_SRC).new $(BANK12_SRC)
+	@touch $@
+
+$(BANK12_RTL) $(BANK12_BENCH_FILES) $(BANK12_DESIGN): $(BANK12_SRC)/applied
+	@test -f $@
+
+bank12_sources: $(BANK12_SRC)/applied
+
+# BENCH
+# The locked testbench and the level's own runs on the 12-bank RTL, with coverage and mutants.
+$(STAMPS)/bank12_bench.md5: $(BANK12_CONFIG) $(BANK12_LIMITS) $(BANK12_DESIGN) $(BANK12_RTL) \
+  $(BANK12_BENCH_FILES) $(wildcard signoff/pending tb/pending)
+
+$(SIGNOFF)/bank12_bench.passed: $(STAMPS)/bank12_bench.md5
+	$(SIGNOFF_RUN) $(BANK12_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF)/bank12_bench
+	@touch $@
+
+bank12_bench: $(SIGNOFF)/bank12_bench.passed
+
+# SYNTHESIS
+BANK12_SYNTH := $(BANK12)/synth
+BANK12_SYNTH_RUN_DIR := $(BANK12_SYNTH)/run
+BANK12_NETLIST := $(BANK12_SYNTH)/$(TOP).v
+
+$(STAMPS)/bank12_synth.md5: $(BANK12_RTL) constraints/func.sdc tools/tools.mk $(SYNTH_TOOL_FILES)
+
+$(BANK12_SYNTH)/run.done: $(STAMPS)/bank12_synth.md5
+	@mkdir -p $(BANK12_SYNTH_RUN_DIR)
+	$(SYNTH_RUN) $(TOP) $(BANK12_SYNTH_RUN_DIR) constraints/func.sdc $(BANK12_RTL) > $(BANK12_SYNTH_RUN_DIR)/synth.log 2>&1 || { tail -n 20 $(BANK12_SYNTH_RUN_DIR)/synth.log; exit 1; }
+	@cat $(BANK12_SYNTH_RUN_DIR)/counts.txt $(BANK12_SYNTH_RUN_DIR)/area.txt
+	@cmp -s $(BANK12_SYNTH_RUN_DIR)/$(TOP).v $(BANK12_NETLIST) || cp $(BANK12_SYNTH_RUN_DIR)/$(TOP).v $(BANK12_NETLIST)
+	@touch $@
+
+$(BANK12_NETLIST): $(BANK12_SYNTH)/run.done
+	@test -f $@
+
+bank12_synth: $(BANK12_NETLIST)
+
+# LAYOUT
+# The flow's own stages, run in a make of their own on the level's folder, netlist and settings.
+BANK12_FLOW_DIR := $(BANK12)/flow
+BANK12_SETTINGS := bank12/settings.tcl
+BANK12_CHECK_LIMITS := bank12/check_floorplan.tcl
+BANK12_FLOW := FLOW_DIR=$(BANK12_FLOW_DIR) FLOW_NETLIST=$(BANK12_NETLIST) FLOW_SETTINGS=$(BANK12_SETTINGS) \
+  FLOW_CHECK_LIMITS=$(BANK12_CHECK_LIMITS)
+
+bank12_floorplan: $(BANK12_NETLIST)
+	@$(MAKE) --no-print-directory $(BANK12_FLOW) $(BANK12_FLOW_DIR)/1_floorplan.odb
+
+bank12_place: $(BANK12_NETLIST)
+	@$(MAKE) --no-print-directory $(BANK12_FLOW) $(BANK12_FLOW_DIR)/splitter_placed.def $(BANK12_FLOW_DIR)/splitter_placed.v
+
+bank12_check: bank12_place
+	@$(MAKE) --no-print-directory $(BANK12_FLOW) $(BANK12_FLOW_DIR)/check_floorplan.passed
+
+bank12_global_route: $(BANK12_NETLIST)
+	@$(MAKE) --no-print-directory $(BANK12_FLOW) $(BANK12_FLOW_DIR)/8_global_route.odb
+
+bank12_gds: $(BANK12_NETLIST)
+	@$(MAKE) --no-print-directory $(BANK12_FLOW) $(BANK12_FLOW_DIR)/splitter.gds
+
+.PHONY: bank12_sources bank12_bench bank12_synth bank12_floorplan bank12_place bank12_check bank12_global_route \
+  bank12_gds
+
+# TRIAL ARRANGEMENT
+# The second bank row turned north to face the third across one channel, taken to global route
+# in a folder of its own, against the arrangement above.
+BANK12_FACING_DIR := $(BANK12)/facing
+
+bank12_facing_global_route: $(BANK12_NETLIST)
+	@$(MAKE) --no-print-directory FLOW_DIR=$(BANK12_FACING_DIR) FLOW_NETLIST=$(BANK12_NETLIST) \
+	  FLOW_SETTINGS=bank12/facing.tcl $(BANK12_FACING_DIR)/8_global_route.odb
+
+.PHONY: bank12_facing_global_route
