@@ -92,12 +92,25 @@ bank12_gds: $(BANK12_NETLIST)
   bank12_gds
 
 # TRIAL ARRANGEMENT
-# The second bank row turned north to face the third across one channel, taken to global route
-# in a folder of its own, against the arrangement above.
-BANK12_FACING_DIR := $(BANK12)/facing
+# Every bank row with its pins south, each upper row over a channel of its own, taken to global
+# route in a folder of its own against the arrangement above. bank12/arrangement.tcl and
+# bank12/overflow_areas.py compare the two.
+BANK12_SOUTH_DIR := $(BANK12)/south
 
-bank12_facing_global_route: $(BANK12_NETLIST)
-	@$(MAKE) --no-print-directory FLOW_DIR=$(BANK12_FACING_DIR) FLOW_NETLIST=$(BANK12_NETLIST) \
-	  FLOW_SETTINGS=bank12/facing.tcl $(BANK12_FACING_DIR)/8_global_route.odb
+bank12_south_global_route: $(BANK12_NETLIST)
+	@$(MAKE) --no-print-directory FLOW_DIR=$(BANK12_SOUTH_DIR) FLOW_NETLIST=$(BANK12_NETLIST) \
+	  FLOW_SETTINGS=bank12/rows_south.tcl $(BANK12_SOUTH_DIR)/8_global_route.odb
 
-.PHONY: bank12_facing_global_route
+# $(call bank12_arrangement,FOLDER,SETTINGS)
+define bank12_arrangement
+	@FLOW_DIR=$(1) FLOW_NETLIST=$(BANK12_NETLIST) FLOW_SETTINGS=$(2) $(PNR_RUN) bank12/arrangement.tcl \
+	  > $(1)/arrangement.log 2>&1 || { tail -n 20 $(1)/arrangement.log; exit 1; }
+	@grep -E '^(arrangement|  func_slow)' $(1)/arrangement.log
+	@python3 bank12/overflow_areas.py $(1)/8_congestion.rpt $(1)/splitter_placed.def
+endef
+
+bank12_arrangements: bank12_global_route bank12_south_global_route
+	$(call bank12_arrangement,$(BANK12_FLOW_DIR),$(BANK12_SETTINGS))
+	$(call bank12_arrangement,$(BANK12_SOUTH_DIR),bank12/rows_south.tcl)
+
+.PHONY: bank12_south_global_route bank12_arrangements

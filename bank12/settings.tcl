@@ -9,3 +9,8 @@ set trunk_pin_y 396.18
 
 # SPARES
 set spare_group_target 120
+
+# FLOORPLAN
+# Rows M and N face one shared channel, which left less than half the overflow of three rows
+# with their pins south at global route.
+set facing_rows 1
