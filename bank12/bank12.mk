@@ -114,3 +114,13 @@ bank12_arrangements: bank12_global_route bank12_south_global_route
 	$(call bank12_arrangement,$(BANK12_SOUTH_DIR),bank12/rows_south.tcl)
 
 .PHONY: bank12_south_global_route bank12_arrangements
+
+# FLOORPLAN CASE
+# The level's placed database must fail the check that wants every bank row's pins south.
+bank12_check_case: bank12_place
+	@if FLOW_ODB=$(BANK12_FLOW_DIR)/6_detail_place.odb FLOW_CHECK_LIMITS=tests/cases/floorplan_rows_south.tcl \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(BANK12_FLOW_DIR)/check_floorplan_case.log 2>&1; then \
+	  echo "bank12_check_case: the facing rows passed the all-south check, and must fail"; exit 1; fi
+	@grep -E '^FAIL' $(BANK12_FLOW_DIR)/check_floorplan_case.log
+
+.PHONY: bank12_check_case

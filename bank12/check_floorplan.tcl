@@ -1,0 +1,2 @@
+# The second bank row faces north, toward the third.
+set facing_rows 1

@@ -7,6 +7,7 @@ set sum_edge north                  ;# tower-sum bus: north in the east zone, or
 set pin_halo 40.0
 set side_halo 10.0
 set chain_count 8
+set facing_rows 0                   ;# 1: the second bank row faces north, toward the third
 set top_signal_layer Metal5
 set bottom_signal_layer Metal1
 
@@ -70,8 +71,15 @@ foreach inst [$block getInsts] {
     result [expr {$nearest eq "north"}] "[$inst getName] pins face $nearest (north)"
   } else {
     dict lappend bank_rows [$box yMin] $inst
-    result [expr {$nearest eq "south"}] "[$inst getName] pins face $nearest (south)"
   }
+}
+set row 0
+foreach bottom [lsort -integer [dict keys $bank_rows]] {
+  set wanted [expr {$facing_rows && $row == 1 ? "north" : "south"}]
+  foreach inst [dict get $bank_rows $bottom] {
+    result [expr {$edge($inst) eq $wanted}] "[$inst getName] pins face $edge($inst) ($wanted)"
+  }
+  incr row
 }
 
 # HALOS, UTILIZATION AND BANDS
