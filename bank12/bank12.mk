@@ -124,3 +124,65 @@ bank12_check_case: bank12_place
 	@grep -E '^FAIL' $(BANK12_FLOW_DIR)/check_floorplan_case.log
 
 .PHONY: bank12_check_case
+
+# OWN CHECKS
+# The checks of rev A on the level's routed netlist and database. They share stamps and folders
+# with the other levels' runs of the same checks, so they run one at a time.
+BANK12_ROUTED_NETLIST := $(BANK12_FLOW_DIR)/splitter_final.v
+BANK12_REPORT := $(SIGNOFF)/splitter_12bank
+
+bank12_scan_shift: $(BANK12_ROUTED_NETLIST)
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(BANK12_ROUTED_NETLIST)
+
+bank12_xcheck: $(BANK12_ROUTED_NETLIST) $(BANK12_SRC)/applied
+	$(MAKE) --no-print-directory xcheck XCHECK_SOURCE=$(BANK12_SRC) XCHECK_NETLIST=$(BANK12_ROUTED_NETLIST) \
+	  XCHECK_DIR=build/checks/bank12/xcheck
+
+bank12_clock_trees: $(BANK12_FLOW_DIR)/9_final.odb
+	@mkdir -p build/checks/bank12
+	@FLOW_DIR=$(BANK12_FLOW_DIR) $(PNR_RUN) scripts/clock_trees.tcl > build/checks/bank12/clock_trees.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|clock_trees)' build/checks/bank12/clock_trees.log || tail -n 20 build/checks/bank12/clock_trees.log; \
+	  [ $$status -eq 0 ] && grep -q '^clock_trees: PASS' build/checks/bank12/clock_trees.log
+
+bank12_check_spares: $(BANK12_FLOW_DIR)/7_clock_tree.odb
+	$(MAKE) --no-print-directory check_spares $(BANK12_FLOW)
+
+bank12_current_density:
+	python3 scripts/current_density.py $(addprefix --macro-lef ,$(SRAM_LEFS)) $(TECH_LEF) $(BANK12_FLOW_DIR)/splitter_final.def \
+	  $(BANK12_REPORT)/ir/VDD.current.csv $(BANK12_REPORT)/ir/VSS.current.csv
+
+# The placed netlist is held against the level's RTL, as rev A's is.
+$(BANK12)/equivalence.passed: $(BANK12_FLOW_DIR)/splitter_placed.v $(BANK12_NETLIST) $(BANK12_RTL) tools/tools.mk $(EQUIV_TOOL_FILES)
+	@rm -f $@
+	$(EQUIV_RUN) $(BANK12)/equivalence $(BANK12_FLOW_DIR)/splitter_placed.v $(BANK12_SYNTH_RUN_DIR)/stages $(BANK12_RTL)
+	@touch $@
+
+bank12_equivalence: bank12_place
+	@$(MAKE) --no-print-directory $(BANK12)/equivalence.passed
+
+# EARLY RUN
+$(STAMPS)/bank12_early.md5: $(BANK12_CONFIG) $(BANK12_LIMITS) $(BANK12_DESIGN) $(BANK12_FLOW_DIR)/splitter_placed.def \
+  constraints/func.sdc constraints/shift.sdc $(wildcard signoff/pending tb/pending)
+
+$(SIGNOFF)/bank12_early.passed: $(STAMPS)/bank12_early.md5
+	$(SIGNOFF_RUN) $(BANK12_CONFIG) --early $(BANK12_FLOW_DIR)/splitter_placed.def --out $(SIGNOFF)/bank12_early
+	@touch $@
+
+bank12_early: bank12_place
+	@$(MAKE) --no-print-directory $(SIGNOFF)/bank12_early.passed
+
+# WHOLE RUN
+# Feed points of the level's own grid, from its routed DEF.
+BANK12_POWER_SOURCES := signoff/splitter_12bank_power_sources.toml
+
+$(BANK12_POWER_SOURCES): scripts/power_sources.py $(BANK12_FLOW_DIR)/splitter_final.def
+	python3 scripts/power_sources.py $(BANK12_FLOW_DIR)/splitter_final.def $@
+
+judge_splitter_12bank:
+	$(call signoff_whole,$(BANK12_CONFIG),splitter_12bank)
+
+bank12_signoff_run: bank12_gds $(BANK12_POWER_SOURCES) $(BANK12_DESIGN)
+	$(MAKE) --no-print-directory judge_splitter_12bank
+
+.PHONY: bank12_scan_shift bank12_xcheck bank12_clock_trees bank12_check_spares bank12_current_density \
+  bank12_equivalence bank12_early judge_splitter_12bank bank12_signoff_run

@@ -39,12 +39,15 @@ define xcheck_run
 	  [ $$status -eq 0 ] && grep -q '^xcheck: PASS' $(XCHECK_DIR)/$(1).log
 endef
 
-$(STAMPS)/xcheck.md5: $(RTL) $(XCHECK_NETLIST) scripts/xcheck_tb.sv $(SIM_TOOL_FILES) $(XCHECK_CASE)
+# XCHECK_SOURCE names the folder that holds a level's own copy of the RTL.
+XCHECK_SOURCE ?= .
+
+$(STAMPS)/xcheck.md5: $(addprefix $(XCHECK_SOURCE)/,$(RTL)) $(XCHECK_NETLIST) scripts/xcheck_tb.sv $(SIM_TOOL_FILES) $(XCHECK_CASE)
 
 $(XCHECK_DIR).passed: $(STAMPS)/xcheck.md5
 	@rm -rf $@ $(XCHECK_DIR)
 	@mkdir -p $(XCHECK_DIR)
-	@cp --parents $(RTL) $(XCHECK_DIR)
+	@cd $(XCHECK_SOURCE) && cp --parents $(RTL) $(abspath $(XCHECK_DIR))
 	$(if $(XCHECK_CASE),patch -d $(XCHECK_DIR) -p1 < $(XCHECK_CASE))
 	$(call xcheck_run,rtl,$(addprefix $(XCHECK_DIR)/,$(RTL)))
 	$(if $(XCHECK_NETLIST),$(call xcheck_run,netlist,$(XCHECK_NETLIST)))
