@@ -186,3 +186,21 @@ bank12_signoff_run: bank12_gds $(BANK12_POWER_SOURCES) $(BANK12_DESIGN)
 
 .PHONY: bank12_scan_shift bank12_xcheck bank12_clock_trees bank12_check_spares bank12_current_density \
   bank12_equivalence bank12_early judge_splitter_12bank bank12_signoff_run
+
+# HAND-OFF VIEWS
+# The level's views name the cell splitter_12bank, so that one library can hold it beside the 8-bank
+# splitter. They are written from the routed database, whose top module stays splitter. The case's
+# pins sit on their edges and its macro is splitter, so it must pass under that name and fail
+# under the level's.
+BANK12_VIEW_CELL := splitter_12bank
+BANK12_VIEW_CASE := tests/cases/abstract_named_splitter.lef
+
+bank12_views: $(BANK12_NETLIST)
+	@$(MAKE) --no-print-directory $(BANK12_FLOW) VIEW_CELL=$(BANK12_VIEW_CELL) views
+	@python3 scripts/check_abstract.py --sum-edge north --macro splitter $(BANK12_VIEW_CASE)
+	@if python3 scripts/check_abstract.py --sum-edge north --macro $(BANK12_VIEW_CELL) $(BANK12_VIEW_CASE) \
+	  > $(BANK12_FLOW_DIR)/views/name_case.log; then \
+	  echo "bank12_views: an abstract whose macro is splitter passed as $(BANK12_VIEW_CELL), and must fail"; exit 1; fi
+	@cat $(BANK12_FLOW_DIR)/views/name_case.log
+
+.PHONY: bank12_views

@@ -76,37 +76,60 @@ $(FLOW_DIR)/splitter.gds: flow/merge_gds.py $(FLOW_DIR)/splitter_final.def
 # VIEWS
 # Each corner's timing view is written in a session of its own, because with several corners
 # loaded the fast view takes the slow corner's clock-to-output.
+# A derivative level names the cell of its views in VIEW_CELL. Its database keeps the top module
+# splitter, and every view takes the cell name as it is written.
+VIEW_CELL ?= splitter
 VIEW_DIR = $(FLOW_DIR)/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/splitter_$(corner).lib)
-VIEW_COPIES = $(VIEW_DIR)/splitter.gds $(VIEW_DIR)/splitter.v $(VIEW_DIR)/splitter.spef \
-  $(VIEW_DIR)/splitter_func.sdc $(VIEW_DIR)/splitter_shift.sdc
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib)
+VIEW_SDC = $(VIEW_DIR)/$(VIEW_CELL)_func.sdc $(VIEW_DIR)/$(VIEW_CELL)_shift.sdc
 
 define view_session
 	@mkdir -p $(VIEW_DIR)
 	@echo "view $(1)"
-	@VIEW=$(1) $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/views_$(1).log 2>&1 || { tail -n 40 $(FLOW_DIR)/views_$(1).log; exit 1; }
+	@VIEW=$(1) VIEW_CELL=$(VIEW_CELL) $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/views_$(1).log 2>&1 || { tail -n 40 $(FLOW_DIR)/views_$(1).log; exit 1; }
 endef
 
-$(VIEW_DIR)/splitter.lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_final.odb
+$(VIEW_DIR)/$(VIEW_CELL).lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_final.odb
 	$(call view_session,abstract)
 
-$(VIEW_DIR)/splitter_%.lib: flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/splitter_final.spef
+$(VIEW_DIR)/$(VIEW_CELL)_%.lib: flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/splitter_final.spef
 	$(call view_session,$*)
 
+# KLayout writes its own time stamps into a GDS, so the flow's GDS is copied where the cell keeps
+# its name.
+ifeq ($(VIEW_CELL),splitter)
 $(VIEW_DIR)/splitter.gds: $(FLOW_DIR)/splitter.gds
-$(VIEW_DIR)/splitter.v: $(FLOW_DIR)/splitter_final.v
-$(VIEW_DIR)/splitter.spef: $(FLOW_DIR)/splitter_final.spef
-$(VIEW_DIR)/splitter_func.sdc: $(FLOW_SDC)
-$(VIEW_DIR)/splitter_shift.sdc: $(FLOW_SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+else
+$(VIEW_DIR)/$(VIEW_CELL).gds: flow/rename_gds.py $(FLOW_DIR)/splitter.gds
+	@mkdir -p $(@D)
+	klayout -zz -rd source=$(FLOW_DIR)/splitter.gds -rd renamed=$@ -rd cell=$(VIEW_CELL) -r flow/rename_gds.py
+endif
 
-$(VIEW_COPIES):
+# Only the module's declaration names the top in the netlist, and only the design line in the SPEF.
+$(VIEW_DIR)/$(VIEW_CELL).v: $(FLOW_DIR)/splitter_final.v
+	@mkdir -p $(@D)
+	sed 's/^module splitter /module $(VIEW_CELL) /' $< > $@
+	@grep -q '^module $(VIEW_CELL) ' $@
+
+$(VIEW_DIR)/$(VIEW_CELL).spef: $(FLOW_DIR)/splitter_final.spef
+	@mkdir -p $(@D)
+	sed 's/^\*DESIGN "splitter"$$/*DESIGN "$(VIEW_CELL)"/' $< > $@
+	@grep -q '^\*DESIGN "$(VIEW_CELL)"$$' $@
+
+$(VIEW_DIR)/$(VIEW_CELL)_func.sdc: $(FLOW_SDC)
+$(VIEW_DIR)/$(VIEW_CELL)_shift.sdc: $(FLOW_SHIFT_SDC)
+
+$(VIEW_SDC):
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The abstract's pins must sit on the edges of rev A's floorplan.
-$(VIEW_DIR)/edges.passed: scripts/check_abstract.py $(VIEW_DIR)/splitter.lef
-	python3 scripts/check_abstract.py --sum-edge north $(VIEW_DIR)/splitter.lef
+# The abstract's pins must sit on the edges of rev A's floorplan, and its macro must carry the
+# cell name.
+$(VIEW_DIR)/edges.passed: scripts/check_abstract.py $(VIEW_DIR)/$(VIEW_CELL).lef
+	python3 scripts/check_abstract.py --sum-edge north --macro $(VIEW_CELL) $(VIEW_DIR)/$(VIEW_CELL).lef
 	@touch $@
 
 # CHECKS AND PICTURE
@@ -136,4 +159,5 @@ cts: $(FLOW_DIR)/7_clock_tree.odb
 route: $(FLOW_DIR)/8_detail_route.odb
 final: $(FLOW_DIR)/9_final.odb
 gds: $(FLOW_DIR)/splitter.gds
-views: $(VIEW_DIR)/splitter.lef $(VIEW_LIBERTY) $(VIEW_COPIES) $(VIEW_DIR)/edges.passed
+views: $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_LIBERTY) $(VIEW_DIR)/$(VIEW_CELL).gds $(VIEW_DIR)/$(VIEW_CELL).v \
+  $(VIEW_DIR)/$(VIEW_CELL).spef $(VIEW_SDC) $(VIEW_DIR)/edges.passed

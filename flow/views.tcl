@@ -5,17 +5,38 @@ set view $::env(VIEW)
 set views $build/views
 file mkdir $views
 
+# A derivative level gives its views a cell name of its own, so that one library can hold it
+# beside the 8-bank block. Its database keeps the top module splitter.
+set cell splitter
+if {[info exists ::env(VIEW_CELL)] && $::env(VIEW_CELL) ne ""} {
+  set cell $::env(VIEW_CELL)
+}
+
 read_db $build/9_final.odb
 
 # ABSTRACT
 # Every layer that the block uses is blocked over its whole area, so the top level routes across it
 # on TopMetal2 alone and reaches the pins at the edges and the supply straps from above.
 if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $views/splitter.lef
+  write_abstract_lef -bloat_occupied_layers $views/$cell.lef
 
-  set file [open $views/splitter.lef]
+  set file [open $views/$cell.lef]
   set text [read $file]
   close $file
+
+  # RENAME
+  # The macro, its GDS structure and its closing line are the only lines that name the top.
+  set top [[ord::get_db_block] getName]
+  if {$cell ne $top} {
+    set renamed [regsub -all -line "^( *)(MACRO|FOREIGN|END) $top\\M" $text "\\1\\2 $cell" text]
+    if {$renamed != 3} {
+      stop_stage "the abstract's macro was not renamed $cell" [list "$renamed of 3 lines renamed"]
+    }
+    set file [open $views/$cell.lef w]
+    puts -nonewline $file $text
+    close $file
+  }
+
   set pins {}
   set uses {}
   foreach line [split $text \n] {
@@ -71,7 +92,7 @@ if {$view eq "abstract"} {
   if {[llength $faults] > 0} {
     stop_stage "the abstract has pins out of place" $faults
   }
-  puts "abstract: [dict size $pins] pins, supplies on TopMetal1"
+  puts "abstract: $cell, [dict size $pins] pins, supplies on TopMetal1"
   exit
 }
 
@@ -118,4 +139,4 @@ puts "TIMING $view"
 report_worst_slack -max
 report_worst_slack -min
 report_checks -to [get_ports ts_valid] -path_delay max
-write_timing_model -library_name splitter_$view -cell_name splitter $views/splitter_$view.lib
+write_timing_model -library_name ${cell}_$view -cell_name $cell $views/${cell}_$view.lib

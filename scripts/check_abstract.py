@@ -21,12 +21,19 @@ def read_abstract(path):
     pins = {}
     pin = None
     use = {}
+    names = []
+    macro = None
     with open(path) as lef:
         for line in lef:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "SIZE" and pin is None:
+            if words[0] == "MACRO" and len(words) > 1:
+                macro = words[1]
+                names.append(("MACRO", macro))
+            elif words[0] == "FOREIGN" and len(words) > 1 and pin is None:
+                names.append(("FOREIGN", words[1]))
+            elif words[0] == "SIZE" and pin is None:
                 size = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
@@ -37,7 +44,23 @@ def read_abstract(path):
                 pins[pin].append([float(word) for word in words[1:5]])
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return size, pins, use
+            elif words[0] == "END" and len(words) > 1 and macro is not None and pin is None:
+                names.append(("END", words[1]))
+                macro = None
+    return size, pins, use, names
+
+
+# CELL NAME
+# The macro, its GDS structure and its closing line must all carry the cell's name, and the
+# abstract must hold that one macro alone.
+def name_faults(names, cell):
+    macros = [name for keyword, name in names if keyword == "MACRO"]
+    if len(macros) != 1:
+        return [f"{len(macros)} macros, wanted {cell} alone"]
+    faults = [f"{keyword} {name}, wanted {cell}" for keyword, name in names if name != cell]
+    if ("END", macros[0]) not in names:
+        faults.append(f"macro {macros[0]} has no END line")
+    return faults
 
 
 def edge_of(rect, size):
@@ -57,12 +80,17 @@ def edge_of(rect, size):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sum-edge", choices=["north", "east"], required=True)
+    parser.add_argument("--macro", help="cell name that the abstract must carry")
     parser.add_argument("lef")
     args = parser.parse_args()
 
-    size, pins, use = read_abstract(args.lef)
+    size, pins, use, names = read_abstract(args.lef)
     if size is None or not pins:
         sys.exit(f"check_abstract: no SIZE or no PIN in {args.lef}")
+
+    wrong_names = name_faults(names, args.macro) if args.macro else []
+    for fault in wrong_names:
+        print(f"check_abstract: FAIL {fault}")
 
     faults = []
     counts = {}
@@ -80,9 +108,11 @@ def main():
     summary = ", ".join(f"{count} {edge}" for edge, count in sorted(counts.items(), key=str))
     if faults:
         print(f"check_abstract: FAIL {len(faults)} pins off their edge (wanted {summary})")
+    if faults or wrong_names:
         sys.exit(1)
+    named = f", macro {args.macro}" if args.macro else ""
     print(f"check_abstract: PASS {sum(counts.values())} signal pins on their edges ({summary}), "
-          f"tower sums {args.sum_edge}")
+          f"tower sums {args.sum_edge}{named}")
 
 
 if __name__ == "__main__":
