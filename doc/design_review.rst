@@ -13,6 +13,14 @@ to DR32. The plan of release 1.2, spare cells in the base and a metal-only
 change of both revisions, was reviewed by one reviewer who wrote none of it
 and gave rows DR33 to DR36. The fixes below are part of the splitter specification.
 
+Release 1.3 adds a derivative with 12 banks in an outline of its own, the
+level ``splitter_12bank``. Its plan was reviewed by one reviewer who wrote
+none of it, working cases through it and recomputing its budgets. That gave
+one serious fault and six minor ones, rows DR37 to DR43. The reviewer found
+the SRAM area, the tower map and the drain's beats, the latency of 44 cycles,
+the long-path budgets and the count of hold cells to hold. None of the runs
+that cover these rows has been made yet.
+
 A serious fault gives wrong results, a stall or a missed target in ordinary
 use. A minor one needs an unusual input or only costs margin. A checked row
 is a budget that the reviewer recomputed and found to hold. The last two
@@ -48,7 +56,7 @@ specification.
        32 inserts during a 32-beat drain against 16 entries
      - serious
      - Per-bank admission credits at the sequencer, refunded at the crossbar
-       for the banks a cell does not name
+       for the banks that none of a cell's kept splits lands in (row DR37)
      - ``test=showers`` (bank 0 rows admitted while the event ahead
        drains, with the RTL's assertions on queue inserts and credit
        counts), message model
@@ -402,3 +410,88 @@ specification.
        23,800 um2, within 1.5% of the area
      - fanout check of the base at sign-off (electrical)
      - passed, 500 ties of at most 8 pins
+   * - DR37
+     - At 12 banks a LUT word with split 0 = {bank 5, row 21} names tower
+       257, and the split is dropped. The plan refunded credits to the banks
+       that the word does not name, and this word names bank 5, so the
+       credit would stay taken while the split never issues. After 16 such
+       cells bank 5 has no credit, every ``tcN_ready`` stays low and no event
+       closes until a core reset. The order of the range check and the
+       duplicate check was not stated either
+     - serious
+     - The RTL already refunds by kept split, so the plan's text was wrong
+       and the design was not. The specification states the refund by kept
+       split (section Credits) and that both checks look at every enabled
+       split, so a split in range that shares its bank with a lower,
+       out-of-range split is dropped as the duplicate (section Formats)
+     - ``test=range`` of the level's bench patch (more than 16 out-of-range
+       cells in a row on each lane, the mixed case, rows 22 to 31, codes 12
+       to 15, and ROW_RANGE's set, clear and core reset), and the mutants of
+       the range check
+     - not yet run
+   * - DR38
+     - The pending OR's worst path at 8 banks,
+       ``bank[7].u_queue.entry_valid[4]`` to
+       ``u_sequencer.pending_seen[4]``, has +0.237 ns. At 12 banks bank 11's
+       queue is about 330 um further from the sequencer and the OR takes 192
+       entry flags per slot in place of 128, which leaves about +0.09 to
+       -0.01 ns at edge 8 of the latency path, where no register can be added
+     - minor
+     - Judged at placement. If the slack is short, each queue registers its
+       own per-slot pending flag from its entries' next state and the
+       sequencer ORs the twelve registered flags at the same edge, in a
+       branch that only NUM_BANKS > 8 elaborates
+     - Placed and signed-off slack of that path, and the level's latency
+       figure
+     - not yet run
+   * - DR39
+     - The die is 4,964.64 um long and about 1,444 um tall, 3.4:1 against
+       the 4.5:1 of the requirements
+     - minor
+     - None to the shape. The 4.5:1 is rev A's, and this derivative is asked
+       for in another outline. The strip's length is kept so that the
+       ``tc*`` and ``ts_*`` pins line up with the unpacker and the sorter as
+       in rev A. The specification derives the outline, fixed at
+       4,964.64 x 1,485.54 um (3.34:1) from the first synthesis
+     - Goals check on ``die_area_um2`` (at most 7,500,000 um2) and the
+       floorplan check of the level
+     - not yet run
+   * - DR40
+     - Each 256x32 two-port SRAM has ``A_CLK`` and ``B_CLK``, so the tree
+       has 12 x 2 + 4 = 28 SRAM clock pins to balance, not 16
+     - minor
+     - The tree is balanced at all 28, which the scripts find by query
+     - Latency at each SRAM clock pin in the clock tree check
+     - not yet run
+   * - DR41
+     - The SRAMs need more hold at the slow corner than at the fast one
+       (DIN and BM 1.03 against 0.40 ns, ADDR 0.85 against 0.34 ns), so a
+       repair closed at the fast corner alone fails at the slow one
+     - minor
+     - Hold at the SRAM inputs is repaired and checked at both corners. One
+       ``sg13g2_dlygate4sd3_1`` (about 0.71 ns slow, 0.32 ns fast) covers
+       both, about 930 cells for the 904 driven inputs
+     - Hold in both modes at both corners in sign-off
+     - not yet run
+   * - DR42
+     - Bank units 11,568, crossbar 1,488 and lanes 1,200 flops come to
+       14,256 before the sequencer, drain, AXI slave and about 120 spare
+       flops, about 15,000 to 15,500 and 1,900 a chain, not the plan's
+       13,500
+     - minor
+     - The figure is corrected in the plan. The review took release 1.0's
+       queue registers, and the level's synthesis has 13,124 registers
+       before the scan swap and the spares, 12,995 of them on ``clk``, so
+       the seven ``clk`` chains take about 1,870 flops each
+     - Scan shift of the routed netlist
+     - not yet run
+   * - DR43
+     - The locked testbench instantiates ``splitter``, so the 12-bank GDS,
+       LEF and Liberty would also be ``splitter``, and a library that holds
+       both blocks keeps whichever it read last
+     - minor
+     - The hand-off views name the cell ``splitter_12bank`` (GDS top cell,
+       LEF macro, Liberty cell, netlist module), renamed from the signed-off
+       database when they are written. The integration notes say so
+     - The abstract's pin check on the renamed views
+     - not yet run

@@ -440,3 +440,33 @@ outputs, whose registers now also drive the full-scale detect.
 
 Each level is signed off separately, B and B1 under rev B's budgets. None of
 the four is signed off in this release (README, section Status).
+
+12-bank derivative
+------------------
+
+The level ``splitter_12bank`` is the same block with 12 accumulator banks, for
+a sector whose events come faster. Its ports, clocks, modes and budgets are
+those of rev A. The outline is 4,964.64 x 1,485.54 um, with the pins on rev A's
+sides, the ``tc*`` and ``ts_*`` pins at rev A's x positions and the west pins
+at rev A's heights.
+
+Its top module is still ``splitter``, because the locked testbench
+instantiates the block under that name. A library that holds both blocks under
+one name keeps whichever it read last, so every view of the 12-bank level
+names the cell ``splitter_12bank``:
+
+- the GDS top cell, and the LEF macro with its ``FOREIGN`` structure
+- the Liberty cell, in libraries named ``splitter_12bank_<corner>``
+- the top module of the netlist, and the design name of the SPEF
+
+The names change as the views are written. The routed database keeps
+``splitter``, and the cells and SRAMs below the top keep the kit's names.
+
+``make bank12_views`` writes the set into ``build/bank12/flow/views``:
+``splitter_12bank.gds``, ``splitter_12bank.lef``, ``splitter_12bank.v``,
+``splitter_12bank.spef``, ``splitter_12bank_func.sdc``,
+``splitter_12bank_shift.sdc`` and ``splitter_12bank_<corner>.lib`` for each
+of the three corners. ``scripts/check_abstract.py`` holds the
+abstract's pins to rev A's edges and its macro to the name
+``splitter_12bank``, and an abstract whose macro is still ``splitter`` fails
+that check.

@@ -6,7 +6,8 @@ south edge, the tower-sum bus leaves on the north edge (east in rev B), and the
 AXI4-Lite slave, clocks, resets and scan pins are on the west edge. The lane
 and tower-sum ports connect straight to registers, and the AXI outputs come
 from registers. The cell word, LUT word and tower formats, the latency and the
-event rules are those of the splitter specification.
+event rules are those of the splitter specification. The 12-bank derivative
+has the same ports and register map, and section 12 banks lists what differs.
 
 Ports
 -----
@@ -232,8 +233,8 @@ Registers
      - RO
      - {16'h5350, QUEUE_DEPTH[7:0], NUM_BANKS - 8 [3:0], REVISION[3:0]},
        which is 0x5350_1001 in revisions A and B and 0x5350_1002 in A1 and
-       B1 with 8 banks. Served by the AXI side, so it answers during a core
-       reset
+       B1 with 8 banks, and 0x5350_1041 with 12 banks. Served by the AXI
+       side, so it answers during a core reset
    * - 0x0004
      - CTRL
      - RW
@@ -272,7 +273,8 @@ Registers
    * - 3
      - ROW_RANGE
      - W1C
-     - An enabled split names a row that its bank does not have
+     - An enabled split names a row that its bank does not have, which
+       only more than 8 banks allow (section 12 banks)
    * - 4
      - FULL_SCALE
      - W1C in A1 and B1, reads 0 in A and B
@@ -283,7 +285,7 @@ STATUS can only be read while ``core_busy`` is low, so a read that answers
 OKAY always shows READY = 1. Software detects the end of the bank clear by the
 first core register access that answers OKAY. The sticky flags are cleared by
 writing 1 to them and by a core reset. Bits 31 to 5 read 0, and bit 4 reads 0
-in revisions A and B, where a write to it has no effect.
+in revisions A and B and with 12 banks, where a write to it has no effect.
 
 Revisions A1 and B1 are metal-only changes of A and B, and differ from them in
 the register map alone, in ID bits 3 to 0 and STATUS bit 4. FULL_SCALE is set
@@ -372,7 +374,10 @@ Where requests meet
      - The higher-numbered split is dropped and SPLIT_CONFLICT is set. The
        other splits are used unchanged, so the dropped energy is lost
    * - Split naming a row that its bank does not have
-     - The split is dropped and ROW_RANGE is set
+     - The split is dropped and ROW_RANGE is set. It still counts in the
+       duplicate check, so a higher-numbered split in its bank is dropped as
+       well and sets SPLIT_CONFLICT. The lanes do not stall on dropped
+       splits, however many come in a row
    * - Lanes presenting different tags at an event start
      - Resolved by the tag rules of the splitter specification (section Tag
        alignment). The event takes the oldest tag and a lane with a newer tag
@@ -441,6 +446,67 @@ of the state.
 
 The minimum reset lengths and their reasons are given in the splitter
 specification, section Resets.
+
+12 banks
+--------
+
+The 12-bank derivative (``splitter_12bank``) differs from the 8-bank levels
+only in the points below. Its hand-off views name the cell
+``splitter_12bank``, and its ports, budgets and register map are those of
+rev A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 8 banks
+     - 12 banks
+   * - ID bits [7:4]
+     - 0
+     - 4
+   * - ID bits [3:0]
+     - 4'h1 in A and B, 4'h2 in A1 and B1
+     - 4'h1
+   * - Bank codes that name a bank
+     - 0 to 7
+     - 0 to 11
+   * - Bank codes that disable a split
+     - 8 to 15
+     - 12 to 15
+   * - Tower of a split with bank b and row r
+     - r x 8 + b
+     - r x 12 + b
+   * - Bank and row of tower t
+     - t mod 8, t / 8
+     - t mod 12, t / 12
+   * - Rows of a bank
+     - 32
+     - 22 in banks 0 to 3, 21 in banks 4 to 11
+   * - STATUS bit 3, ROW_RANGE
+     - Reads 0
+     - Set by a split beyond tower 255
+   * - STATUS bit 4
+     - FULL_SCALE in A1 and B1, 0 in A and B
+     - Reads 0
+
+An enabled split whose tower r x 12 + b is above 255 (rows 22 to 31 of banks
+0 to 3, rows 21 to 31 of banks 4 to 11) is dropped, and its energy is lost.
+
+- ROW_RANGE is set three ``clk`` edges after the cell is admitted, at the
+  edge at which a duplicate in the same word sets SPLIT_CONFLICT. A split on
+  any lane sets it.
+- It stays set until software writes 1 to STATUS bit 3 or the core is reset.
+  A split that sets it in the cycle of the clear wins, and the bit stays set.
+- An AXI reset alone leaves it as it is.
+
+With 8 banks the range check is not built, because every row that the 5-bit
+field can name exists. ROW_RANGE then reads 0, and writing 1 to it has no
+effect.
+
+The tower-sum bus is the same at both bank counts. Beat b carries towers 8b
+to 8b+7, which the drain reads from banks (8b+k) mod 12, so the order at the
+ports does not change.
 
 Requirements on the chip
 ------------------------

@@ -13,7 +13,9 @@ We build it as one flat block, ``splitter``, in IHP SG13G2 at 115 MHz
 the area. A flat placement of the whole block takes about 40 s on 4 threads
 (run placement_outline), so no partition is hardened and there is one sign-off
 level. Rev B is the same level changed by ECO, for a sorter at the east end of
-the strip.
+the strip. A derivative with 12 banks for faster events, ``splitter_12bank``,
+is a level of its own built from the same RTL (section The 12-bank
+derivative).
 
 Units
 -----
@@ -199,7 +201,8 @@ without buffers and ties).
 
 We keep 8 banks. The splitter requirements (section Function) accept 8 to 12
 after trial synthesis, but every bank beyond 8 adds a queue and a bank
-pipeline, about 7,900 cells, and takes the block further from the planned
+pipeline, about 7,900 cells (about 10,700 in the flat synthesis of 12 banks,
+section The 12-bank derivative), and takes the block further from the planned
 size. Eight banks already hold the 80-cycle interval (section Throughput).
 
 The queue depth follows from the credits (section Credits). An admitted cell
@@ -274,7 +277,11 @@ A LUT word holds four split entries of 16 bits, split k in bits
   rule. The higher-numbered split is dropped and SPLIT_CONFLICT is set.
 - An enabled split whose row does not exist in its bank
   (r x NUM_BANKS + b > 255, possible only above 8 banks) is dropped and
-  ROW_RANGE is set. It does not set SPLIT_CONFLICT.
+  ROW_RANGE is set.
+- Both checks look at every enabled split, and neither waits for the other.
+  An out-of-range split therefore still counts in the duplicate check, and a
+  higher-numbered split in its bank is dropped as the duplicate. The range
+  drop by itself does not set SPLIT_CONFLICT.
 
 The product is p = (E x f + 64) >> 7, which rounds to nearest, and p = E for
 f = 0. The largest product is (65,535 x 127 + 64) >> 7 = 65,023, so p fits in
@@ -484,8 +491,10 @@ the lane pipelines. The rule below is the one built in the sequencer.
 
 - The sequencer holds one counter per bank, reset to QUEUE_DEPTH.
 - An admitted cell takes one credit from every bank. At the crossbar register
-  (edge 3) the banks that its word does not name, after the drops, get theirs
-  back. These refunds count toward admission in the same cycle.
+  (edge 3) every bank in which none of the cell's kept splits lands gets its
+  credit back. A split dropped as a duplicate or by the range check is not
+  kept, so its bank's credit comes back there too. These refunds count toward
+  admission in the same cycle.
 - An entry that issues returns its credit, and so does an incoming update that
   is merged away, into a queued entry or into another incoming update. These
   queue returns are registered and count one cycle late, because they depend
@@ -1161,7 +1170,8 @@ Every band stays under the 60% limit (lane band 50.7%, channel 53.8%), and the
 floorplan check passes (run placement_outline, commit 1af3a43).
 
 The plan kept a third bank row for 10 to 12 banks, which two rows can't hold.
-With 8 banks it is not built.
+With 8 banks it is not built. The 12-bank derivative builds it (section The
+12-bank derivative).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1343,6 +1353,434 @@ A 500 um Metal3 segment on a buffer's input gives an antenna ratio near 320.
 The driver's diffusion joins the segment on Metal3 itself, so the kit's limit
 with that protection applies. The antenna check of the ECO's nets decides,
 and a segment that fails it is shortened with another spare.
+
+The 12-bank derivative
+----------------------
+
+The derivative serves a sector whose events come faster. It is the RTL of the
+release 1.1 freeze with NUM_BANKS = 12, the top of the range that the
+splitter requirements accept (section Function), and it must send an event
+every 60 cycles or less. It is the level ``splitter_12bank``, with its own
+outline, floorplan, power grid, clock tree, spares and sign-off. Ports,
+clocks, modes, budgets, register map and LUT format are those of rev A, and the
+four levels of release 1.2 are left as they are.
+
+The level's sources are copies of the RTL with NUM_BANKS = 12 patched in at
+the top (``bank12/num_banks.patch``), so ``rtl/`` keeps 8. The locked
+testbench instantiates the top without a parameter override, reads the bank
+count from ID and runs unchanged. A fault that only 12 banks show is fixed
+without changing the 8-bank synthesized netlist, if need be in a branch that
+only NUM_BANKS > 8 elaborates, as the range check in ``lane_front`` is.
+
+Towers and beats
+~~~~~~~~~~~~~~~~
+
+Tower t lies in bank t mod 12 at row t / 12. Banks 0 to 3 hold 22 rows of an
+event (0 to 21) and banks 4 to 11 hold 21 (0 to 20). No update writes the
+rows above, and the bank address keeps its {slot, row} form.
+
+Beat b still carries towers 8b to 8b+7. Tower 8b+k is read from bank
+(8b+k) mod 12 at row (8b+k) / 12. Since 8b mod 12 is 0, 8 or 4, output
+position k takes bank k, k+8 or k+4 (mod 12), and the drain has a 3:1 select
+in front of each tower's saturation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - b mod 3
+     - Banks read, for positions 0 to 7
+     - Banks left to updates
+   * - 0
+     - 0 to 7
+     - 8 to 11
+   * - 1
+     - 8 to 11, then 0 to 3
+     - 4 to 7
+   * - 2
+     - 4 to 11
+     - 0 to 3
+
+A bank is read in two of every three beats, so an event reads banks 0 to 3
+22 times and banks 4 to 11 21 times. The three banks of an output position
+stand in one slot column of the floorplan. The beats of an event stay
+consecutive, because a beat takes its eight read ports ahead of any update,
+and each clear write follows its read by two edges as at 8 banks.
+
+Dropped splits and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Codes 0 to 11 name a bank and codes 12 to 15 disable the split. An enabled
+split with r x 12 + b > 255, that is rows 22 to 31 of banks 0 to 3 or rows 21
+to 31 of banks 4 to 11, is dropped by the range check and sets ROW_RANGE. The
+range check and the duplicate check work as section Formats gives them. The
+cases below are the four splits of one LUT word.
+
+- Split 0 is {bank 5, row 21}, tower 257. It is dropped and ROW_RANGE is set.
+- Split 2 of the same word is {bank 5, row 3}, tower 41, in range. Split 0 is
+  enabled and names bank 5, so split 2 is dropped as the duplicate and
+  SPLIT_CONFLICT is set as well. Bank 5 gets nothing from the cell, and the
+  energy of both splits is lost.
+- Split 1 is {bank 2, row 3} and split 3 is {bank 2, row 25}. Split 3 is both
+  a duplicate and out of range, and sets both flags.
+
+Only split 1 is kept. Credits are refunded by kept split (section Credits),
+so bank 5 gets its credit back at edge 3, as every bank that the word does not
+name does, and bank 2's credit stays with split 1's update. Had the refund
+gone by named bank, 16 such cells would take every credit of bank 5, every
+``tcN_ready`` would stay low, and no event would close until a core reset
+(design review, row DR37). With 8 banks no
+tower lies beyond 255, so the released levels never ran this path, and the
+locked testbench makes no such split.
+
+The level's bench patch adds ``test=range``. It sends more than 16
+out-of-range cells in a row on each lane and checks that ready comes back and
+that the events close. It also sends the mixed case above, every row from 22
+to 31, codes 12 to 15, and checks that ROW_RANGE is set, cleared by a write
+of 1 and cleared by a core reset. The mutants of the range check must be
+caught by it.
+
+Size at 12 banks
+~~~~~~~~~~~~~~~~
+
+The plan estimated the level from the table in section Sizing: four more
+queues and bank pipelines of about 7,900 cells each (7,236 and 634 there),
+the crossbar by 12/8, and a larger sequencer and drain. That came to about
+121,000 synthesized cells and 1.66 mm2, against 87,723 cells and 1.20 mm2 at
+8 banks. The first synthesis of the level, from the sources of commit
+``3f7993f``, gives more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 8 banks, release 1.1
+     - 12 banks
+   * - Standard cells
+     - 87,723
+     - 130,568
+   * - Of them buffers
+     - 2,591
+     - 4,468
+   * - Of them ties
+     - 2
+     - 2
+   * - Registers
+     - 9,352
+     - 13,124
+   * - Clock gates
+     - 368
+     - 528
+   * - SRAMs
+     - 12
+     - 16
+   * - Standard-cell area
+     - 1,203,577 um2
+     - 1,755,645 um2
+   * - SRAM area
+     - 1,370,543 um2
+     - 1,755,609 um2
+   * - Area with the SRAMs
+     - 2,574,119 um2
+     - 3,511,254 um2
+
+The netlist holds 130,584 instances with the SRAMs. It has 7.9% more cells
+than the plan and 5.8% more area. The requirements call every cell count an
+estimate, so the planned size of the level is now the synthesized one,
+130,568 standard cells and 1,755,645 um2. No function was cut and nothing was
+added. The locked limits scale rev A's planned 62,000 cells by 12/8 to
+93,000, and sign-off takes a synthesized netlist of up to 1.5 times that,
+139,500 cells. The level's netlist is 6.4% under it.
+
+The size by unit comes from ``scripts/unit_sizes.py``, run as for the Sizing
+table on the level's sources of commit ``3f7993f`` and, for comparison, on
+the 8-bank sources of the same commit. The registers are counted from the
+level's flat netlist, by module path. The
+8-bank table in section Sizing is release 1.0's, whose queue had 152 more
+registers, so the comparison is made on the same RTL here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 16 16 14
+
+   * - Unit
+     - Instances
+     - Cells each
+     - Cells
+     - Cells, 8 banks
+     - Registers
+   * - merge queues (``merge_queue``)
+     - 12
+     - 7,708
+     - 92,495
+     - 60,539
+     - 7,392
+   * - lane fronts (``lane_front``)
+     - 4
+     - 2,785
+     - 11,140
+     - 11,037
+     - 1,200
+   * - bank pipelines (``accum_bank``)
+     - 12
+     - 552
+     - 6,628
+     - 4,416
+     - 2,352
+   * - crossbar (``update_xbar``)
+     - 1
+     - 5,223
+     - 5,223
+     - 3,495
+     - 1,484
+   * - sequencer
+     - 1
+     - 1,749
+     - 1,749
+     - 1,376
+     - 271
+   * - drain
+     - 1
+     - 1,004
+     - 1,004
+     - 571
+     - 138
+   * - AXI slave
+     - 1
+     - 688
+     - 688
+     - 682
+     - 283
+   * - wrappers and top level
+     - 547
+     -
+     - 576
+     - 405
+     - 4
+   * - total
+     -
+     -
+     - 119,503
+     - 82,521
+     - 13,124
+
+The plan added counts of this kind, mapped for area with no buffers, to the
+count of the flat synthesis. Between the two flat syntheses the netlist grows
+by 42,845 cells, about 10,700 for each bank added. The unit counts account for
+36,982 of them: 31,956 in the queues, 2,212 in the bank pipelines, 1,728 in
+the crossbar, 433 in the drain, whose 3:1 select nearly doubles it, and 373
+in the sequencer. Buffers add 1,877, and the flat synthesis's sizing for
+timing the other 3,986. The queue's RTL does not depend on the bank count,
+and its mapped size differs by up to 2% between the two runs (7,708 a queue
+here, 7,549 to 7,696 at 8 banks).
+
+Outline at 12 banks
+~~~~~~~~~~~~~~~~~~~
+
+The 4.5:1 of the splitter requirements (section Targets) is rev A's, and this
+derivative is asked for in another outline. The die keeps rev A's length, so
+that the block stays in the same strip and its ``tc*`` and ``ts_*`` pins line
+up with the unpacker and the sorter as in rev A. It grows north to 48%
+starting utilization of the synthesized cells and SRAMs, which makes it about
+3.34:1 (design review, row DR39).
+
+- The core is 4,955.04 um wide, rev A's width, and the die 4,964.64 um.
+- The core area is (1,755,609 + 1,755,645) / 0.48 = 7,315,113 um2.
+- The height is 7,315,113 / 4,955.04 = 1,476.3 um, which is 391 rows of
+  3.78 um, or 1,477.98 um.
+- The die is 4,964.64 x 1,485.54 um, 7,375,171 um2, against a goal of at most
+  7,500,000 um2.
+
+The outline was fixed from this synthesis and is held as a number in the
+level's flow settings (``bank12/settings.tcl``), so that a later netlist does
+not move it. The goal leaves room for 6 more rows (22.68 um).
+
+The pins keep rev A's sides and their places along each edge.
+
+- The ``tc*`` pins are on the south edge at rev A's x positions, each lane's
+  in the gap west of its LUT.
+- The ``ts_*`` pins are on the north edge at rev A's x positions, above the
+  east zone.
+- The west pins keep rev A's heights. The clock and reset group lies at
+  y = 392.28 to 399.84 um as in rev A, and the clock trunk leaves from there,
+  below the middle of the taller lane band.
+
+Floorplan at 12 banks
+~~~~~~~~~~~~~~~~~~~~~
+
+The plan's first version put B4 to B7 (row M) and B8 to B11 (row N) over
+channels of their own, every bank row with its pins south. We took both that
+and a second arrangement to global route, in which row M is turned to face
+north and rows M and N face one shared channel between them. The facing rows
+left 1,237 overflow tracks against 2,874 and a worst setup of +0.064 ns
+against -0.236 ns, and the crossbar's two stages came out at +1.275 and
++0.064 ns against +1.321 and -0.062 ns, so the level is built with them
+(``runs/bank12_floorplan.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 13 69
+
+   * - Band
+     - Height
+     - Contents
+   * - LUT row
+     - 191.34 um
+     - L0 to L3 at rev A's positions, pins north, each lane's pins and pin
+       register in the gap west of its LUT
+   * - lane band
+     - 341.02 um
+     - LUT word registers, multipliers, crossbar, sequencer in the middle,
+       queues and bank logic of B0 to B3
+   * - bank row S
+     - 136.97 um
+     - B0 to B3, pins south
+   * - bank row M
+     - 136.97 um
+     - B4 to B7, pins north, 20 um above row S
+   * - shared channel
+     - 354.71 um
+     - Queues and bank logic of B4 to B11, with the crossbar entries of each
+       bank beside its pin edge
+   * - bank row N
+     - 136.97 um
+     - B8 to B11 at the north edge, pins south
+
+- The height left for the bands is
+  1,477.98 - 191.34 - 3 x 136.97 - 4 x 40 - 2 x 10 = 695.73 um, the same in
+  both arrangements. It is shared by register count as at 8 banks, 6,442 for
+  the lane band and 6,792 for the shared channel, and each bank row is then
+  put on the row grid.
+- That is 0.0526 um of band height per register, against 0.0496 um at
+  8 banks (504.7 um for 10,168), so the bands have about 6% more room for
+  their registers than in rev A. The plan expected them about 9% more
+  crowded, from a height of about 655 um and release 1.0's queue registers.
+  After placement the lane band holds 53.1% and the shared channel 52.5%.
+- The banks stand in rev A's four slots of 1,121.3 um, B(k+4) above Bk and
+  B(k+8) above B(k+4), so the gaps between them line up as feed columns. The
+  gaps of rows S and M carry the crossbar into the shared channel. The
+  crossbar entries of row M's banks are kept in a region on its pin edge,
+  and those of row N's banks on theirs.
+- The west zone (AXI slave, reset synchronizers, clock entry, scan pins) and
+  the east zone (drain output register under the ``ts_*`` pins) are rev A's.
+- Every band is held to at most 60% density before the clock tree by the
+  floorplan check, which takes row M facing north for this level.
+- The clock enters at the west, runs on a trunk to the middle of the strip,
+  and then along each band. The tree is balanced at all 28 SRAM clock pins
+  (``CLK`` of each LUT, ``A_CLK`` and ``B_CLK`` of each bank), which the
+  scripts find by query (design review, row DR40).
+- The power grid is rev A's, with Metal5 straps over all 16 SRAMs.
+- The 8 chains are stitched by clock leaf, and within a leaf by place. The
+  netlist has 12,995 registers on ``clk`` and 129 on ``axi_aclk``, so with
+  the spare flops the seven ``clk`` chains take about 1,870 flops each. The
+  chain wire is reported against the 565 mm of the release 1.2 base.
+- 120 spare groups (2,400 cells, 28,522 um2) follow the rules of section
+  Spare cells, with a line along each of the two cell bands, the lane band
+  and the shared channel, and at least one group at each of the 12 queues.
+  Rows S and M stand back to back, so there is no third band to line.
+
+Throughput and latency at 12 banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline edges of section Pipeline and latency do not change. The 3:1
+select lies between the read data registers at edge 10 and the output
+register at edge 11, and the pending-slot masks at edge 8 now take 12 queues.
+The latency is 44 cycles, on the bound, with a goal of at most 44.
+
+Per bank and event the read port serves 22 or 21 drain reads and the updates
+left after merging. A 128-cell event touching two towers a cell brings
+256 / 12 = 21.3 updates per bank, so a bank needs about 43 read-port cycles an
+event, against 64 at 8 banks. The output bus needs 32 beats an event, and a
+lane needs a cycle for each of its cells (32 in the workload, 40 on the
+profile's longest lane), so neither binds before the read ports. The goal is
+an interval of at most 60 cycles, which leaves 60 - 22 = 38 issue slots per
+bank and event.
+
+The shower profile of section Throughput holds at 12 banks with at most 38
+updates to any one bank per event. The locked testbench's workload run keeps
+its own bound of 40, so one event at that bound can take 62 cycles of a read
+port. The figure is the mean interval over the run, and that mean is held to
+60. The queue depth stays 16, because the credits in flight do not depend on
+the bank count (section Sizing). An event holds its slot for about 82 cycles
+with a 40-cell lane, so two slots are busy at the 60-cycle interval.
+
+Timing at 12 banks
+~~~~~~~~~~~~~~~~~~
+
+Budgets, uncertainty and derate are rev A's (sections Clocks and Timing
+budgets). The design review recomputed the long paths with the planning
+figures of that section: the crossbar from lane 0 to B11 about 4.1 ns, the
+drain from B0 about 4.1 ns, and a refund to admission about 4.4 ns, of
+8.44 ns. The risks that the layout has to show are these.
+
+- Crossbar to row N. The product registers in the lane band reach B8 to
+  B11's crossbar registers at the top of the shared channel, across rows S and M, about 800 um
+  further north than the lane band's own banks and up to about 4,500 um
+  east-west.
+- The pending OR. The one-cycle OR of every queue's pending flags into the
+  sequencer had +0.237 ns at 8 banks (``bank[7].u_queue.entry_valid[4]`` to
+  ``u_sequencer.pending_seen[4]``). It now takes 192 entry flags per slot in
+  place of 128, one more gate level, from queues up to about 330 um further
+  away, and the review estimates +0.09 to -0.01 ns. It ends at edge 8 of the
+  latency path, where no register can be added. If its placed slack is short,
+  each queue registers its own per-slot pending flag from its entries' next
+  state, and the sequencer ORs the twelve registered flags at the same edge,
+  in a branch that only NUM_BANKS > 8 elaborates (design review, row DR38).
+- Credits meeting admission. The counts and refunds of 12 banks reach the
+  admission decision, which drives each LUT's memory enable in the same
+  cycle.
+- The drain's 3:1 select. The registered read data of 12 banks pass the
+  select, the tag compare and the saturation to the output register in the
+  north-east corner, from banks up to the length of the strip away.
+- SRAM hold. The SRAM's hold is worst at the slow corner (DIN and BM
+  1.03 ns, ADDR 0.85 ns, against 0.40 and 0.34 ns at the fast corner). One
+  ``sg13g2_dlygate4sd3_1`` gives about 0.71 ns slow and 0.32 ns fast, so one
+  delay cell per driven input covers both corners. The driven inputs are
+  76 nets per LUT and 50 per bank, 904 nets, and the review counts about 930
+  cells. Hold at the SRAM inputs is repaired and checked at both corners
+  (design review, row DR41).
+- The tree has 28 SRAM clock pins to balance, not 16.
+- Flop count. The review counted about 15,000 to 15,500 flops with the
+  spares, about 1,900 a chain, from release 1.0's queue registers. The
+  synthesis has 13,124 registers before the scan swap and the spares, which
+  gives the chain lengths above (design review, row DR42).
+
+Sign-off of the level
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/splitter_12bank.toml`` includes the locked limits of the level,
+which are rev A's with 93,000 planned cells and the goals below. There is no
+cell area goal, since the outline bounds the area. The project's own checks
+of rev A run on the level too, and ``make signoff`` builds and judges it with
+the other four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Figure
+     - Goal
+     - Planned
+   * - ``bench_event_interval``
+     - at most 60 cycles
+     - Bound by the read ports, about 43 cycles per bank and event
+   * - ``bench_latency``
+     - at most 44 cycles
+     - 44, with the edges unchanged
+   * - ``die_area_um2``
+     - at most 7,500,000
+     - 7,375,171, fixed
+   * - ``power_mw``
+     - at most 32.0
+     - About 25 to 27 mW (design review)
+
+The hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC)
+name the cell ``splitter_12bank``: the GDS top cell, LEF macro, Liberty cell
+and netlist module. They are renamed from the signed-off ``splitter`` when
+they are written, because the locked testbench instantiates ``splitter`` and
+a library that held both blocks under one name would keep only the one it
+read last (design review, row DR43).
 
 RTL freeze
 ----------
