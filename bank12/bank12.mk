@@ -9,14 +9,17 @@ BANK12_LIMITS := signoff/splitter_12bank.limits.toml
 # SOURCES
 BANK12_SRC := $(BANK12)/src
 BANK12_RTL_PATCH := bank12/num_banks.patch
-BANK12_BENCH_PATCHES := $(wildcard bank12/range_bench.patch bank12/range_model.patch)
+# The locked testbench reads the bank count from ID only at bring-up, and its reset run, which
+# has none, expects the 8-bank ID; the first patch has that run read it. The others add the
+# range run and the model's order of the range and duplicate checks.
+BANK12_BENCH_PATCHES := bank12/id_read_bench.patch bank12/range_bench.patch bank12/range_model.patch
 BANK12_RTL := $(addprefix $(BANK12_SRC)/,$(RTL))
 BANK12_BENCH_FILES := $(addprefix $(BANK12_SRC)/,$(BENCH_FILES))
 BANK12_DESIGN := $(BANK12_SRC)/design.json
-BANK12_RUNS := $(shell cat bank12/runs.txt 2>/dev/null)
+BANK12_RUNS := $(shell cat bank12/runs.txt)
 
 $(STAMPS)/bank12_src.md5: $(RTL) $(BENCH_FILES) design.json eco/design.py $(BANK12_RTL_PATCH) \
-  $(BANK12_BENCH_PATCHES) $(wildcard bank12/runs.txt)
+  $(BANK12_BENCH_PATCHES) bank12/runs.txt
 
 $(BANK12_SRC)/applied: $(STAMPS)/bank12_src.md5
 	@rm -rf $(BANK12_SRC).new
@@ -46,6 +49,8 @@ $(SIGNOFF)/bank12_bench.passed: $(STAMPS)/bank12_bench.md5
 
 bank12_bench: $(SIGNOFF)/bank12_bench.passed
 
+include bank12/cases.mk
+
 # SYNTHESIS
 BANK12_SYNTH := $(BANK12)/synth
 BANK12_SYNTH_RUN_DIR := $(BANK12_SYNTH)/run
@@ -71,7 +76,7 @@ BANK12_FLOW_DIR := $(BANK12)/flow
 BANK12_SETTINGS := bank12/settings.tcl
 BANK12_CHECK_LIMITS := bank12/check_floorplan.tcl
 BANK12_FLOW := FLOW_DIR=$(BANK12_FLOW_DIR) FLOW_NETLIST=$(BANK12_NETLIST) FLOW_SETTINGS=$(BANK12_SETTINGS) \
-  FLOW_CHECK_LIMITS=$(BANK12_CHECK_LIMITS)
+  FLOW_CHECK_LIMITS=$(BANK12_CHECK_LIMITS) FLOW_ROUTE_REPAIR=bank12/route_repair.tcl
 
 bank12_floorplan: $(BANK12_NETLIST)
 	@$(MAKE) --no-print-directory $(BANK12_FLOW) $(BANK12_FLOW_DIR)/1_floorplan.odb
@@ -204,3 +209,16 @@ bank12_views: $(BANK12_NETLIST)
 	@cat $(BANK12_FLOW_DIR)/views/name_case.log
 
 .PHONY: bank12_views
+
+# CI BENCH
+# CI runs the level's bench and coverage. Its mutants take 7 minutes on 6 threads, and the
+# whole run of make signoff judges them, so CI leaves them out.
+BANK12_CI_CHECKS := lock,design,bench,coverage
+
+$(SIGNOFF)/bank12_ci_bench.passed: $(STAMPS)/bank12_bench.md5
+	$(SIGNOFF_RUN) $(BANK12_CONFIG) --only $(BANK12_CI_CHECKS) --out $(SIGNOFF)/bank12_ci_bench
+	@touch $@
+
+bank12_ci_bench: $(SIGNOFF)/bank12_ci_bench.passed
+
+.PHONY: bank12_ci_bench

@@ -1,0 +1,1 @@
+s/refunded\[entry\] = cell_valid\[l\] & ~match\[entry\];/refunded[entry] = cell_valid[l] \& ~(32'(split_bank[16 * l +: 4]) == b || 32'(split_bank[16 * l + 4 +: 4]) == b || 32'(split_bank[16 * l + 8 +: 4]) == b || 32'(split_bank[16 * l + 12 +: 4]) == b);/
