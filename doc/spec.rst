@@ -1715,9 +1715,9 @@ drain from B0 about 4.1 ns, and a refund to admission about 4.4 ns, of
 8.44 ns. The risks that the layout has to show are these.
 
 - Crossbar to row N. The product registers in the lane band reach B8 to
-  B11's crossbar registers at the top of the shared channel, across rows S and M, about 800 um
-  further north than the lane band's own banks and up to about 4,500 um
-  east-west.
+  B11's crossbar registers at the top of the shared channel, across rows S
+  and M, about 800 um further north than the lane band's own banks and up to
+  about 4,500 um east-west.
 - The pending OR. The one-cycle OR of every queue's pending flags into the
   sequencer had +0.237 ns at 8 banks (``bank[7].u_queue.entry_valid[4]`` to
   ``u_sequencer.pending_seen[4]``). It now takes 192 entry flags per slot in
@@ -1843,6 +1843,26 @@ message model is ``model/events.m`` and the bank model ``model/bank.m``, and
   at two rows, two slots and a queue of two, and checks sums, order, tag
   aliasing and deadlock, and that a word whose tag is not its slot's event
   holds sum 0 unless a clear wrote it.
+
+The message model's crossbar decodes table words of two splits with the
+lane front's range and duplicate checks. Split 0 names bank 0 at a row field
+in range or beyond the last tower, or is disabled, and split 1 names a tower
+in range or is disabled. The banks are alike, so these nine words give every
+route of a cell, an out-of-range split alone, and an out-of-range split with
+a higher split in range in its bank, which is dropped as the duplicate
+because both checks look at enabled splits. A bank's credit comes back at
+the crossbar unless a kept split lands in it. The model checks that no two
+kept splits of a cell land in one bank and that every credit comes back.
+With the refund made by named bank, the credit count fails at the first
+dropped split, and without that invariant the model deadlocks with bank 0
+out of credits. A dropped split is refunded like a bank that the word does
+not name, so the words add transitions but no states. The two message runs
+of ``make -C model events`` keep the state counts in the table below and now
+take 113 s and 146 s. The order of the two checks decides which energy
+lands but moves no credit, so no model property depends on it, and the
+12-bank level's bench checks it at the ports. The model leaves out the
+row-range and conflict status bits, the third and fourth split, and the 22
+and 21 rows of the 12-bank banks.
 
 Both models leave out the data widths, the lookup and its AXI access, the
 multipliers, saturation and the handshake between the clocks. The testbench

@@ -12,12 +12,16 @@ const
   FAULTS: 0;                  -- corrupt tags or skipped events per run
   FAULT_KINDS: FAULTS * (TAGS + 1);
   MODULUS: 2;                 -- sums are kept modulo this
-  CHOICES: (ROWS + 1) * (ROWS + 1);   -- routes of one cell over two banks
+  TOWERS: BANKS * ROWS;
+  SPLITS: 2;                  -- splits of one table word
+  FIRST_CODES: ROWS + 2;      -- a row field in bank 0, or disabled
+  SECOND_CODES: TOWERS + 1;   -- a tower in range, or disabled
+  CHOICES: FIRST_CODES * SECOND_CODES;
 
 -- Deliberate bugs, each shown once to break its check. Keep at 0.
   BUG: 0;
-  BUG_REFUND_NAMED: 1;        -- refund a bank that the cell does name
-  BUG_NO_REFUND: 2;           -- crossbar keeps unnamed banks' credits
+  BUG_REFUND_NAMED: 1;        -- refund a bank that a kept split names
+  BUG_NO_REFUND: 2;           -- crossbar keeps the credits of other banks
   BUG_DOUBLE_RETURN: 3;       -- issue returns two credits
   BUG_CLOSE_CURRENT: 4;       -- close from live lane flags and a stale mask
   BUG_FREE_BEFORE_CLEAR: 5;   -- slot free before its clear writes
@@ -27,11 +31,15 @@ const
   BUG_RULE_THREE_REPEATS: 9;  -- rule 3 leaves ALIGNED set
   BUG_ADMIT_ALL_LANES: 10;    -- admit only with a credit for every lane
   BUG_RULE_FOUR_KEEPS: 11;    -- no oldest tag keeps one lane's tag
+  BUG_REFUND_BY_NAME: 12;     -- refund only banks that no enabled split names
+  BUG_NO_DUPLICATE_DROP: 13;  -- keep both splits of a word in one bank
 
 type
   lane_t: scalarset(LANES);
   bank_t: 0..BANKS-1;
   row_t: 0..ROWS-1;
+  split_t: 0..SPLITS-1;
+  field_t: 0..ROWS;           -- row field, ROWS lies beyond the last tower
   slot_t: 0..SLOTS-1;
   event_t: 0..EVENTS-1;
   tag_t: 0..TAGS-1;
@@ -370,26 +378,82 @@ ruleset l: lane_t do
   end;
 
   -- CROSSBAR AND MERGE QUEUES
-  -- Digit b of the choice, base ROWS+1, is the row named in bank b, and
-  -- ROWS where the table word does not name the bank. The crossbar
-  -- register and the queue insert are one step here.
+  -- Split 0 names bank 0 at any row field or is disabled, and split 1 names
+  -- a tower in range or is disabled. Banks are alike, so these nine words
+  -- give every route of a cell over the banks, an out-of-range split alone,
+  -- and an out-of-range split with a higher split in range in its bank. The
+  -- crossbar register and the queue insert are one step here.
   ruleset choice: 0..CHOICES-1 do
     rule "crossbar routes cell into queues"
       lanes[l].cell_valid
     ==>
     var s: slot_t;
-    var code: 0..CHOICES-1;
-    var row: 0..ROWS;
+    var first: 0..FIRST_CODES-1;
+    var second: 0..SECOND_CODES-1;
+    var enabled: array[split_t] of boolean;
+    var bank: array[split_t] of bank_t;
+    var field: array[split_t] of field_t;
+    var keep: array[split_t] of boolean;
+    var conflict: boolean;
+    var kept: boolean;
+    var named: boolean;
+    var row: row_t;
     begin
       alias lane: lanes[l] do
         s := slot_of(lane.cell_event);
-        code := choice;
+        first := choice % FIRST_CODES;
+        second := choice / FIRST_CODES;
+        enabled[0] := first != FIRST_CODES-1;
+        enabled[1] := second != SECOND_CODES-1;
+        if enabled[0] then
+          bank[0] := 0;
+          field[0] := first;
+        else
+          undefine bank[0];
+          undefine field[0];
+        end;
+        if enabled[1] then
+          bank[1] := second % BANKS;
+          field[1] := second / BANKS;
+        else
+          undefine bank[1];
+          undefine field[1];
+        end;
+
+        -- The duplicate check looks at enabled splits, so an out-of-range
+        -- split still drops a higher split in its bank.
+        for k: split_t do
+          conflict := false;
+          for j: split_t do
+            if j < k & enabled[j] & enabled[k] & bank[j] = bank[k]
+               & BUG != BUG_NO_DUPLICATE_DROP then
+              conflict := true;
+            end;
+          end;
+          keep[k] := enabled[k] & !conflict
+                     & field[k] * BANKS + bank[k] < TOWERS;
+        end;
+
         for b: bank_t do
-          row := code % (ROWS+1);
-          code := code / (ROWS+1);
-          if row = ROWS then
+          kept := false;
+          named := false;
+          undefine row;
+          for k: split_t do
+            if enabled[k] & bank[k] = b then named := true; end;
+            if keep[k] & bank[k] = b then
+              if kept then
+                error "two kept splits of one cell in one bank";
+              end;
+              kept := true;
+              row := field[k];
+            end;
+          end;
+
+          -- refund by kept split, not by named bank
+          if BUG = BUG_REFUND_BY_NAME ? !named : !kept then
             if BUG != BUG_NO_REFUND then return_credit(b); end;
-          else
+          end;
+          if kept then
             slots[s].generated := (slots[s].generated + 1) % MODULUS;
             if BUG = BUG_REFUND_NAMED then return_credit(b); end;
             insert(b, lane.cell_event, row);
@@ -661,6 +725,11 @@ invariant "no more events in flight than slots"
 
 liveness "started events drain"
   next_event = drain_event;
+
+-- Admission stalls while a bank is short of credits, so every credit that
+-- a cell takes must come home, a dropped split's included.
+liveness "every credit comes back"
+  forall b: bank_t do credits[b] = DEPTH endforall;
 
 -- A lane that is ahead after a fault must take part again.
 liveness "every lane takes part again"
