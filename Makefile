@@ -115,7 +115,8 @@ model:
 # CI
 # Every step runs in order and the first failure ends the run, so later steps are reported as
 # not run.
-CI_STEPS := bench eco_bench eco_cases read_gate_case splice_cases synth place equivalence early check scan_shift xcheck
+CI_STEPS := bench eco_bench bank12_ci_bench eco_cases bank12_cases read_gate_case splice_cases synth place equivalence early check scan_shift \
+  xcheck bank12_place bank12_equivalence bank12_early bank12_check bank12_check_case
 
 ci:
 	@failed=; \
