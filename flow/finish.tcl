@@ -2,7 +2,12 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/timing.tcl
 
-open_clocked_stage 8_detail_route
+# A level that mends its routed layout in a stage of its own hands that stage on.
+set input 8_detail_route
+if {[info exists ::env(FLOW_INPUT_STAGE)] && $::env(FLOW_INPUT_STAGE) ne ""} {
+  set input $::env(FLOW_INPUT_STAGE)
+}
+open_clocked_stage $input
 
 # FILL
 # Plain fill cells only, because the decap cells break M1.b beside routed Metal1.

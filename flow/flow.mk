@@ -59,8 +59,18 @@ $(FLOW_DIR)/8_global_route.odb: flow/global_route.tcl $(FLOW_TIMED) $(FLOW_DIR)/
 $(FLOW_DIR)/8_detail_route.odb: flow/detail_route.tcl $(FLOW_TIMED) $(FLOW_DIR)/8_global_route.odb
 	$(call flow_stage,detail_route,8_detail_route)
 
-$(FLOW_DIR)/9_final.odb: flow/finish.tcl $(FLOW_TIMED) $(FLOW_DIR)/8_detail_route.odb
-	$(call flow_stage,finish,9_final)
+# A level can mend the last misses of its routed layout in a stage of its own, whose script
+# FLOW_ROUTE_REPAIR names, and the finish then reads that stage's database.
+FLOW_ROUTE_REPAIR ?=
+FINISH_INPUT := $(if $(FLOW_ROUTE_REPAIR),8_repair,8_detail_route)
+
+$(FLOW_DIR)/8_repair.odb: $(FLOW_ROUTE_REPAIR) $(FLOW_TIMED) $(FLOW_DIR)/8_detail_route.odb
+	@echo "stage route_repair"
+	@$(PNR_RUN) $(FLOW_ROUTE_REPAIR) > $(FLOW_DIR)/8_repair.log 2>&1 || { tail -n 40 $(FLOW_DIR)/8_repair.log; exit 1; }
+	@grep -E '^repair: [0-9]' $(FLOW_DIR)/8_repair.log
+
+$(FLOW_DIR)/9_final.odb: flow/finish.tcl $(FLOW_TIMED) $(FLOW_DIR)/$(FINISH_INPUT).odb
+	$(call flow_stage,finish,9_final,FLOW_INPUT_STAGE=$(FINISH_INPUT))
 
 $(FLOW_DIR)/splitter_final.def $(FLOW_DIR)/splitter_final.v $(FLOW_DIR)/splitter_final.spef: $(FLOW_DIR)/9_final.odb
 	@test -f $@ || { echo "$@ is missing: delete $< to run its stage again"; exit 1; }
