@@ -222,3 +222,11 @@ $(SIGNOFF)/bank12_ci_bench.passed: $(STAMPS)/bank12_bench.md5
 bank12_ci_bench: $(SIGNOFF)/bank12_ci_bench.passed
 
 .PHONY: bank12_ci_bench
+
+# EXTRA DRC RULES
+# The kit's extra rules on the level's GDS, outside make signoff, since they run on one core for
+# over an hour.
+bank12_extra_drc: $(BANK12_DESIGN) $(BANK12_NETLIST)
+	signoff run signoff/splitter_12bank_extra_rules.toml --only drc 2>&1 | tee $(SIGNOFF)/splitter_12bank_extra_rules.log
+
+.PHONY: bank12_extra_drc
