@@ -8,7 +8,8 @@ design = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.
 RTL := $(call design,["files"])
 BENCH_FILES := $(call design,["bench"]["files"])
 
-all: bench model synth place equivalence early check scan_shift xcheck picture
+all: bench model synth place equivalence early check scan_shift xcheck picture \
+  bank12_bench bank12_place bank12_equivalence bank12_early bank12_check
 
 include tools/tools.mk
 
