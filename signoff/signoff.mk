@@ -171,8 +171,9 @@ scan_shift_routed: $(ROUTED_NETLIST)
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ROUTED_NETLIST)
 
 signoff:
-	$(MAKE) --no-print-directory -j 2 gds revb reva1 revb1 bank12_gds $(POWER_SOURCES) $(BANK12_POWER_SOURCES) \
-	  $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(BANK12_DESIGN)
+	$(MAKE) --no-print-directory -j 2 gds revb reva1 revb1 bank12_gds
+	$(MAKE) --no-print-directory $(POWER_SOURCES) $(BANK12_POWER_SOURCES) $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) \
+	  $(BANK12_DESIGN)
 	@mkdir -p $(SIGNOFF)
 	@rm -f $(SIGNOFF)/lanes.failed; \
 	for lane in $(SIGNOFF_LANES); do \
