@@ -52,7 +52,6 @@ include scripts/checks.mk
 include scripts/bench_cases.mk
 include scripts/queue_sizes.mk
 include signoff/signoff.mk
-include bank12/bank12.mk
 
 # EQUIVALENCE
 # The netlist that global placement and scan stitching leave is held against the RTL.
@@ -103,6 +102,7 @@ $(SIGNOFF)/early.passed: $(STAMPS)/early.md5
 early: $(SIGNOFF)/early.passed
 
 include scripts/recovery.mk
+include bank12/bank12.mk
 
 # LAYOUT
 place: detail_place
