@@ -78,6 +78,13 @@ BANK12_CHECK_LIMITS := bank12/check_floorplan.tcl
 BANK12_FLOW := FLOW_DIR=$(BANK12_FLOW_DIR) FLOW_NETLIST=$(BANK12_NETLIST) FLOW_SETTINGS=$(BANK12_SETTINGS) \
   FLOW_CHECK_LIMITS=$(BANK12_CHECK_LIMITS) FLOW_ROUTE_REPAIR=bank12/route_repair.tcl
 
+# The top make reaches the level's routed DEF, which the picture and the feed points read, through
+# the same make of its own.
+ifneq ($(FLOW_DIR),$(BANK12_FLOW_DIR))
+$(BANK12_FLOW_DIR)/splitter_final.def: $(BANK12_NETLIST)
+	@$(MAKE) --no-print-directory $(BANK12_FLOW) $@
+endif
+
 bank12_floorplan: $(BANK12_NETLIST)
 	@$(MAKE) --no-print-directory $(BANK12_FLOW) $(BANK12_FLOW_DIR)/1_floorplan.odb
 

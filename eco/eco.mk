@@ -113,13 +113,15 @@ revb_equivalence: $(ECO_DIR)/equivalence.passed
 revb_views: $(ECO_VIEW_DIR)/splitter.lef $(ECO_VIEW_LIBERTY) $(ECO_VIEW_COPIES) $(ECO_VIEW_DIR)/edges.passed
 
 # FLOORPLAN PICTURE
-# Both revisions in one picture, for the README.
+# Both revisions and the 12-bank derivative in one picture, for the README.
 PICTURE_LEFS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef)
 
-doc/floorplan.png: scripts/floorplan_picture.py $(FLOW_DIR)/splitter_final.def $(ECO_DIR)/splitter_final.def
+doc/floorplan.png: scripts/floorplan_picture.py $(FLOW_DIR)/splitter_final.def $(ECO_DIR)/splitter_final.def \
+  build/bank12/flow/splitter_final.def
 	python3 scripts/floorplan_picture.py $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --panel "Rev A, tower sums north=$(FLOW_DIR)/splitter_final.def" \
-	  --panel "Rev B, tower sums east=$(ECO_DIR)/splitter_final.def" $@
+	  --panel "Rev B, tower sums east=$(ECO_DIR)/splitter_final.def" \
+	  --panel "12-bank derivative splitter_12bank, rows M and N facing=build/bank12/flow/splitter_final.def" $@
 
 picture: doc/floorplan.png

@@ -149,13 +149,15 @@ def panel(design, title, top):
 
     # Bands between the macro rows, labelled at the west end of the LUT row
     rows = sorted({(round(y, 1), round(y + h, 1)) for _, _, _, y, _, h in design["macros"]})
-    band_names = ["lane band", "bank channel"]
+    # Rows that stand back to back, with only their halos between, leave no band to name.
     left = min(x for _, _, x, _, _, _ in design["macros"])
-    for index, (low, high) in enumerate(zip(rows, rows[1:])):
-        if index < len(band_names) and high[0] > low[1]:
+    band_name = "lane band"
+    for low, high in zip(rows, rows[1:]):
+        if high[0] - low[1] > 100:
             middle = (low[1] + high[0]) / 2
             svg.append(f'<text x="{px(left) + 6:.1f}" y="{py(middle) + 5:.1f}" font-size="13" '
-                       f'font-family="DejaVu Sans" font-style="italic" fill="#333">{band_names[index]}</text>')
+                       f'font-family="DejaVu Sans" font-style="italic" fill="#333">{band_name}</text>')
+            band_name = "bank channel"
 
     # Regions
     for name, (rx0, ry0, rx1, ry1) in design["regions"]:
