@@ -237,3 +237,13 @@ bank12_extra_drc: $(BANK12_DESIGN) $(BANK12_NETLIST)
 	signoff run signoff/splitter_12bank_extra_rules.toml --only drc 2>&1 | tee $(SIGNOFF)/splitter_12bank_extra_rules.log
 
 .PHONY: bank12_extra_drc
+
+# PATH GROUPS
+# The worst setup path of each group that the 12 banks lengthen, and the five worst endpoints,
+# on the whole run's layout and slow-corner parasitics.
+bank12_path_groups:
+	@SIGNOFF_RUN=$(BANK12_REPORT) $(PNR_RUN) bank12/path_groups.tcl > $(BANK12_REPORT)/path_groups.log 2>&1 || \
+	  { tail -n 5 $(BANK12_REPORT)/path_groups.log; exit 1; }
+	@grep '^path_groups' $(BANK12_REPORT)/path_groups.log
+
+.PHONY: bank12_path_groups
