@@ -432,6 +432,10 @@ Each level hands over the views of its own routed database:
    * - Rev B1
      - ``build/revb1``, rev B's database with the metal-only change
      - ``make revb1_views``, ``build/revb1/views``
+   * - 12 banks
+     - ``build/bank12/flow``, the derivative's own layout
+     - ``make bank12_views``, ``build/bank12/flow/views``, cell
+       ``splitter_12bank``
 
 A1's and B1's cells, places, pins and masks from Via3 up equal those of A and
 B, so a top level that has placed A or B takes A1 or B1 in the same place with
@@ -446,9 +450,36 @@ the four is signed off in this release (README, section Status).
 
 The level ``splitter_12bank`` is the same block with 12 accumulator banks, for
 a sector whose events come faster. Its ports, clocks, modes and budgets are
-those of rev A. The outline is 4,964.64 x 1,485.54 um, with the pins on rev A's
-sides, the ``tc*`` and ``ts_*`` pins at rev A's x positions and the west pins
-at rev A's heights.
+those of rev A. It keeps rev A's length in the strip and is 378 um taller, so
+the sorter's pins sit 378 um further north. We compared the pins of the two
+routed DEFs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Rev A
+     - 12 banks
+   * - Die
+     - 4,964.64 x 1,107.54 um
+     - 4,964.64 x 1,485.54 um
+   * - ``tc*`` (136 pins, south edge)
+     - as placed
+     - same x, same edge
+   * - ``ts_*`` (138 pins, north edge)
+     - y = 1,107.54 um
+     - same x, y = 1,485.54 um
+   * - West pins (136: AXI, clocks, resets, scan)
+     - as placed
+     - same y, same edge
+   * - Supply pins
+     - TopMetal1 straps
+     - TopMetal1 straps over the taller die
+
+The SRAMs are 16 (4 LUTs, 12 banks), and the power grid, the supply pins on
+TopMetal1 and the layers that the block uses are rev A's. Power on the
+workload and the drop are in the release record (``runs/release_1_3.rst``).
 
 Its top module is still ``splitter``, because the locked testbench
 instantiates the block under that name. A library that holds both blocks under
