@@ -18,8 +18,8 @@ level ``splitter_12bank``. Its plan was reviewed by one reviewer who wrote
 none of it, working cases through it and recomputing its budgets. That gave
 one serious fault and six minor ones, rows DR37 to DR43. The reviewer found
 the SRAM area, the tower map and the drain's beats, the latency of 44 cycles,
-the long-path budgets and the count of hold cells to hold. None of the runs
-that cover these rows has been made yet.
+the long-path budgets and the count of hold cells to hold. The results below
+come from the level's whole runs and own checks of release 1.3.
 
 A serious fault gives wrong results, a stall or a missed target in ordinary
 use. A minor one needs an unusual input or only costs margin. A checked row
@@ -428,7 +428,10 @@ specification.
        cells in a row on each lane, the mixed case, rows 22 to 31, codes 12
        to 15, and ROW_RANGE's set, clear and core reset), and the mutants of
        the range check
-     - not yet run
+     - passed in the level's whole runs, 29 of 30 and 18 of 20 mutants;
+       ``make bank12_cases`` shows the range run failing on a refund by
+       named bank, a range bound of 256 and a duplicate check that skips
+       out-of-range splits
    * - DR38
      - The pending OR's worst path at 8 banks,
        ``bank[7].u_queue.entry_valid[4]`` to
@@ -443,7 +446,8 @@ specification.
        branch that only NUM_BANKS > 8 elaborates
      - Placed and signed-off slack of that path, and the level's latency
        figure
-     - not yet run
+     - +0.917 ns at global route and +0.251 ns on sign-off's parasitics
+       (``make bank12_path_groups``), latency 44, so no branch was needed
    * - DR39
      - The die is 4,964.64 um long and about 1,444 um tall, 3.4:1 against
        the 4.5:1 of the requirements
@@ -455,14 +459,15 @@ specification.
        4,964.64 x 1,485.54 um (3.34:1) from the first synthesis
      - Goals check on ``die_area_um2`` (at most 7,500,000 um2) and the
        floorplan check of the level
-     - not yet run
+     - passed, 7,375,170 um2, every band at most 53.1%
    * - DR40
      - Each 256x32 two-port SRAM has ``A_CLK`` and ``B_CLK``, so the tree
        has 12 x 2 + 4 = 28 SRAM clock pins to balance, not 16
      - minor
      - The tree is balanced at all 28, which the scripts find by query
      - Latency at each SRAM clock pin in the clock tree check
-     - not yet run
+     - passed, 28 pins at 2.597 to 2.843 ns at the slow corner, at most
+       0.240 ns ahead of the register mean (limit 0.500)
    * - DR41
      - The SRAMs need more hold at the slow corner than at the fast one
        (DIN and BM 1.03 against 0.40 ns, ADDR 0.85 against 0.34 ns), so a
@@ -472,7 +477,7 @@ specification.
        ``sg13g2_dlygate4sd3_1`` (about 0.71 ns slow, 0.32 ns fast) covers
        both, about 930 cells for the 904 driven inputs
      - Hold in both modes at both corners in sign-off
-     - not yet run
+     - passed, +0.111 ns fast and +0.347 ns slow
    * - DR42
      - Bank units 11,568, crossbar 1,488 and lanes 1,200 flops come to
        14,256 before the sequencer, drain, AXI slave and about 120 spare
@@ -484,7 +489,7 @@ specification.
        before the scan swap and the spares, 12,995 of them on ``clk``, so
        the seven ``clk`` chains take about 1,870 flops each
      - Scan shift of the routed netlist
-     - not yet run
+     - passed, 13,244 flops in 8 chains (1,865 to 1,881 on ``clk``)
    * - DR43
      - The locked testbench instantiates ``splitter``, so the 12-bank GDS,
        LEF and Liberty would also be ``splitter``, and a library that holds
@@ -494,4 +499,5 @@ specification.
        LEF macro, Liberty cell, netlist module), renamed from the signed-off
        database when they are written. The integration notes say so
      - The abstract's pin check on the renamed views
-     - not yet run
+     - passed on ``splitter_12bank.lef``, and an abstract still named
+       ``splitter`` fails it

@@ -1493,6 +1493,11 @@ added. The locked limits scale rev A's planned 62,000 cells by 12/8 to
 93,000, and sign-off takes a synthesized netlist of up to 1.5 times that,
 139,500 cells. The level's netlist is 6.4% under it.
 
+Laid out, the level holds 159,471 cells and 2,222,584 um2 of standard cells,
+of them 2,400 spare cells in 120 groups, and 13,244 scan flops (release 1.3
+record). Scan, the trees, the spares and the repairs add 22% to the cell
+count and 27% to the area, against 30% and 33% for rev A.
+
 The size by unit comes from ``scripts/unit_sizes.py``, run as for the Sizing
 table on the level's sources of commit ``3f7993f`` and, for comparison, on
 the 8-bank sources of the same commit. The registers are counted from the

@@ -40,7 +40,7 @@ figure                          all rows south   facing rows
 =============================== ================ ================
 setup after repair on routes    +0.034 ns        +0.016 ns
 hold after repair on routes     +0.132 ns        +0.189 ns
-overflow after repair           3,509 tracks     1,458 tracks
+overflow after repair           3,528 tracks     1,452 tracks
 first route: row S gaps         113 tracks       7 tracks
 first route: row M gaps         88 tracks        188 tracks
 first route: total              2,874 tracks     1,237 tracks

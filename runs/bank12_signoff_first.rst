@@ -1,5 +1,5 @@
 12-bank level: first whole run and the repair of the routed layout
-=================================================================
+==================================================================
 
 The facing-rows layout of ``runs/bank12_floorplan.rst`` (commit ``b76fcee``) went through one
 whole run of the sign-off command without the release bars (``bank12_first``). It ended SIGNOFF

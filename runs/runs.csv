@@ -86,6 +86,8 @@ release_1_2,6b71cc4,final,0.166,0.00,0.138,,0,1604855
 release_1_2_revb,6b71cc4,final,0.094,0.00,0.131,,0,1604882
 release_1_2_a1,775125b,final,0.158,0.00,0.138,,0,1604855
 release_1_2_b1,775125b,final,0.086,0.00,0.138,,0,1604882
-bank12_south,3f7993f,global_route,0.034,0.00,0.132,3509,,2284687
-bank12_facing,3f7993f,global_route,0.016,0.00,0.189,1458,,2211373
+bank12_south,3f7993f,global_route,0.034,0.00,0.132,3528,,2284687
+bank12_facing,3f7993f,global_route,0.016,0.00,0.189,1452,,2211373
 bank12_facing,f9d2157,detail_route,-0.035,-0.12,0.101,,0,2222375
+release_1_3_12bank,65a3b83,global_route,0.016,0.00,0.189,1452,,2211373
+release_1_3_12bank,65a3b83,final,0.175,0.00,0.111,,0,2222584
