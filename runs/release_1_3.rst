@@ -3,14 +3,14 @@ Release 1.3: the 12-bank derivative
 
 Release 1.3 adds a fifth level, ``splitter_12bank``: the RTL of the release 1.1 freeze with
 NUM_BANKS = 12 at its top, for a sector whose events come faster, in an outline of its own with
-16 SRAMs. The four levels of release 1.2 are left as they are. The release run of ``make
-signoff`` also runs its whole sign-off runs in lanes that only call the sign-off command, after
-every layout has been built, so that no two sub-makes write one checksum stamp.
+16 SRAMs. The four levels of release 1.2 are left as they are. ``make signoff`` now runs its
+whole sign-off runs in lanes that only call the sign-off command, after every layout has been
+built, so that no two sub-makes write one checksum stamp (in a clean run of release 1.2's last
+commit, two lanes raced on ``build/stamps/synth.md5`` and rev A's whole run never started).
 
 All five levels were built and judged by one ``make signoff`` on a clean clone of commit
 ``65a3b83`` (run ``release_1_3``), on 4 threads for each layout, two layouts side by side, and 6
-for each whole run, two runs side by side.The run took 1 hour 54
-minutes: 19 minutes for the five layouts, 1 hour 24 minutes for the five whole runs (rev A, A1
+for each whole run, two runs side by side. The run took 1 hour 54 minutes: 19 minutes for the five layouts, 1 hour 24 minutes for the five whole runs (rev A, A1
 and B1 in one lane, the 12-bank level and rev B in the other) and 11 minutes for the own checks.
 The four final DEFs of rev A, B, A1 and B1 came out byte for byte equal to those of release 1.2
 (md5 ``dc5b0bc7``, ``8ebd1c46``, ``02ce033a`` and ``bd5576d1``), and the 12-bank final DEF equal
