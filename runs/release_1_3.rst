@@ -176,7 +176,9 @@ wells       10.9 min               0
 =========== ====================== ============
 
 The times are longer than at 8 banks partly because the parts shared the machine with two whole
-runs of the sign-off command.
+runs of the sign-off command. A second run on the otherwise idle machine (from 13:07, commit
+``bbd8ade``) again found no marker in every part that ended, and its ``extra0`` was still running
+after 69 minutes when this record was written, so that part has not run to its end.
 
 Equivalence to the RTL
 ----------------------
