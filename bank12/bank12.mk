@@ -11,8 +11,10 @@ BANK12_SRC := $(BANK12)/src
 BANK12_RTL_PATCH := bank12/num_banks.patch
 # The locked testbench reads the bank count from ID only at bring-up, and its reset run, which
 # has none, expects the 8-bank ID; the first patch has that run read it. The others add the
-# range run and the model's order of the range and duplicate checks.
-BANK12_BENCH_PATCHES := bank12/id_read_bench.patch bank12/range_bench.patch bank12/range_model.patch
+# range run, the model's order of the range and duplicate checks, the range run's set and clear
+# of ROW_RANGE in one cycle, and the merges run.
+BANK12_BENCH_PATCHES := bank12/id_read_bench.patch bank12/range_bench.patch bank12/range_model.patch \
+  bank12/range_clear_bench.patch bank12/merges_bench.patch
 BANK12_RTL := $(addprefix $(BANK12_SRC)/,$(RTL))
 BANK12_BENCH_FILES := $(addprefix $(BANK12_SRC)/,$(BENCH_FILES))
 BANK12_DESIGN := $(BANK12_SRC)/design.json
@@ -218,8 +220,8 @@ bank12_views: $(BANK12_NETLIST)
 .PHONY: bank12_views
 
 # CI BENCH
-# CI runs the level's bench and coverage. Its mutants take 7 minutes on 6 threads, and the
-# whole run of make signoff judges them, so CI leaves them out.
+# CI runs the level's bench and coverage. Its mutants took 41 minutes in release 1.3's whole run,
+# which judges them, so CI leaves them out.
 BANK12_CI_CHECKS := lock,design,bench,coverage
 
 $(SIGNOFF)/bank12_ci_bench.passed: $(STAMPS)/bank12_bench.md5

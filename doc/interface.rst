@@ -495,9 +495,13 @@ An enabled split whose tower r x 12 + b is above 255 (rows 22 to 31 of banks
 
 - ROW_RANGE is set three ``clk`` edges after the cell is admitted, at the
   edge at which a duplicate in the same word sets SPLIT_CONFLICT. A split on
-  any lane sets it.
+  any lane sets it. Without contention a cell is admitted on the edge after
+  it transfers, so the bit is set on the fourth edge after the transfer.
 - It stays set until software writes 1 to STATUS bit 3 or the core is reset.
-  A split that sets it in the cycle of the clear wins, and the bit stays set.
+  The write clears it on the fourth ``clk`` edge after its last handshake
+  (the later of the address and data handshakes, each counted at the ``clk``
+  edge on which its ``axi_aclk`` edge rises). A split that sets it on that
+  edge wins, and the bit stays set.
 - An AXI reset alone leaves it as it is.
 
 With 8 banks the range check is not built, because every row that the 5-bit

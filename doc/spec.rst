@@ -1440,6 +1440,20 @@ to 31, codes 12 to 15, and checks that ROW_RANGE is set, cleared by a write
 of 1 and cleared by a core reset. The mutants of the range check must be
 caught by it.
 
+A split can set ROW_RANGE on the edge on which a write of 1 clears it, and
+the set wins (``doc/interface.rst``, section 12 banks). Without contention
+the split sets the flag on the fourth edge after its cell transfers, and the
+write clears it on the fourth edge after its last handshake, so the two meet
+when the cell transfers on the edge of that handshake. ``test=range`` starts
+a write of 1 to ROW_RANGE at an ``axi_aclk`` edge and presents a one-cell
+event with a split beyond tower 255 three to seven edges later, on each lane
+in turn. The clear then reaches the flag from 2 edges before the set to 2
+edges after it. After each trial the bench reads STATUS and expects the flag
+set unless the clear came after the set. It prints how many trials met on
+one edge, 4 of 20 on the RTL, and fails unless every lane met once and both
+other orders occurred. The case ``bank12_range_clear_wins`` lets the clear
+win and fails the run at the first meeting.
+
 Size at 12 banks
 ~~~~~~~~~~~~~~~~
 
@@ -1847,7 +1861,11 @@ message model is ``model/events.m`` and the bank model ``model/bank.m``, and
   the next edge (section Queue structure). It runs
   at two rows, two slots and a queue of two, and checks sums, order, tag
   aliasing and deadlock, and that a word whose tag is not its slot's event
-  holds sum 0 unless a clear wrote it.
+  holds sum 0 unless a clear wrote it. Its drain reads one row per edge, as
+  a bank is read at 8 banks. With the switch DRAIN_GAPS the drain may leave
+  the read port to the queue for single edges, as a bank of the 12-bank
+  level is read in two beats of three, and ``make -C model bank`` runs it
+  both ways.
 
 The message model's crossbar decodes table words of two splits with the
 lane front's range and duplicate checks. Split 0 names bank 0 at a row field
@@ -1885,9 +1903,12 @@ run                       states       time       result
 message, two-word events  1,089,473    76 s       no error
 message, one tag fault    1,024,314    100 s      no error
 bank                      190,538      70 s       no error
+bank, gaps in the drain   275,182      179 s      no error
 ========================= ============ ========== ==========================
 
-The figures are from ``make model``, the bank run on commit ``20db5dd`` and
+The figures are from ``make model``, the bank run on commit ``20db5dd``, the
+run with gaps from ``make -C model bank`` on the commit that added its switch
+(where the bank run took 128 s for the same states on a loaded machine), and
 the others on the commit that added this table. The bank model's bug switches
 include a merge that is written one edge after its insert and a group that
 keeps only its leader's update. Each gives a drained sum that differs from
@@ -2055,3 +2076,91 @@ and the locked testbench still lets it through.
 The proof times are from ``make -C model mutants`` on commit ``8cdfa82``,
 which ran all proofs in under 5 minutes on 3 threads, and the bank model
 figure is from ``make -C model bank`` on commit ``20db5dd``.
+
+The 12-bank level's mutants check in the whole run of commit ``65a3b83``
+(run ``release_1_3``) caught 29 of the 30 drawn mutants and 18 of the 20
+control mutants. We read each survivor's place in that run's mutated design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Survivor
+     - Change
+     - Result
+   * - 14, stale-tag select, ``accum_bank.sv`` line 170, bank 1
+     - Base sum taken whatever its tag
+     - Redundant, bank model invariant, also with gaps in the drain
+   * - 100 (control), key compare, ``merge_queue.sv`` line 102, bank 6
+     - Lane 3 never matches entry 12
+     - Caught by ``test=merges``, case ``bank12_merge_key_bank6``
+   * - 107 (control), valid term, ``merge_queue.sv`` line 101, bank 10
+     - Lane 1 never matches entry 1
+     - Caught by ``test=merges``, case ``bank12_merge_valid_bank10``
+
+The lost merges. Mutants 100 and 107 each clear one term of ``entry_match``
+for one lane and one entry of one queue. An update from that lane then takes
+a new entry instead of merging into the waiting one, and the tower issues
+twice. Where only that lane repeats the tower the sum is still right, and the
+ports see one more issue and so one more cycle. A lower lane that repeats the
+tower while both entries wait adds its update into both. A trial bench
+outside the repository, with the lanes sending shared towers one edge apart
+in the order 0, 3, 1, 2, showed that as a wrong sum in bank 6 and in bank 10.
+The existing runs seldom repeat a tower while its entry waits, so neither
+effect showed.
+
+``test=merges`` sends 24 events. Event i loads the four banks of group
+g = i mod 3 (banks 4g to 4g+3) from all four lanes, with every cell naming the
+same row in each of the four banks. A lane owns five rows of each bank and
+one lane, turning with the events, a sixth, so each bank gets 21 towers, and
+no tower is sent by two lanes. Each lane sends each of its towers in two
+cells in a row, except lane 0's first tower, which is sent once. The first
+cells of all four lanes transfer on one edge, edge -1 of section Pipeline and
+latency. The bound follows from the queue rules.
+
+- The 16 cells of the first four edges put 16 updates into each queue of the
+  group, and the bank's credits then come back only as it issues or merges,
+  so the lanes are held to the queue's pace and it keeps a backlog. A bank
+  retires one update per cycle from edge 5 and is never idle before its last
+  issue.
+- A repeat follows its first copy by one or a few cycles, while that copy's
+  entry waits behind the backlog, so it merges. Lane 0's first tower heads
+  every queue and issues on the edge at which its repeat would arrive, where
+  the repeat would take a new entry (``doc/interface.rst``, section Where
+  requests meet), so it is sent once.
+- Each bank therefore issues exactly 21 updates, on edges 5 to 25. The
+  pending masks clear at edge 28, beat 0 is read at edge 29, and the sorter
+  samples ``ts_last`` at edge 63.
+
+The run measures each event from the edge on which its first cells transfer
+to the edge that samples ``ts_last``, and fails any event over 21 + 43 = 64
+cycles. A merge lost in any bank of the group adds an issue there and a cycle
+to the event. The queue tails move by 21 entries an event and the sixth row
+turns over the lanes, so every lane merges into every entry of every queue
+in the run. A count in simulation, with a probe outside the bench, found all
+64 lane and entry pairs in each of the 12 queues. The RTL gives 64 cycles in
+all 24 events. ``make bank12_cases`` fails the run on ``bank12_merge_key_bank6``
+at event 4 with 65 cycles and on ``bank12_merge_valid_bank10`` at event 2 with
+66. Built with the patched bench as the sign-off's bench check builds it, that
+run's mutated design fails ``test=merges`` at the same events with mutants 100 and
+107, and passes it and ``test=range`` with mutant 14 and with none. We did
+not run the level's mutants check again, which took 41 minutes in the whole
+run. The bench allows twelve runs, so ``test=merges`` takes the place of the
+third seed of ``test=resets`` in the level's runs (``bank12/runs.txt``), and
+seeds 1 and 4 stay. In the sign-off bench check it runs 37 us of simulated
+time in under 0.2 s, and the set and clear trials lengthen ``test=range`` from
+204 to 222 us, under 1 s.
+
+The stale-tag select at 12 banks. ``accum_bank`` and ``merge_queue`` take no
+bank count, so each bank of the level is the logic of the 8-bank row above,
+and that row's argument holds. Two things differ around a bank. Rows 22 to 31
+of banks 0 to 3 and rows 21 to 31 of banks 4 to 11 are never drained, but the
+range check drops every split that names them, so they keep the reset
+clear's words with sum 0. And a bank is read in two beats of three, so an
+update of another slot can issue between two drain reads of one event. The
+bank model read one row per edge and did not hold that case, so we added the
+switch DRAIN_GAPS (section Models). With it, the invariant "stale words hold
+no sum" holds in 275,182 states, and BUG_STALE_SUMS still breaks it. No test
+can fail on the mutant, because no reachable state holds a stale word with a
+sum. We ran ``make -C model bank`` and that bug alone, and did not run
+``make -C model bugs``, ``events`` or ``mutants`` again.

@@ -15,8 +15,12 @@ events: $(BUILD)/events.m $(BUILD)/events_faults.m
 	@$(call check,events,4 lanes with events of one or two words)
 	@$(call check,events_faults,4 lanes with one tag fault)
 
-bank: $(BUILD)/bank.m
+# The bank model runs twice: with the drain reading on consecutive edges, as a bank of 8 is
+# read, and with edges on which the drain leaves the read port to the queue, as a bank of 12 is
+# read in two beats of three.
+bank: $(BUILD)/bank.m $(BUILD)/bank_gaps.m
 	@$(call check,bank,2 rows 2 slots queue of 2 forward depth 2)
+	@$(call check,bank_gaps,the same with gaps in the drain)
 
 $(BUILD)/events.m: events.m | $(BUILD)
 	cp $< $@
@@ -27,6 +31,10 @@ $(BUILD)/events_faults.m: events.m | $(BUILD)
 
 $(BUILD)/bank.m: bank.m | $(BUILD)
 	cp $< $@
+
+$(BUILD)/bank_gaps.m: bank.m | $(BUILD)
+	sed -e 's/^\(  DRAIN_GAPS:\) *0;/\1 1;/' $< > $@
+	grep -q '^  DRAIN_GAPS: 1;' $@
 
 $(BUILD):
 	mkdir -p $@

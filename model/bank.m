@@ -10,6 +10,7 @@ const
   ROUTES: (ROWS + 1) * (ROWS + 2) / 2;   -- ordered routes of two cells
   ORDER_CLOSE: 1;
   ORDER_START: 2;
+  DRAIN_GAPS: 0;              -- 1: the drain may skip an edge, never two in a row, as a bank of 12 is read in 2 beats of 3
 
 -- Deliberate bugs, each shown once to break its check. Keep at 0.
   BUG: 0;
@@ -76,6 +77,7 @@ var
   -- drain
   draining: boolean;
   beat: row_t;
+  skipped: boolean;           -- the last edge was a gap in the drain
   clears: array[1..2] of write_r;   -- clear writes one and two edges out
   ready: boolean;             -- registered completion of the oldest event
 
@@ -153,7 +155,7 @@ end;
 -- An edge on which an undefined read is used: the add stage without a
 -- forward hit on a word read during its own write, or a drain beat that
 -- meets a write to its address.
-function undefined_read(go: boolean): boolean;
+function undefined_read(go: boolean; skip: boolean): boolean;
 begin
   if add.valid & isundefined(add.word.tag)
      & !(forward[1].valid & forward[1].slot = slot_of(add.event) & forward[1].row = add.row)
@@ -161,7 +163,7 @@ begin
          & forward[FORWARD].slot = slot_of(add.event) & forward[FORWARD].row = add.row) then
     return true;
   end;
-  if (draining | go) & (add.valid | clears[2].valid) then
+  if (draining & !skip | go) & (add.valid | clears[2].valid) then
     return true;
   end;
   return false;
@@ -321,6 +323,7 @@ begin
 
   draining := false;
   undefine beat;
+  skipped := false;
   clear_write(clears[1]);
   clear_write(clears[2]);
   ready := false;
@@ -335,10 +338,11 @@ end;
 -- Every rule is one edge of the bank clock. The parameters are the
 -- inputs of that edge: cells admitted, the rows that the crossbar gives
 -- the cells admitted on the edge before, the sequencer's close or start
--- order and its drain decision, and the word returned by a read that
--- meets a write to its own address.
+-- order and its drain decision, an edge on which the drain leaves the
+-- read port to the queue, and the word returned by a read that meets a
+-- write to its own address.
 ruleset admit: 0..ARRIVALS; routes: 0..ROUTES-1; order: 0..2; go: boolean;
-        junk: 0..2 do
+        skip: boolean; junk: 0..2 do
 rule "clock edge"
   (admit = 0 | slots[slot_of(open_event)] = S_OPEN & order != ORDER_CLOSE
               & admit + held() <= DEPTH)
@@ -348,7 +352,8 @@ rule "clock edge"
   & (order != ORDER_START | slots[slot_of(open_event)] != S_OPEN
                             & slots[slot_of((open_event + 1) % EVENTS)] = S_FREE)
   & (!go | ready & !draining)
-  & (junk = 0 | undefined_read(go))
+  & (!skip | DRAIN_GAPS = 1 & draining & !skipped)
+  & (junk = 0 | undefined_read(go, skip))
 ==>
 var write: write_r;
 var read_valid: boolean;
@@ -402,7 +407,8 @@ begin
   end;
 
   -- READ PORT
-  drain_beat := draining | go;
+  drain_beat := draining & !skip | go;
+  skipped := skip;
   issuing := !drain_beat & count > 0 & (BUG != BUG_BLOCK_ON_CLOSE | slots[d] != S_CLOSED);
   read_valid := drain_beat | issuing;
   if drain_beat then
