@@ -161,6 +161,20 @@ bank12_clock_trees: $(BANK12_FLOW_DIR)/9_final.odb
 bank12_check_spares: $(BANK12_FLOW_DIR)/7_clock_tree.odb
 	$(MAKE) --no-print-directory check_spares $(BANK12_FLOW)
 
+# The scan enable tree on the final layout: each leaf's span, and the slews in shift mode at the
+# slow corner by level of the tree. The case holds the same layout to a span of 20 um and a slew
+# of 0.5 ns, which its leaves must break.
+bank12_scan_enable_tree: $(BANK12_FLOW_DIR)/9_final.odb
+	@mkdir -p build/checks/bank12
+	@$(BANK12_FLOW) $(PNR_RUN) bank12/scan_enable_tree.tcl > build/checks/bank12/scan_enable_tree.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' build/checks/bank12/scan_enable_tree.log || tail -n 20 build/checks/bank12/scan_enable_tree.log; \
+	  [ $$status -eq 0 ]
+	@if $(BANK12_FLOW) SCAN_SPAN_MOST=20 SCAN_SLEW_MOST=0.5 $(PNR_RUN) bank12/scan_enable_tree.tcl \
+	  > build/checks/bank12/scan_enable_tree_case.log 2>&1; then \
+	  echo "bank12_scan_enable_tree: the leaves met a 20 um span and a 0.5 ns slew, and must fail both"; exit 1; fi
+	@grep -E '^FAIL [0-9]+ scan enable leaves span' build/checks/bank12/scan_enable_tree_case.log
+	@grep -E '^FAIL scan enable leaf:' build/checks/bank12/scan_enable_tree_case.log
+
 bank12_current_density:
 	python3 scripts/current_density.py $(addprefix --macro-lef ,$(SRAM_LEFS)) $(TECH_LEF) $(BANK12_FLOW_DIR)/splitter_final.def \
 	  $(BANK12_REPORT)/ir/VDD.current.csv $(BANK12_REPORT)/ir/VSS.current.csv
@@ -199,7 +213,27 @@ bank12_signoff_run: bank12_gds $(BANK12_POWER_SOURCES) $(BANK12_DESIGN)
 	$(MAKE) --no-print-directory judge_splitter_12bank
 
 .PHONY: bank12_scan_shift bank12_xcheck bank12_clock_trees bank12_check_spares bank12_current_density \
+  bank12_scan_enable_tree bank12_correlation \
   bank12_equivalence bank12_early judge_splitter_12bank bank12_signoff_run
+
+# FLOW AGAINST SIGN-OFF
+# The level's worst paths at the end of its flow, timed on the flow's extraction and on the last
+# whole run's SPEF, against that run's own slack at each endpoint. It reads a whole run's reports,
+# so it follows make signoff.
+BANK12_CORRELATION := build/checks/bank12/correlation
+
+bank12_correlation: $(BANK12_FLOW_DIR)/9_final.odb
+	@mkdir -p $(BANK12_CORRELATION)
+	@for parasitics in flow signoff; do \
+	  $(BANK12_FLOW) CORRELATION_OUT=$(BANK12_CORRELATION) CORRELATION_SIGNOFF=$(BANK12_REPORT) \
+	    CORRELATION_PARASITICS=$$parasitics $(PNR_RUN) bank12/correlation.tcl > $(BANK12_CORRELATION)/$$parasitics.log 2>&1 \
+	    || { tail -n 20 $(BANK12_CORRELATION)/$$parasitics.log; exit 1; }; \
+	done
+	python3 bank12/correlation.py --folder $(BANK12_CORRELATION) --sets flow signoff \
+	  --signoff-setup $(BANK12_REPORT)/timing/func/slow_1p08V_125C/sta.tsv \
+	  --signoff-hold-fast $(BANK12_REPORT)/timing/func/fast_1p32V_m40C/sta.tsv \
+	  --flow-spef $(BANK12_FLOW_DIR)/splitter_final.spef.slow --signoff-spef $(BANK12_REPORT)/parasitics/slow_1p08V_125C.spef \
+	  --def $(BANK12_FLOW_DIR)/splitter_final.def | tee $(BANK12_CORRELATION)/summary.txt
 
 # HAND-OFF VIEWS
 # The level's views name the cell splitter_12bank, so that one library can hold it beside the 8-bank

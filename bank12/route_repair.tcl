@@ -2,6 +2,8 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/timing.tcl
 
+use_routed_views
+
 open_clocked_stage 8_detail_route
 read_extracted_corners $build/8_detail_route.spef
 set block [ord::get_db_block]
@@ -14,89 +16,11 @@ foreach inst [$block getInsts] {
 }
 set changed {}
 
-# SCAN ENABLE LEAVES
-# The tree by place cuts its sinks into clusters by count, and at 12 banks one leaf took the
-# sequencer's drain gate 2 mm away from the other seven of its pins, which sign-off reads at
-# 3.7 ns of slew against 2.5. scan_en is held constant in both modes, so the timer shows its
-# slews only with the case analysis lifted. A leaf whose loads see more than slew_most is driven
-# by the largest buffer of the tree.
-set slew_most 1.5
-set_mode func
-unset_case_analysis [get_ports {scan_en test_mode}]
-set resized 0
-foreach net [$block getNets] {
-  if {![string match scan_enable_* [$net getName]]} {
-    continue
-  }
-  set driver {}
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  if {$worst <= $slew_most || $driver eq {} || [[$driver getMaster] getName] eq "sg13g2_buf_8"} {
-    continue
-  }
-  puts [format "repair: %s drives %s at %.3f ns of slew, now as sg13g2_buf_8" [$driver getName] [$net getName] $worst]
-  $driver setDoNotTouch 0
-  $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-  $driver setDoNotTouch 1
-  lappend changed [$net getName] [[[$driver findITerm A] getNet] getName]
-  incr resized
-}
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-puts "repair: $resized scan enable leaves resized"
-
-# LONG NETS ON NARROW PATHS
-# Sign-off's extraction reads a long net up to 0.12 ns slower than the flow's, so the flow's
-# repair leaves paths that it sees met by less than that. A path within slack_least at the slow
-# corner gets a buffer at the driver of its slowest net, if that net's slew exceeds slew_least,
-# and the buffer then drives the long wire in place of a small gate. At 12 banks the drain gate's
-# enable ran 2 mm from its OR gate and reached it at 1.2 ns of slew.
-set slack_least 0.15
-set slew_least 1.0
-set paths [find_timing_paths -path_delay max -scenes func_slow -sort_by_slack -group_path_count 500 \
-  -endpoint_path_count 1 -slack_max $slack_least]
-set nets {}
-foreach path $paths {
-  set slowest {}
-  set slowest_slew 0.0
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if {$slew > $slowest_slew} {
-      set slowest_slew $slew
-      set slowest [get_full_name [get_property $pin net]]
-    }
-  }
-  if {$slowest ne {} && $slowest_slew > $slew_least && $slowest ni $nets} {
-    lappend nets $slowest
-  }
-}
-
-# Each net is buffered once, on the extracted timing, and the run that follows judges the result.
-set inserted 0
-foreach name $nets {
-  set net [$block findNet $name]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  set location [lmap value [$driver getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
-  set cell [insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location $location]
-  puts "repair: $name from [$driver getName] buffered"
-  lappend changed $name
-  incr inserted
-}
-puts "repair: $inserted buffers on long nets"
+# LAST SETUP MISSES
+# The routed stages time the cells with sign-off's Liberty and its extraction, so a path that
+# misses here misses at sign-off. The repair on extracted wires can leave a few, such as the
+# pending OR from a far queue into the sequencer, which are repaired once more and routed anew.
+repair_timing -setup -setup_margin 0.05
 
 # RESET CHAINS
 # Design repair strung small buffers in a row on the long nets of the core reset tree, up to nine
@@ -185,8 +109,6 @@ if {[file exists $build/8_route_drc.rpt]} {
 }
 puts "repair: $markers router markers"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/8_repair.spef
-read_extracted_corners $build/8_repair.spef
+extract_wires $build/8_repair.spef
 report_scene_timing "after repair of the routed layout"
 report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {slew capacitance fanout}

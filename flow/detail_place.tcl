@@ -7,42 +7,7 @@ set_routing_estimate
 set block [ord::get_db_block]
 
 # SCAN ENABLE TREE
-# Left to the repairs, scan_en grew 1,745 buffers up to 27 deep in release 1.1. It gets a tree by
-# place instead. Its sinks, any buffers put on it since removed, are cut into clusters of at most 8
-# (the Liberty fanout limit), each driven by a buffer at its center, and those buffers are
-# clustered in turn until the port drives at most 8.
-set scan_enable [[$block findBTerm scan_en] getNet]
-lassign [buffered_sinks $scan_enable] sinks old_buffers old_nets
-foreach iterm $sinks {
-  set inst [$iterm getInst]
-  if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-    stop_stage "an inverter on scan_en" [list [$inst getName]]
-  }
-  $iterm disconnect
-}
-foreach inst $old_buffers {
-  odb::dbInst_destroy $inst
-}
-foreach net $old_nets {
-  odb::dbNet_destroy $net
-}
-
-# Leaves drive 8 pins within a few tens of microns and upper levels ever longer wires, so the
-# buffer grows with the level. The tree meets the limits of slew, load and fanout as built, and
-# is kept from the repairs: timing repair took out a sixth of its buffers as needless, and the
-# repair on the global routes, which lifts the case analysis, buffered 1,100 of its nets against
-# switching neighbours that a constant net does not have. Only the port's own net stays open to
-# repair.
-lassign [place_tree $sinks {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 8 scan_enable] \
-  items tree_buffers level
-foreach item $items {
-  [lindex $item 0] connect $scan_enable
-}
-foreach buffer $tree_buffers {
-  $buffer setDoNotTouch 1
-  [[$buffer findITerm X] getNet] setDoNotTouch 1
-}
-puts "scan enable: [llength $sinks] pins under [llength $tree_buffers] buffers in $level levels"
+build_scan_enable_tree $scan_leaf_span
 
 # CORE RESET TREE
 # Left to the repairs, the core reset grew into a chain of up to 47 buffers along its Steiner tree

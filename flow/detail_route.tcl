@@ -2,6 +2,8 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/timing.tcl
 
+use_routed_views
+
 open_clocked_stage 8_global_route
 
 proc route_in_detail {} {
@@ -14,9 +16,7 @@ proc route_in_detail {} {
 
 proc read_extracted_parasitics {} {
   global build platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/8_detail_route.spef
-  read_extracted_corners $build/8_detail_route.spef
+  extract_wires $build/8_detail_route.spef
 }
 
 # DETAILED ROUTE
@@ -118,6 +118,17 @@ repair_timing -hold -hold_margin 0.1
 remove_dead_buffers
 connect_supplies
 detailed_placement
+
+# SCAN ENABLE TREE AGAIN
+# Timing repair moves cells along late paths, up to 380 um at global route at 12 banks, so a
+# level that bounds a leaf's span builds the tree once more on this last placement.
+# The port's own net loses its repair buffers with the old tree and is repaired again.
+if {$scan_leaf_span ne ""} {
+  build_scan_enable_tree $scan_leaf_span
+  repair_with_test_nets -cap_margin 15 -slew_margin 15
+  connect_supplies
+  detailed_placement
+}
 
 set changed {}
 dict for {name pins} [net_pins] {

@@ -2,6 +2,8 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/timing.tcl
 
+use_routed_views
+
 # A level that mends its routed layout in a stage of its own hands that stage on.
 set input 8_detail_route
 if {[info exists ::env(FLOW_INPUT_STAGE)] && $::env(FLOW_INPUT_STAGE) ne ""} {
@@ -37,9 +39,7 @@ write_def $build/splitter_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/splitter_final.v
 
 # TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/splitter_final.spef
-read_extracted_corners $build/splitter_final.spef
+extract_wires $build/splitter_final.spef
 report_scene_timing "final"
 foreach scene [scenes] {
   set paths [find_timing_paths -path_delay min -scenes $scene -to [get_pins *.u_sram/*] -sort_by_slack]

@@ -48,7 +48,10 @@ $(FLOW_DIR)/splitter_placed.def $(FLOW_DIR)/splitter_placed.v: $(FLOW_DIR)/6_det
 	@test -f $@ || { echo "$@ is missing: delete $< to run its stage again"; exit 1; }
 
 # Behind the tree every stage times both modes at both corners with the clocks propagated.
-FLOW_TIMED = $(FLOW_COMMON) flow/timing.tcl flow/scale_spef.awk $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+FLOW_TIMED = $(FLOW_COMMON) flow/timing.tcl flow/scale_spef.awk flow/extract.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+
+# A level that extracts its routed wires as sign-off does runs the open extractor on a DEF.
+export EXTRACTION_RUN := $(OPENROAD_RUN)
 
 $(FLOW_DIR)/7_clock_tree.odb: flow/clock_tree.tcl $(FLOW_TIMED) $(PNR_HOOKS) $(FLOW_DIR)/6_detail_place.odb
 	$(call flow_stage,clock_tree,7_clock_tree)

@@ -5,6 +5,17 @@ source flow/timing.tcl
 open_clocked_stage 7_clock_tree
 set_routing_estimate
 
+# SCAN ENABLE TREE AGAIN
+# The tree builder moves clock gates toward their registers, and at 12 banks it took the drain
+# gate 2.2 mm away from the leaf that it shared with seven bank 8 cells. A level that bounds a
+# leaf's span builds the scan enable tree again once the clock tree stands, so that the global
+# routes see compact leaves.
+if {$scan_leaf_span ne ""} {
+  build_scan_enable_tree $scan_leaf_span
+  connect_supplies
+  detailed_placement
+}
+
 # GLOBAL ROUTE
 global_route -verbose -congestion_report_file $build/8_congestion.rpt
 estimate_parasitics -global_routing

@@ -13,13 +13,28 @@ set outline_core_width {}           ;# core width in um, or empty for the 4.5:1 
 set trunk_pin_y {}                  ;# y of the clock and reset pins, or empty for the lane band's middle
 set facing_rows 0                   ;# 1 turns the second bank row's pins north, toward the third
 set spare_group_target 100          ;# spare groups in the whole strip
+set signoff_extraction 0            ;# 1 extracts the routed wires from a DEF, as sign-off does
+set cell_liberty_dir {}             ;# folder of the cells' Liberty, or empty for the kit's
+set routed_liberty_dir {}           ;# the same for the routed stages, or empty
+set scan_leaf_span {}               ;# half-perimeter bound in um of a scan enable leaf, or empty
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
+}
+
+if {$cell_liberty_dir eq ""} {
+  set cell_liberty_dir $kit/sg13g2_stdcell/lib
 }
 
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES
+# A level can time its routed stages with other cell views than the rest of its flow.
+proc use_routed_views {} {
+  if {$::routed_liberty_dir ne ""} {
+    set ::cell_liberty_dir $::routed_liberty_dir
+  }
+}
+
 proc read_physical_views {} {
   global kit sram_masters
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -30,8 +45,8 @@ proc read_physical_views {} {
 }
 
 proc read_timing_views {} {
-  global kit sram_masters corner
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+  global kit sram_masters corner cell_liberty_dir
+  read_liberty $cell_liberty_dir/sg13g2_stdcell_$corner.lib
   foreach master $sram_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_$corner.lib
   }
@@ -97,19 +112,35 @@ proc connect_supplies {} {
 
 # CLUSTERS BY PLACE
 # Items are {object x y}. The set is halved across its longer side until no part holds more than
-# size items, and each cut falls on a multiple of size, so every cluster but one is full.
-proc place_clusters {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
+# size items, and each cut falls on a multiple of size, so every cluster but one is full. Given a
+# span in um, a part whose bounding box has a larger half-perimeter is cut again at the widest gap
+# along its longer side, so that a far pin gets a cluster of its own instead of a long wire.
+proc place_clusters {items size {span {}}} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-  set cut [expr {$size * ((([llength $items] + $size - 1) / $size + 1) / 2)}]
-  return [concat [place_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size] \
-    [place_clusters [lrange $sorted $cut end] $size]]
+  set too_wide [expr {$span ne "" && $width + $height > $span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $items] <= $size && !$too_wide} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  if {[llength $items] > $size} {
+    set cut [expr {$size * ((([llength $items] + $size - 1) / $size + 1) / 2)}]
+  } else {
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+  }
+  return [concat [place_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [place_clusters [lrange $sorted $cut end] $size $span]]
 }
 
 proc cluster_center {cluster} {
@@ -158,8 +189,9 @@ proc buffered_sinks {net} {
 
 # Sinks are cut into clusters of at most 8 (the Liberty fanout limit), each driven by a buffer at
 # its center, and those buffers are clustered in turn until at most top_size are left. Level N
-# takes the Nth master, or the last. Returns the top items, the new buffers and the level count.
-proc place_tree {sinks masters top_size prefix} {
+# takes the Nth master, or the last. A leaf_span in um bounds the leaves' clusters as well.
+# Returns the top items, the new buffers and the level count.
+proc place_tree {sinks masters top_size prefix {leaf_span {}}} {
   set block [ord::get_db_block]
   set level 0
   set items [pin_items $sinks]
@@ -167,7 +199,7 @@ proc place_tree {sinks masters top_size prefix} {
   while {[llength $items] > $top_size} {
     set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
     set drivers {}
-    foreach cluster [place_clusters $items 8] {
+    foreach cluster [place_clusters $items 8 [expr {$level == 0 ? $leaf_span : {}}]] {
       set name ${level}_[llength $drivers]
       set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$name]
       set net [odb::dbNet_create $block ${prefix}_$name]
@@ -185,6 +217,50 @@ proc place_tree {sinks masters top_size prefix} {
     incr level
   }
   return [list $items $buffers $level]
+}
+
+# SCAN ENABLE TREE
+# Left to the repairs, scan_en grew 1,745 buffers up to 27 deep in release 1.1. It gets a tree by
+# place instead. Its sinks, any buffers put on it since removed, are cut into clusters of at most 8
+# (the Liberty fanout limit), each driven by a buffer at its center, and those buffers are
+# clustered in turn until the port drives at most 8. A leaf_span bounds the leaves' extent.
+proc build_scan_enable_tree {leaf_span} {
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  lassign [buffered_sinks $scan_enable] sinks old_buffers old_nets
+  foreach object [concat $old_buffers $old_nets] {
+    $object setDoNotTouch 0
+  }
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      stop_stage "an inverter on scan_en" [list [$inst getName]]
+    }
+    $iterm disconnect
+  }
+  foreach inst $old_buffers {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $old_nets {
+    odb::dbNet_destroy $net
+  }
+
+  # Leaves drive 8 pins within a few tens of microns and upper levels ever longer wires, so the
+  # buffer grows with the level. The tree meets the limits of slew, load and fanout as built, and
+  # is kept from the repairs: timing repair took out a sixth of its buffers as needless, and the
+  # repair on the global routes, which lifts the case analysis, buffered 1,100 of its nets against
+  # switching neighbours that a constant net does not have. Only the port's own net stays open to
+  # repair.
+  lassign [place_tree $sinks {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 8 scan_enable $leaf_span] \
+    items tree_buffers level
+  foreach item $items {
+    [lindex $item 0] connect $scan_enable
+  }
+  foreach buffer $tree_buffers {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm X] getNet] setDoNotTouch 1
+  }
+  puts "scan enable: [llength $sinks] pins under [llength $tree_buffers] buffers in $level levels"
 }
 
 # DEAD BUFFERS

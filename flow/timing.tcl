@@ -20,10 +20,10 @@ proc scenes {} {
 }
 
 proc read_scene_views {} {
-  global kit sram_masters corner_libraries mode_constraints
+  global kit sram_masters corner_libraries mode_constraints cell_liberty_dir
   dict for {corner views} $corner_libraries {
     lassign $views cell_view sram_view
-    set files($corner) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
+    set files($corner) [list $cell_liberty_dir/sg13g2_stdcell_$cell_view.lib]
     foreach master $sram_masters {
       lappend files($corner) $kit/sg13g2_sram/lib/${master}_$sram_view.lib
     }
@@ -196,4 +196,24 @@ proc read_extracted_corners {spef} {
       read_spef -corner ${mode}_$corner $spef.$corner
     }
   }
+}
+
+# A level that sets signoff_extraction writes its routed layout as DEF and has the open extractor
+# read it with the technology LEF, as sign-off does. The router's own extraction gives each via a
+# tenth of the LEF's resistance, which the platform's wire settings write into the database, and
+# reads three times the coupling and half the ground capacitance. At 12 banks it read the worst
+# setup paths 68 ps slower than sign-off on average, and 185 ps at most.
+proc extract_wires {spef} {
+  global build platform signoff_extraction
+  if {$signoff_extraction} {
+    write_def $build/extraction.def
+    set ::env(EXTRACTION_DEF) $build/extraction.def
+    set ::env(EXTRACTION_SPEF) $spef
+    exec {*}$::env(EXTRACTION_RUN) flow/extract.tcl > $spef.log 2>@1
+    file delete $build/extraction.def
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+  }
+  read_extracted_corners $spef
 }

@@ -1,6 +1,8 @@
 source flow/setup.tcl
 source flow/checks.tcl
 
+use_routed_views
+
 set view $::env(VIEW)
 set views $build/views
 file mkdir $views
@@ -103,7 +105,7 @@ set sram_views {
   typ_1p20V_25C typ_1p20V_25C
   fast_1p32V_m40C fast_1p32V_m55C
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$view.lib
+read_liberty $cell_liberty_dir/sg13g2_stdcell_$view.lib
 foreach master $sram_masters {
   read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $sram_views $view].lib
 }

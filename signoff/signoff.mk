@@ -165,7 +165,8 @@ SIGNOFF_CHECKS := scan_shift_routed xcheck check clock_trees check_spares curren
   revb_scan_shift revb_xcheck revb_check revb_clock_trees revb_current_density \
   reva1_scan_shift reva1_xcheck reva1_check reva1_clock_trees reva1_current_density \
   revb1_scan_shift revb1_xcheck revb1_check revb1_clock_trees revb1_current_density \
-  bank12_scan_shift bank12_xcheck bank12_check bank12_clock_trees bank12_check_spares bank12_current_density
+  bank12_scan_shift bank12_xcheck bank12_check bank12_clock_trees bank12_check_spares bank12_current_density \
+  bank12_scan_enable_tree bank12_correlation
 
 scan_shift_routed: $(ROUTED_NETLIST)
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ROUTED_NETLIST)
