@@ -479,7 +479,7 @@ routed DEFs.
 
 The SRAMs are 16 (4 LUTs, 12 banks), and the power grid, the supply pins on
 TopMetal1 and the layers that the block uses are rev A's. Power on the
-workload and the drop are in the release record (``runs/release_1_3.rst``).
+workload and the drop are in the release record (``runs/release_1_4.rst``).
 
 Its top module is still ``splitter``, because the locked testbench
 instantiates the block under that name. A library that holds both blocks under
@@ -492,6 +492,14 @@ names the cell ``splitter_12bank``:
 
 The names change as the views are written. The routed database keeps
 ``splitter``, and the cells and SRAMs below the top keep the kit's names.
+
+The level's timing views are written with the cells' Liberty that sign-off
+reads (the flow platform's revision 0.1.3) and its SPEF with the extraction
+that sign-off runs, so that they agree with the signed-off slack. The kit's
+own revision 0.1.4 reads the block's worst paths about 0.3 ns slower, and a
+top that times the block's neighbours with it should expect that much less
+margin at the ports (run record "12-bank level: the flow's timing against
+sign-off's").
 
 ``make bank12_views`` writes the set into ``build/bank12/flow/views``:
 ``splitter_12bank.gds``, ``splitter_12bank.lef``, ``splitter_12bank.v``,

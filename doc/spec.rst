@@ -1309,7 +1309,7 @@ Revisions A1 and B1
 -------------------
 
 A1 and B1 are metal-only changes of the routed A and B databases. They add
-STATUS bit 4, FULL_SCALE, and read 4'h2 in ID bits 3 to 0 (``doc/interface.rst``,
+STATUS bit 4, FULL_SCALE, and read 4'h2 in ID bits 3 to 0 (Splitter interface,
 section Registers). Ports, clocks, modes, budgets, latency and the event
 interval are those of A and B, and the event path is untouched.
 
@@ -1441,7 +1441,7 @@ of 1 and cleared by a core reset. The mutants of the range check must be
 caught by it.
 
 A split can set ROW_RANGE on the edge on which a write of 1 clears it, and
-the set wins (``doc/interface.rst``, section 12 banks). Without contention
+the set wins (Splitter interface, section 12 banks). Without contention
 the split sets the flag on the fourth edge after its cell transfers, and the
 write clears it on the fourth edge after its last handshake, so the two meet
 when the cell transfers on the edge of that handshake. ``test=range`` starts
@@ -1764,6 +1764,28 @@ drain from B0 about 4.1 ns, and a refund to admission about 4.4 ns, of
   spares, about 1,900 a chain, from release 1.0's queue registers. The
   synthesis has 13,124 registers before the scan swap and the spares, which
   gives the chain lengths above (design review, row DR42).
+
+Timing views and extraction at 12 banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads the cells' Liberty of the flow platform (revision 0.1.3) and
+extracts the routed wires with OpenROAD's extractor and the technology LEF.
+The kit's own Liberty (revision 0.1.4) gives each input pin a range of
+capacitance and reads the worst paths about 0.3 ns slower, and the router's
+extraction reads more coupling and a tenth of the LEF's via resistance. The
+level's routed stages therefore time the cells with sign-off's Liberty and
+extract their wires as sign-off does, so that the repairs on the routed
+layout aim at sign-off's slack. Placement and the clock tree keep the kit's
+Liberty, which leaves them a margin. The run record "12-bank level: the
+flow's timing against sign-off's" gives the figures.
+
+The tree builder moves clock gates toward their registers, and at 12 banks
+it took the drain gate 2.2 mm away from the scan enable leaf that it shared
+with seven bank 8 registers. The level builds its scan enable tree again
+after the clock tree, with every leaf's cells within a half-perimeter of
+120 um (``scan_leaf_span``). ``make bank12_scan_enable_tree`` holds the final
+layout's leaves to 150 um, which leaves room for legalization, and reads the
+tree's slews in shift mode at the slow corner.
 
 Sign-off of the level
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2126,7 +2148,7 @@ latency. The bound follows from the queue rules.
 - A repeat follows its first copy by one or a few cycles, while that copy's
   entry waits behind the backlog, so it merges. Lane 0's first tower heads
   every queue and issues on the edge at which its repeat would arrive, where
-  the repeat would take a new entry (``doc/interface.rst``, section Where
+  the repeat would take a new entry (Splitter interface, section Where
   requests meet), so it is sent once.
 - Each bank therefore issues exactly 21 updates, on edges 5 to 25. The
   pending masks clear at edge 28, beat 0 is read at edge 29, and the sorter
