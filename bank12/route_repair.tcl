@@ -68,6 +68,44 @@ if {[llength $chained] > 0} {
 }
 puts "repair: [llength $chained] chained buffers taken off the core reset tree of [llength $buffers]"
 
+# CLOCK LEAVES
+# Timing repair moves registers along late paths, and at 12 banks it took one of bank 6's queue
+# entries 370 um from the other five registers of its clock leaf, whose sg13g2_buf_2 then reached
+# 0.31 ns of slew at the slow corner and 187 ps at the typical one, where sign-off allows 150. The
+# slow corner reads these slews about 1.66 times the typical, so a clock buffer whose registers see
+# more than clock_slew_most there takes the next larger size until they see less.
+set clock_slew_most 0.22
+set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_slew_most} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set name [get_full_name [get_property [lindex $driver 0] instance]]
+  if {$name ni $slow_leaves} {
+    lappend slow_leaves $name
+  }
+}
+foreach name $slow_leaves {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm X] getNet]
+  set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
+  while {1} {
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    set size [lsearch $clock_sizes [[$inst getMaster] getName]]
+    if {$worst <= $clock_slew_most || $size < 0 || $size == [llength $clock_sizes] - 1} {
+      break
+    }
+    set master [lindex $clock_sizes [expr {$size + 1}]]
+    puts [format "repair: clock leaf %s at %.3f ns of slew, now as %s" $name $worst $master]
+    $inst setDoNotTouch 0
+    replace_cell $name $master
+  }
+  lappend changed [$net getName] [[[$inst findITerm A] getNet] getName]
+}
+puts "repair: [llength $slow_leaves] clock leaves resized"
+
 # ROUTING
 # Cells are placed legally again, and every net whose pins changed or sit on a moved or resized
 # cell is routed anew.
