@@ -1781,11 +1781,14 @@ flow's timing against sign-off's" gives the figures.
 
 The tree builder moves clock gates toward their registers, and at 12 banks
 it took the drain gate 2.2 mm away from the scan enable leaf that it shared
-with seven bank 8 registers. The level builds its scan enable tree again
-after the clock tree, with every leaf's cells within a half-perimeter of
-120 um (``scan_leaf_span``). ``make bank12_scan_enable_tree`` holds the final
-layout's leaves to 150 um, which leaves room for legalization, and reads the
-tree's slews in shift mode at the slow corner.
+with seven bank 8 registers, and timing repair moves cells along late paths
+in every stage. The level clusters its scan enable leaves so that each
+leaf's cells lie within a half-perimeter of 120 um (``scan_leaf_span``), and
+builds the tree again after the clock tree and on the last placement of the
+detailed route stage, after the repair on extracted wires.
+``make bank12_scan_enable_tree`` holds the final layout's leaves to 150 um,
+which leaves room for legalization, and reads the tree's slews in shift mode
+at the slow corner.
 
 Sign-off of the level
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2165,9 +2168,10 @@ all 24 events. ``make bank12_cases`` fails the run on ``bank12_merge_key_bank6``
 at event 4 with 65 cycles and on ``bank12_merge_valid_bank10`` at event 2 with
 66. Built with the patched bench as the sign-off's bench check builds it, that
 run's mutated design fails ``test=merges`` at the same events with mutants 100 and
-107, and passes it and ``test=range`` with mutant 14 and with none. We did
-not run the level's mutants check again, which took 41 minutes in the whole
-run. The bench allows twelve runs, so ``test=merges`` takes the place of the
+107, and passes it and ``test=range`` with mutant 14 and with none. The
+level's mutants check in the whole run of release 1.4 (commit ``d67f584``)
+then caught 29 of the 30 drawn mutants and all 20 control mutants, and left
+survivor 14 alone. The bench allows twelve runs, so ``test=merges`` takes the place of the
 third seed of ``test=resets`` in the level's runs (``bank12/runs.txt``), and
 seeds 1 and 4 stay. In the sign-off bench check it runs 37 us of simulated
 time in under 0.2 s, and the set and clear trials lengthen ``test=range`` from

@@ -105,6 +105,49 @@ Fix
   tree, whose reason does not depend on the extraction. In place of the margin it repairs setup
   once more with 0.05 ns to spare, on timing that now agrees with sign-off's, because the repair
   on extracted wires left the pending OR from bank 8's queue at -0.012 ns in the first layout
-  with these settings.
+  with these settings. It also sizes up a clock leaf whose registers see more than 0.22 ns of
+  slew at the slow corner, which timing repair can cause by moving a register away from its leaf.
 
 The 8-bank levels keep their settings, since their layouts are frozen.
+
+After
+-----
+
+``make bank12_correlation`` on release 1.4's routed layout, against that release run's whole run
+of the level (run ``release_1_4``):
+
+============================= ============================== ============= ============ ============
+cell Liberty                  parasitics                     setup (500)   hold, slow   hold, fast
+============================= ============================== ============= ============ ============
+sign-off's, routed stages     the flow's, as released        -0.5 / -16.1  -22.4 / -147 0.0 / -0.4
+============================= ============================== ============= ============ ============
+
+============================= ====== ====================
+longest net on the path       paths  flow less sign-off
+============================= ====== ====================
+100 to 500 um                 143    -0.5 / -1.9
+500 to 1,500 um               351    -0.6 / -16.1
+1,500 um and over             6      -1.2 / -4.0
+============================= ====== ====================
+
+The flow's SPEF now equals sign-off's net by net: over the nets of the 500 setup paths the
+resistance, ground and coupling capacitance agree in every length class.
+
+Every setup path agrees within 20 ps, and the mean within 1 ps. The hold paths at the slow corner
+agree within 2 ps, but for 32 of the 200, all from the trigger-cell inputs ``tc3_data`` to lane
+3's head and tail words, which the flow reads 138 to 147 ps below sign-off. Their minimum input
+delay counts from the mean clock arrival at the port registers, which the flow reads in one
+session with both corners loaded and sign-off with one corner alone. We did not trace it further
+or change it: the flow errs on the safe side there, and hold at the slow corner keeps +0.33 ns
+against +0.11 ns at the fast one.
+
+From the flow's final report and the whole run's timing facts::
+
+    flow, build/bank12/flow/9_final.log
+      func_slow setup worst 0.056
+      func_slow hold worst 0.327
+      func_fast hold worst 0.114
+    sign-off, timing/func/slow_1p08V_125C/sta.tsv and fast_1p32V_m40C/sta.tsv
+      worst  max  0.056324
+      worst  min  0.326311
+      worst  min  0.113971

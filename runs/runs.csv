@@ -91,3 +91,10 @@ bank12_facing,3f7993f,global_route,0.016,0.00,0.189,1452,,2211373
 bank12_facing,f9d2157,detail_route,-0.035,-0.12,0.101,,0,2222375
 release_1_3_12bank,65a3b83,global_route,0.016,0.00,0.189,1452,,2211373
 release_1_3_12bank,65a3b83,final,0.175,0.00,0.111,,0,2222584
+bank12_views_from_floorplan,bb8b267 (trial),global_route,-1.508,-42.98,0.166,,,
+bank12_views_from_floorplan,bb8b267 (trial),final,-0.656,,,,0,
+bank12_liberty_only,bb8b267 (trial),global_route,-0.375,-20.21,0.147,1491,,2183690
+bank12_span_only,bb8b267 (trial),global_route,0.308,0.00,0.187,1511,,2250036
+bank12_routed_views,bb8b267 (trial),final,0.074,0.00,0.105,,0,
+release_1_4_12bank,bb8b267,global_route,0.307,0.00,0.176,1375,,2244600
+release_1_4_12bank,bb8b267,final,0.058,0.00,0.114,,0,2248130

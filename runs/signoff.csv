@@ -18,19 +18,19 @@ splitter,wire_length_um,9.27495e+06
 splitter_12bank,bench_event_interval,52.29
 splitter_12bank,bench_latency,44
 splitter_12bank,bench_spread_interval,86
-splitter_12bank,cell_area_um2,2.22258e+06
+splitter_12bank,cell_area_um2,2.24814e+06
 splitter_12bank,core_area_um2,7.32345e+06
 splitter_12bank,die_area_um2,7.37517e+06
 splitter_12bank,excepted_endpoints,8
 splitter_12bank,exceptions,6
-splitter_12bank,hold_slack_ns,0.1107
+splitter_12bank,hold_slack_ns,0.113966
 splitter_12bank,max_delays_ns,8.7
 splitter_12bank,period_ns,8.7
-splitter_12bank,power_mw,22.2431
-splitter_12bank,setup_slack_ns,0.174619
+splitter_12bank,power_mw,21.9155
+splitter_12bank,setup_slack_ns,0.056324
 splitter_12bank,synth_cells,130568
 splitter_12bank,timed_endpoints,58074
-splitter_12bank,wire_length_um,1.30087e+07
+splitter_12bank,wire_length_um,1.29934e+07
 splitter_reva1,bench_event_interval,70.26
 splitter_reva1,bench_full_scale_clear_cycles,4
 splitter_reva1,bench_full_scale_read_cycles,-3
