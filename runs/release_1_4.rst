@@ -255,6 +255,16 @@ net repaired (``bb8b267``)                                            typical, a
 release settings                    +0.307 ns        +0.056 ns   every check passed
 =================================== ================ ================ ===============================
 
+Records
+-------
+
+The 12-bank rows of ``runs/signoff.csv`` were renewed by a sign-off run with ``--record`` and
+``--only placement,routing,power,slack`` (``rec14b``) on the working build, whose final DEF is the
+release run's; the release bars and ``--record`` do not go together. The release run's record
+check compared its figures with the rows of release 1.3 and passed, every figure within 2%. The
+floorplan picture was drawn from the working build before the clock leaf's sizing, which it
+does not show.
+
 What was not run
 ----------------
 
