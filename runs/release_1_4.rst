@@ -179,7 +179,29 @@ The one survivor is 14, the stale-tag select, which no test can catch.
 Extra DRC rules
 ---------------
 
-The kit's extra rules were started on the release run's GDS at 22:52 with the machine otherwise idle (``make bank12_extra_drc``), and had not ended when this text was written.
+``make bank12_extra_drc`` ran on the release run's GDS in its clone from 22:52 to 00:28, with
+nothing else running on the machine, and every part ended with no marker (``PASS drc 3 of 3
+items passed, 5774 s``). The parts run four at a time on one core each, with the peak resident
+memory that a monitor read every 30 seconds:
+
+=========== ========================= ======== ===========
+part        ran                       markers  peak memory
+=========== ========================= ======== ===========
+extra0      22:57:42 to 00:28:07      0        8.2 GB
+extra1      22:57:42 to 23:07:53      0        3.4 GB
+extra2      22:57:42 to 23:18:41      0        5.8 GB
+extra3      23:07:54 to 23:28:03      0        6.3 GB
+extra4      22:57:42 to 23:41:30      0        4.6 GB
+extra5      23:18:43 to 23:31:38      0        5.6 GB
+wells       to 23:36:18               0
+main        to 23:41:57               0
+back end    to 23:47:17               0
+=========== ========================= ======== ===========
+
+``extra0`` reported ``Number of DRC errors for maximum rule set: 0`` after 5,422.6 s. The
+memory of the last three parts was not read, and density is not part of the check. In release
+1.3, ``extra0`` had not ended after 102.7 minutes beside two whole runs, when the out-of-memory
+killer stopped it.
 
 The derivative against release 1.3
 ----------------------------------
