@@ -272,9 +272,9 @@ tree built again after the tree     +0.307 ns        -0.012 ns        leaves str
 and at global route only                                              global route's repair
 tree built again after the last     +0.307 ns        +0.051 ns        port net unrepaired, 4.763 ns
 repair, no port repair
-leaves by span, rebuilt twice, port  +0.307 ns        +0.058 ns        a clock leaf at 187 ps
-net repaired (``bb8b267``)                                            typical, against 150
-release settings                    +0.307 ns        +0.056 ns   every check passed
+leaves rebuilt twice, port net      +0.307 ns        +0.058 ns        a clock leaf at 187 ps
+repaired (``bb8b267``)                                                typical, against 150
+release settings                    +0.307 ns        +0.056 ns        every check passed
 =================================== ================ ================ ===============================
 
 Records
