@@ -210,7 +210,7 @@ and its data, which may come in either order, and ends with the write
 response. Reads are served one at a time. There are no protection or ID
 signals.
 
-- An address with bit 1 or bit 0 set answers SLVERR.
+- An address with bit 1 or bit 0 set answers SLVERR and has no effect.
 - An address outside the map answers SLVERR, and a read of it returns 0.
 - A write with any strobe low answers SLVERR and has no effect.
 - A write to a read-only register or field answers OKAY and has no effect.
@@ -239,7 +239,7 @@ Registers
      - CTRL
      - RW
      - Bit 0 ENABLE, 0 after a core reset. The lanes take words only while it
-       is 1
+       is 1. Bits 31 to 1 read 0, and writing them has no effect
    * - 0x0008
      - STATUS
      - RO, W1C
@@ -247,7 +247,8 @@ Registers
    * - 0x000C
      - EVENTS
      - RO
-     - Number of events sent since the core reset, 32 bits, wraps
+     - Number of events sent since the core reset, 32 bits, wraps. An event
+       is counted on the ``clk`` edge that samples its ``ts_last``
 
 .. list-table::
    :header-rows: 1
@@ -284,28 +285,20 @@ Registers
 STATUS can only be read while ``core_busy`` is low, so a read that answers
 OKAY always shows READY = 1. Software detects the end of the bank clear by the
 first core register access that answers OKAY. The sticky flags are cleared by
-writing 1 to them and by a core reset. Bits 31 to 5 read 0, and bit 4 reads 0
-in revisions A and B and with 12 banks, where a write to it has no effect.
+writing 1 to them and by a core reset. A read shows STATUS and EVENTS as they
+stood after the third ``clk`` edge after its read-address handshake. A write
+of 1 clears a flag on the fourth ``clk`` edge after its last handshake (the
+later of the address and data handshakes), and a flag set on that edge stays
+set. A handshake counts at the ``clk`` edge on which its ``axi_aclk`` edge
+rises. Bits 31 to 5 read 0, and bit 4 reads 0 in revisions A and B and with 12
+banks, where a write to it has no effect.
 
 Revisions A1 and B1 are metal-only changes of A and B, and differ from them in
 the register map alone, in ID bits 3 to 0 and STATUS bit 4. FULL_SCALE is set
 by every ``clk`` edge at which the output register holds 16'hFFFF in any of
 its eight towers. Because ``ts_sum`` is 0 between beats, every beat with a
-full-scale tower sets it, and nothing else does.
-
-Its timing at the ports is counted in ``clk`` edges, and an AXI handshake
-counts at the ``clk`` edge on which its ``axi_aclk`` edge rises. The beat's
-edge is the one at which ``ts_valid`` is sampled high with a full-scale tower.
-
-- A STATUS read shows the bit when its read-address handshake is at most 3
-  ``clk`` edges before the beat's edge, or at any later edge, and does not show
-  it when the handshake is 4 or more edges before. The read samples STATUS on
-  the core side some cycles after its handshake, which gives the negative
-  distance.
-- A write of 1 to the bit clears it for every beat up to 3 edges after the
-  write's last handshake (the later of the address and data handshakes). A
-  beat 4 edges after it reaches the flag on the same edge as the clear, and
-  the set wins.
+full-scale tower sets it, and nothing else does. The flag is set on the beat's
+edge, the one at which ``ts_valid`` is sampled high with a full-scale tower.
 
 LUT entries
 -----------
@@ -408,7 +401,9 @@ Where requests meet
        a full-scale beat at the ``ts_*`` ports in the cycle of the clear
    * - AXI access and a rising ``core_busy``
      - An access waiting for the core answers SLVERR and may or may not have
-       taken effect
+       taken effect. An access whose last handshake comes 7 or more ``clk``
+       edges before the first ``clk`` edge after ``rst_n`` falls is not
+       waiting, and answers as usual
 
 Resets at the ports
 -------------------
@@ -431,8 +426,10 @@ of the state.
        answers OKAY
      - ``tcN_ready`` stays 0 and core accesses answer SLVERR for the
        256 cycles of the bank clear, and ready then waits for CTRL.ENABLE.
-       The first words after that are dropped through each lane's first last
-       word
+       A core access whose last handshake comes on the 256th ``clk`` edge
+       after ``rst_n`` rises or earlier answers SLVERR, and one on the 258th
+       or later answers as usual. The first words after that are dropped
+       through each lane's first last word
    * - ``axi_aresetn``
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
        ``axi_rvalid`` are 0. A transaction in progress gets no response. The
@@ -498,10 +495,6 @@ An enabled split whose tower r x 12 + b is above 255 (rows 22 to 31 of banks
   any lane sets it. Without contention a cell is admitted on the edge after
   it transfers, so the bit is set on the fourth edge after the transfer.
 - It stays set until software writes 1 to STATUS bit 3 or the core is reset.
-  The write clears it on the fourth ``clk`` edge after its last handshake
-  (the later of the address and data handshakes, each counted at the ``clk``
-  edge on which its ``axi_aclk`` edge rises). A split that sets it on that
-  edge wins, and the bit stays set.
 - An AXI reset alone leaves it as it is.
 
 With 8 banks the range check is not built, because every row that the 5-bit

@@ -323,8 +323,12 @@ Latency is counted from the clock edge at which the last cell word of an event
 transfers on its lane (``tcN_valid`` and ``tcN_ready`` high) to the edge at
 which the sorter samples ``ts_last``. The bound is 44 cycles (the splitter
 requirements, section Targets). The edges below hold without contention, that
-is with credits in all banks, no drain beat on a read port that an update
-needs, and a free slot.
+is with credits in all banks, no word waiting in its pin register behind
+another word of its lane, no update waiting in its bank queue behind another,
+no drain beat on a read port that an update needs, and a free slot. A lane
+whose words wait for a later lane's first word can hold its last word behind
+its first and admits it one cycle after the start, so an event whose updates
+land in distinct banks then ends 45 cycles after its last transfer.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +412,8 @@ In normal operation the lanes and the sequencer work as follows.
   Events complete and drain in the order in which they started.
 - ``tcN_ready`` stays low during a core reset, while the bank clear runs and
   while CTRL.ENABLE is 0.
-- After a core reset each lane drops its words up to and including its first
-  last word, so that it starts on an event boundary. The first event after a
+- After a core reset each lane drops its words without a lookup, up to and
+  including its first last word, so that it starts on an event boundary. The first event after a
   core reset is therefore lost on each lane.
 
 Tag alignment
@@ -505,8 +509,9 @@ the lane pipelines. The rule below is the one built in the sequencer.
   rank r may admit while every bank holds at least r + 1 credits. Four lanes
   therefore admit together only when every bank holds 4 credits.
 - When credits are short the rotation shares them between the lanes, so that
-  the lanes of an event finish together. A fixed order would let lane 0 run
-  ahead and leave the event open on the other lanes.
+  lanes of equal length end an event within 32 cycles of each other. A fixed
+  order would let lane 0 run ahead and leave the event open on the other
+  lanes.
 - A queue therefore never receives an insert that it cannot hold, and an
   admitted cell does not stall before its queue. The RTL asserts that no
   count exceeds QUEUE_DEPTH and none falls below the cells admitted against
@@ -615,6 +620,9 @@ shower profile, which the sustained workload uses:
   under the 48.
 - Words presented back to back by the unpacker.
 - Neighbouring towers in different banks, as a sector map has them.
+- Each lane's cells in random order, or a shower's cells one after another on
+  neighbouring towers. Lanes that all begin with one bank's updates on
+  distinct towers are outside the profile.
 
 Outside the profile the interval stretches. For example, 64 cells that touch
 the 32 towers of bank 0 in turn do not merge, and need 64 issues and 32 drain
@@ -699,9 +707,8 @@ so assertion and release both take effect on clock edges, 2 to 3 edges
 after the pin changes, and a reset cannot move a handshake signal between the
 other domain's edges. In ``test_mode`` the pin drives the reset directly.
 
-Each domain sends an in-reset level to the other, from a flop. ``core_busy``
-is high while the core is in reset or clearing its banks, and ``axi_busy``
-while the AXI side is in reset.
+The core sends the AXI side an in-reset level from a flop, ``core_busy``,
+which is high while the core is in reset or clearing its banks.
 
 A core reset alone does the following.
 
@@ -1441,7 +1448,7 @@ of 1 and cleared by a core reset. The mutants of the range check must be
 caught by it.
 
 A split can set ROW_RANGE on the edge on which a write of 1 clears it, and
-the set wins (Splitter interface, section 12 banks). Without contention
+the set wins (Splitter interface, section Registers). Without contention
 the split sets the flag on the fourth edge after its cell transfers, and the
 write clears it on the fourth edge after its last handshake, so the two meet
 when the cell transfers on the edge of that handshake. ``test=range`` starts
@@ -1716,8 +1723,9 @@ profile's longest lane), so neither binds before the read ports. The goal is
 an interval of at most 60 cycles, which leaves 60 - 22 = 38 issue slots per
 bank and event.
 
-The shower profile of section Throughput holds at 12 banks with at most 38
-updates to any one bank per event. The locked testbench's workload run keeps
+The shower profile of section Throughput holds at 12 banks with at most 34
+updates to any one bank per event. With 38 the mean interval reaches 62
+cycles. The locked testbench's workload run keeps
 its own bound of 40, so one event at that bound can take 62 cycles of a read
 port. The figure is the mean interval over the run, and that mean is held to
 60. The queue depth stays 16, because the credits in flight do not depend on
