@@ -76,7 +76,7 @@ ECO_VIEW_COPIES = $(ECO_VIEW_DIR)/splitter.gds $(ECO_VIEW_DIR)/splitter.v $(ECO_
 define eco_view_session
 	@mkdir -p $(ECO_VIEW_DIR)
 	@echo "eco view $(1)"
-	@VIEW=$(1) FLOW_DIR=$(ECO_DIR) FLOW_SDC=$(ECO_SDC) FLOW_SHIFT_SDC=$(ECO_SHIFT_SDC) \
+	@VIEW=$(1) FLOW_DIR=$(ECO_DIR) FLOW_SDC=$(ECO_SDC) FLOW_SHIFT_SDC=$(ECO_SHIFT_SDC) VIEW_SPEF=$(call view_spef,$(ECO_DIR),$(1)) \
 	  $(PNR_RUN) flow/views.tcl > $(ECO_DIR)/views_$(1).log 2>&1 || { tail -n 40 $(ECO_DIR)/views_$(1).log; exit 1; }
 endef
 
@@ -85,6 +85,8 @@ $(ECO_VIEW_DIR)/splitter.lef: flow/views.tcl $(FLOW_COMMON) $(ECO_DIR)/9_final.o
 
 $(ECO_VIEW_DIR)/splitter_%.lib: flow/views.tcl $(FLOW_COMMON) $(ECO_SDC) $(ECO_DIR)/9_final.odb $(ECO_DIR)/splitter_final.spef
 	$(call eco_view_session,$*)
+
+$(eval $(call view_timing,$(ECO_DIR),splitter,$(ECO_SDC)))
 
 $(ECO_VIEW_DIR)/splitter.gds: $(ECO_DIR)/splitter.gds
 $(ECO_VIEW_DIR)/splitter.v: $(ECO_DIR)/splitter_final.v
@@ -110,7 +112,8 @@ eco_pins: $(ECO_DIR)/2_pins.odb
 eco_repair: $(ECO_DIR)/8_detail_route.odb
 revb: $(ECO_DIR)/1_before_missed.rpt $(ECO_DIR)/splitter.gds $(ECO_DIR)/compare_def.txt $(ECO_DIR)/equivalence.passed
 revb_equivalence: $(ECO_DIR)/equivalence.passed
-revb_views: $(ECO_VIEW_DIR)/splitter.lef $(ECO_VIEW_LIBERTY) $(ECO_VIEW_COPIES) $(ECO_VIEW_DIR)/edges.passed
+revb_views: $(ECO_VIEW_DIR)/splitter.lef $(ECO_VIEW_LIBERTY) $(ECO_VIEW_COPIES) $(ECO_VIEW_DIR)/edges.passed \
+  $(ECO_VIEW_DIR)/timing.passed
 
 # FLOORPLAN PICTURE
 # Both revisions and the 12-bank derivative in one picture, for the README.

@@ -74,8 +74,10 @@ build/$(1)/views/splitter.lef: flow/views.tcl $$(FLOW_COMMON) build/$(1)/9_final
 build/$(1)/views/splitter_%.lib: flow/views.tcl $$(FLOW_COMMON) $(2) build/$(1)/9_final.odb build/$(1)/splitter_final.spef
 	@mkdir -p build/$(1)/views
 	@echo "$(1) view $$*"
-	@VIEW=$$* FLOW_DIR=build/$(1) FLOW_SDC=$(2) FLOW_SHIFT_SDC=$(3) \
+	@VIEW=$$* FLOW_DIR=build/$(1) FLOW_SDC=$(2) FLOW_SHIFT_SDC=$(3) VIEW_SPEF=$$(call view_spef,build/$(1),$$*) \
 	  $$(PNR_RUN) flow/views.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -n 40 build/$(1)/views_$$*.log; exit 1; }
+
+$$(eval $$(call view_timing,build/$(1),splitter,$(2)))
 
 build/$(1)/views/splitter.gds: build/$(1)/splitter.gds
 	@mkdir -p $$(@D)
@@ -104,7 +106,8 @@ build/$(1)/views/edges.passed: scripts/check_abstract.py build/$(1)/views/splitt
 .PHONY: $(1)_views
 $(1)_views: build/$(1)/views/splitter.lef $$(foreach corner,$$(VIEW_CORNERS),build/$(1)/views/splitter_$$(corner).lib) \
   build/$(1)/views/splitter.gds build/$(1)/views/splitter.v build/$(1)/views/splitter.spef \
-  build/$(1)/views/splitter_func.sdc build/$(1)/views/splitter_shift.sdc build/$(1)/views/edges.passed
+  build/$(1)/views/splitter_func.sdc build/$(1)/views/splitter_shift.sdc build/$(1)/views/edges.passed \
+  build/$(1)/views/timing.passed
 endef
 
 $(eval $(call metal_views,reva1,constraints/func.sdc,constraints/shift.sdc,north))

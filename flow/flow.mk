@@ -97,10 +97,32 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib)
 VIEW_SDC = $(VIEW_DIR)/$(VIEW_CELL)_func.sdc $(VIEW_DIR)/$(VIEW_CELL)_shift.sdc
 
+# A corner's parasitics: the finish stage's nominal extraction, and its copies scaled for the slow
+# and fast corners.
+view_spef = $(1)/splitter_final.spef$(if $(findstring slow,$(2)),.slow)$(if $(findstring fast,$(2)),.fast)
+
 define view_session
 	@mkdir -p $(VIEW_DIR)
 	@echo "view $(1)"
-	@VIEW=$(1) VIEW_CELL=$(VIEW_CELL) $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/views_$(1).log 2>&1 || { tail -n 40 $(FLOW_DIR)/views_$(1).log; exit 1; }
+	@VIEW=$(1) VIEW_CELL=$(VIEW_CELL) VIEW_SPEF=$(call view_spef,$(FLOW_DIR),$(1)) \
+	  $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/views_$(1).log 2>&1 || { tail -n 40 $(FLOW_DIR)/views_$(1).log; exit 1; }
+endef
+
+# TIMING OF THE VIEWS
+# Each corner's Liberty is held to the routed block timed on that corner's parasitics, in a
+# session of its own.
+# $(call view_timing,FOLDER,VIEW CELL,FUNCTION SDC)
+define view_timing
+$(1)/views/timing_%.txt: scripts/view_timing.tcl $$(FLOW_COMMON) $(3) $(1)/splitter_final.def $(1)/splitter_final.spef
+	@mkdir -p $(1)/views
+	@echo "view timing $$*"
+	@VIEW=$$* VIEW_TIMING=$$@ VIEW_DEF=$(1)/splitter_final.def VIEW_SPEF=$$(call view_spef,$(1),$$*) FLOW_SDC=$(3) \
+	  $$(OPENROAD_RUN) scripts/view_timing.tcl > $(1)/views/timing_$$*.log 2>&1 || { tail -n 20 $(1)/views/timing_$$*.log; exit 1; }
+
+$(1)/views/timing.passed: scripts/check_view_timing.py $$(foreach corner,$$(VIEW_CORNERS),$(1)/views/$(2)_$$(corner).lib $(1)/views/timing_$$(corner).txt)
+	@rm -f $$@
+	python3 scripts/check_view_timing.py $$(foreach corner,$$(VIEW_CORNERS),$(1)/views/$(2)_$$(corner).lib=$(1)/views/timing_$$(corner).txt)
+	@touch $$@
 endef
 
 $(VIEW_DIR)/$(VIEW_CELL).lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_final.odb
@@ -108,6 +130,19 @@ $(VIEW_DIR)/$(VIEW_CELL).lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_final.
 
 $(VIEW_DIR)/$(VIEW_CELL)_%.lib: flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/splitter_final.spef
 	$(call view_session,$*)
+
+$(eval $(call view_timing,$(FLOW_DIR),$(VIEW_CELL),$(FLOW_SDC)))
+
+# The slow view timed on the nominal wires must fail the check.
+$(VIEW_DIR)/timing_case.passed: $(VIEW_DIR)/timing.passed
+	@echo "view timing case: slow view on nominal wires"
+	@VIEW=slow_1p08V_125C VIEW_TIMING=$(VIEW_DIR)/timing_case.txt VIEW_DEF=$(FLOW_DIR)/splitter_final.def \
+	  VIEW_SPEF=$(FLOW_DIR)/splitter_final.spef \
+	  $(OPENROAD_RUN) scripts/view_timing.tcl > $(VIEW_DIR)/timing_case.log 2>&1 || { tail -n 20 $(VIEW_DIR)/timing_case.log; exit 1; }
+	@if python3 scripts/check_view_timing.py $(VIEW_DIR)/$(VIEW_CELL)_slow_1p08V_125C.lib=$(VIEW_DIR)/timing_case.txt \
+	  > $(VIEW_DIR)/timing_case.out; then echo "the slow view passed on nominal wires, and must fail"; exit 1; fi
+	@grep -E 'largest|FAIL' $(VIEW_DIR)/timing_case.out
+	@touch $@
 
 # KLayout writes its own time stamps into a GDS, so the flow's GDS is copied where the cell keeps
 # its name.
@@ -173,4 +208,5 @@ route: $(FLOW_DIR)/8_detail_route.odb
 final: $(FLOW_DIR)/9_final.odb
 gds: $(FLOW_DIR)/splitter.gds
 views: $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_LIBERTY) $(VIEW_DIR)/$(VIEW_CELL).gds $(VIEW_DIR)/$(VIEW_CELL).v \
-  $(VIEW_DIR)/$(VIEW_CELL).spef $(VIEW_SDC) $(VIEW_DIR)/edges.passed
+  $(VIEW_DIR)/$(VIEW_CELL).spef $(VIEW_SDC) $(VIEW_DIR)/edges.passed $(VIEW_DIR)/timing.passed \
+  $(if $(filter splitter,$(VIEW_CELL)),$(VIEW_DIR)/timing_case.passed)
