@@ -123,7 +123,11 @@ rename ::sdc_set_driving_cell ::set_driving_cell
 set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 
-read_spef $build/splitter_final.spef
+# PARASITICS
+# Each corner's model is written on the wires that the flow times at that corner: the nominal
+# extraction at the typical corner, its capacitance scaled by 1.12 at the slow corner and by 0.88
+# at the fast one.
+read_spef $::env(VIEW_SPEF)
 
 # IDEAL INPUTS
 set driven {}
