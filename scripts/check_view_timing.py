@@ -4,6 +4,7 @@ import argparse
 import re
 import sys
 
+CHECKS = ('output', 'output_early', 'setup', 'hold')
 TOLERANCE = 0.015  # ns, for the view's interpolation between its table points and the two timers
 
 
@@ -79,11 +80,15 @@ class Library:
                 values = [self.table(table.group(2), group_body(timing, table.start()), point) for table in tables]
                 if not values:
                     raise ValueError(f'{pin}: a {kind} arc without tables')
-                key = (check, pin)
-                value = max(values)
-                if key in found and found[key][0] != related:
-                    raise ValueError(f'{pin}: {check} arcs on {found[key][0]} and {related}')
-                found[key] = (related, max(value, found[key][1]) if key in found else value)
+                sides = [(check, max)]
+                if check == 'output':
+                    sides.append(('output_early', min))
+                for name, pick in sides:
+                    key = (name, pin)
+                    value = pick(values)
+                    if key in found and found[key][0] != related:
+                        raise ValueError(f'{pin}: {name} arcs on {found[key][0]} and {related}')
+                    found[key] = (related, pick(value, found[key][1]) if key in found else value)
         return found
 
 
@@ -100,7 +105,7 @@ def read_measured(path):
             load = float(words[1])
         elif len(words) == 3 and words[0] == 'unchecked' and words[1] in ('setup', 'hold'):
             unchecked.add((words[1], words[2]))
-        elif len(words) == 4 and words[0] in ('setup', 'hold', 'output'):
+        elif len(words) == 4 and words[0] in CHECKS:
             measured[(words[0], words[1])] = (words[2], float(words[3]))
         else:
             sys.exit(f'check_view_timing: FAIL, {path} line {number} not understood: {line.rstrip()}')
@@ -148,13 +153,13 @@ def main():
                               f'{difference * 1000:+.1f} ps')
 
         counts = ', '.join(f'{sum(1 for key in model if key[0] == check)} {check}'
-                           for check in ('output', 'setup', 'hold'))
+                           for check in CHECKS)
         print(f'{corner}: {counts} arcs in {liberty}')
         if unchecked:
             names = ', '.join(f'{check} {pin}' for check, pin in sorted(unchecked))
             print(f'  not compared, since the block bounds them by a path delay and not at a register: {names}')
         for check, (pin, difference, view, block) in sorted(worst.items()):
-            print(f'  {check:6} largest difference {difference * 1000:+.1f} ps at {pin} '
+            print(f'  {check:12} largest difference {difference * 1000:+.1f} ps at {pin} '
                   f'(view {view:.4f} ns, block {block:.4f} ns)')
         if faults:
             failed = True

@@ -76,6 +76,8 @@ foreach port [all_inputs] {
 
 # CLOCK TO OUTPUT
 # The model's clock-to-output arcs carry no derate. Every output carries the constraints' load.
+# The latest arrival is held to the model's slowest arc and the earliest to its fastest, which a
+# top level reads for hold.
 set output_load 0.015
 set_load $output_load [all_outputs]
 puts $file "load $output_load"
@@ -85,16 +87,18 @@ set_timing_derate -early -net_delay 1.0
 set_timing_derate -late -net_delay 1.0
 
 foreach port [all_outputs] {
-  set end [lindex [find_timing_paths -to $port -path_delay max] 0]
-  if {$end eq ""} {
-    continue
+  foreach {side check} {max output min output_early} {
+    set end [lindex [find_timing_paths -to $port -path_delay $side] 0]
+    if {$end eq ""} {
+      continue
+    }
+    set clock [get_property $end startpoint_clock]
+    if {$clock eq ""} {
+      continue
+    }
+    set arrival [get_property [lindex [get_property $end points] end] arrival]
+    puts $file [format "%s %s %s %.5f" $check [get_full_name $port] [get_name $clock] $arrival]
   }
-  set clock [get_property $end startpoint_clock]
-  if {$clock eq ""} {
-    continue
-  }
-  set arrival [get_property [lindex [get_property $end points] end] arrival]
-  puts $file [format "output %s %s %.5f" [get_full_name $port] [get_name $clock] $arrival]
 }
 close $file
 puts "view_timing: $view written to $out"
