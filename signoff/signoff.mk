@@ -157,17 +157,18 @@ $(eval $(call metal_checks,revb1,eco/constraints/func.sdc,eco/constraints/shift.
 # SIGN-OFF
 # The layouts are built first, two at a time, and a failure there ends the target. The five whole
 # runs go in two lanes side by side, since each peaks near 12 GB (the 12-bank level more), and the
-# lanes only call the sign-off command, so they share no stamp. The own checks and the hand-off
-# views of every level follow one at a time, because several of them share a stamp and a build
-# folder. Every step runs even when an earlier one fails, so that one run lists all that is open.
+# lanes only call the sign-off command, so they share no stamp. The own checks follow one at a
+# time, because several of them share a stamp and a build folder, and then the hand-off views of
+# every level, three sessions at a time. Every step runs even when an earlier one fails, so that
+# one run lists all that is open.
 SIGNOFF_LANES := judge_$(TOP):judge_$(TOP)_reva1:judge_$(TOP)_revb1 judge_splitter_12bank:judge_$(TOP)_revb
 SIGNOFF_CHECKS := scan_shift_routed xcheck check clock_trees check_spares current_density \
   revb_scan_shift revb_xcheck revb_check revb_clock_trees revb_current_density \
   reva1_scan_shift reva1_xcheck reva1_check reva1_clock_trees reva1_current_density \
   revb1_scan_shift revb1_xcheck revb1_check revb1_clock_trees revb1_current_density \
   bank12_scan_shift bank12_xcheck bank12_check bank12_clock_trees bank12_check_spares bank12_current_density \
-  bank12_scan_enable_tree bank12_correlation \
-  views revb_views reva1_views revb1_views bank12_views
+  bank12_scan_enable_tree bank12_correlation
+SIGNOFF_VIEWS := views revb_views reva1_views revb1_views bank12_views
 
 scan_shift_routed: $(ROUTED_NETLIST)
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ROUTED_NETLIST)
@@ -190,6 +191,8 @@ signoff:
 	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
 	  else echo "signoff: $$step failed"; failed="$$failed $$step"; fi; \
 	done; \
+	if $(MAKE) --no-print-directory -k -j 3 THREADS=4 $(SIGNOFF_VIEWS); then echo "signoff: views passed"; \
+	else echo "signoff: views failed"; failed="$$failed views"; fi; \
 	if [ -n "$${failed// /}" ]; then echo "signoff: FAIL, $$failed"; exit 1; fi; \
 	echo "signoff: PASS"
 
