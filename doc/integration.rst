@@ -401,6 +401,17 @@ constraints with the ``set_driving_cell`` lines left out and the inputs driven
 ideally, since a driving cell would be counted into every arc. The top level
 times its own drivers of the block's inputs and clocks.
 
+Each corner's model is built on the parasitics of that corner. The typical
+model uses the nominal extraction of the routed design, which is the SPEF of
+the set. The slow model uses the same wires with every capacitance 12% higher
+and the fast model with every capacitance 12% lower, which is how the flow
+stands in for the maximum and minimum RC extractions that sign-off times at
+those corners. The views rules time the routed block on the same parasitics
+in the open timer and compare every clock-to-output arc and every setup and
+hold arc of an input with the model, within 15 ps
+(``scripts/check_view_timing.py``). The bounds of the two reset pins are path
+delays and are not compared.
+
 The LEF is an abstract of the routed block. In rev A the pins on the south
 and north edges are on Metal2 and those on the west edge on Metal3. In rev B
 the tower-sum pins are on Metal3 on the east edge. ``scripts/check_abstract.py``
@@ -408,8 +419,10 @@ holds each abstract's pins to its revision's edges when the views are
 written, and rev A's abstract fails rev B's edges. ``VDD``
 and ``VSS`` are pins on the TopMetal1 straps. Metal1 to TopMetal1 are
 obstructed over the whole outline, so the top level routes across the block on
-TopMetal2 only and reaches the supply straps with TopVia2. The timing model
-carries no derates, and the top level applies its own.
+TopMetal2 only and reaches the supply straps with TopVia2. The clock-to-output
+arcs of the timing model carry no derate, so the top level's cell derate
+applies to them. The setup and hold arcs of the inputs already carry the
+block's 5% derate.
 
 Each level hands over the views of its own routed database:
 
@@ -494,12 +507,11 @@ The names change as the views are written. The routed database keeps
 ``splitter``, and the cells and SRAMs below the top keep the kit's names.
 
 The level's timing views are written with the cells' Liberty that sign-off
-reads (the flow platform's revision 0.1.3) and its SPEF with the extraction
-that sign-off runs, so that they agree with the signed-off slack. The kit's
-own revision 0.1.4 reads the block's worst paths about 0.3 ns slower, and a
-top that times the block's neighbours with it should expect that much less
-margin at the ports (run record "12-bank level: the flow's timing against
-sign-off's").
+reads (the flow platform's revision 0.1.3), on wires extracted by the
+extractor that sign-off runs. The kit's own revision 0.1.4 reads the block's
+worst paths about 0.3 ns slower, and a top that times the block's neighbours
+with it should expect that much less margin at the ports (run record "12-bank
+level: the flow's timing against sign-off's").
 
 ``make bank12_views`` writes the set into ``build/bank12/flow/views``:
 ``splitter_12bank.gds``, ``splitter_12bank.lef``, ``splitter_12bank.v``,
