@@ -98,3 +98,8 @@ bank12_span_only,bb8b267 (trial),global_route,0.308,0.00,0.187,1511,,2250036
 bank12_routed_views,bb8b267 (trial),final,0.074,0.00,0.105,,0,
 release_1_4_12bank,bb8b267,global_route,0.307,0.00,0.176,1375,,2244600
 release_1_4_12bank,bb8b267,final,0.058,0.00,0.114,,0,2248130
+release_1_5,8fc5bd3,final,0.166,0.00,0.138,,0,1604855
+release_1_5_revb,8fc5bd3,final,0.094,0.00,0.131,,0,1604882
+release_1_5_a1,8fc5bd3,final,0.158,0.00,0.138,,0,1604855
+release_1_5_b1,8fc5bd3,final,0.086,0.00,0.138,,0,1604882
+release_1_5_12bank,8fc5bd3,final,0.056,0.00,0.114,,0,2248136
